@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements alone, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. A second reading of the plan
+added S1 to S5. Each row gives the failing case, the fix that the plan and the specification now
+carry, and the test or run that covers it. A cover marked planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One-row triangles in batches of 64: the next-but-one batch could open only after the
+       coders had read the whole buffer, two idle cycles a batch (about 970 triangles per 1,000
+       cycles), and far worse with batches of 16.
+     - high
+     - Per-word hand-off: a write waits only while the coder has not passed its word, and coders
+       skip clear words without spending a cycle.
+     - bench run ``workload`` (``FIGURE triangles_per_kcycle``, batches of 64 and 16)
+   * - R2
+     - A short last batch of a frame fills less than a burst, and a master that issues only
+       whole bursts waits for data that only the next batch brings.
+     - high
+     - The last line of a batch is completed with zero-strobe beats.
+     - bench runs ``directed`` and ``short_batches`` (every beat and batch-done compared)
+   * - R3
+     - A ring of 32 lines and a batch of 64 full-screen triangles: the master runs out of credit
+       and the command processor cannot free space for a batch that is not done.
+     - high
+     - The largest batch is 65 lines, and a RING_SIZE below 65 is refused with VALUE.
+     - bench runs ``ring`` (too-small size) and ``fullscreen`` (65-line batches at 65 lines)
+   * - R4
+     - A triangle wholly right of the region has its box clamped to column 31 and sets a bit.
+     - high
+     - The box is formed in signed bin coordinates, and a box that misses the region makes the
+       triangle empty.
+     - model unit tests, bench run ``directed`` (off-region cases on each side)
+   * - R5
+     - A start value defined at the box's first column group tests a box over columns 9 and 10
+       at the wrong columns.
+     - medium
+     - One definition: E at the box's first row and global column 0, at the farthest-inside
+       corner.
+     - model unit tests, bench run ``directed`` (boxes starting in every column mod 4)
+   * - R6
+     - A toggle handshake replays an access after a reset of either domain alone.
+     - high
+     - Four-phase handshake, each side idle in its own reset and waiting for the other side idle
+       after it.
+     - bench runs ``reset_ring`` and ``reset_min``
+   * - R7
+     - A core reset in mid-traffic loses or reuses credits, cuts a burst, and takes a triangle at
+       the reset edge.
+     - high
+     - ``cp_ready`` on the sideband, the AXI master drains before its reset, and every ready falls
+       a cycle before the reset reaches the logic behind it.
+     - bench run ``reset_core``
+   * - R8
+     - A clock-gate test enable on a test-mode pin forces every gated clock on in capture, so a
+       stuck functional enable is never found.
+     - medium
+     - Test enable on ``scan_en``, and no ``test_mode`` pin.
+     - scan shift simulation (planned), floorplan and scan check
+   * - R9
+     - A 14 um south strip breaks the 10 um channel limit, and a 64x64 macro does not fit a 10 um
+       strip.
+     - high
+     - South strip of 10 um, staging in ``sram_1r1w_64x64_wide`` (40 x 6.8 um).
+     - floorplan check (channel widths), both revisions
+   * - R10
+     - 2% of the width was rounded wrongly and the setup partition missed its 51% and 56%
+       utilization.
+     - medium
+     - Setup 40.8 um wide at base and 37.1 um in the strip; the cut is 6.48 um.
+     - floorplan check (utilization and outline), both revisions
+   * - R11
+     - In the strip revision C1 and C2 were 6.65 um and about 298 vertical nets filled them.
+     - high
+     - C1 and C2 are 9.4 um at base and 8.0 um in the strip; the primitive ID goes only to the
+       header logic.
+     - global route of the strip revision without overflow in C1 and C2 (planned)
+   * - R12
+     - Without a middle channel in the east column, ``u_bin1``'s record pins faced ``u_bin3`` and the
+       heights did not add up.
+     - high
+     - The middle channel spans both columns.
+     - top placement of both revisions, floorplan check of pin sides
+   * - S1
+     - No flop has an asynchronous reset, so the AXI master powers up believing five responses
+       are due. It waits for them before taking the reset, and the fabric never sends them.
+     - high
+     - The master drains for at most 256 cycles and then takes the reset unconditionally. The
+       minimum ``rst_n`` length (300 cycles) covers that window.
+     - bench run ``reset_min`` (power-up with the AXI slave silent)
+   * - S2
+     - A batch that fills a bank is followed by three one-triangle batches. The third writes the
+       buffer of a batch that has not been read, and the only check compares against the older
+       batch's pointer.
+     - high
+     - The tester holds batch n until every coder has finished batch n - 3, and a write waits
+       only against the coder of batch n - 2.
+     - bench run ``short_batches``
+   * - S3
+     - Under AXI back-pressure the setup partition sends primitive IDs with no flow control, so
+       the header logic loses them.
+     - high
+     - 128 ID slots in the header logic with a credit for each, held by the setup partition.
+     - bench run ``random`` with back-pressure
+   * - S4
+     - Padding with zero strobes leaves stale records of an earlier lap behind a batch's last
+       record, and the reader cannot tell where the batch ends.
+     - medium
+     - An end word (code 11) after the last record, with the batch's words and lines, and every
+       batch starting on a new line.
+     - model unit tests, bench runs ``directed`` and ``fullscreen`` (end word and wrap)
+   * - S5
+     - A core reset just after the core raised acknowledge clears the held read data, and the
+       ring side returns zero with a good status.
+     - high
+     - The held read data and status are never reset and change only while the request is high
+       and before the acknowledge. A read completed before the reset may return its value.
+     - bench run ``reset_min`` (a core reset in every cycle of a register transfer)
+
+Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
+input, or 4.8% of the cells.

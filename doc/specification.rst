@@ -1,0 +1,268 @@
+Primitive binner specification
+==============================
+
+The primitive binner sorts the triangles of one geometry front end into 64x64-pixel bins. The
+screen region is 2048x2048 pixels, so 32 x 32 = 1,024 bins. Triangles arrive in batches of up to
+64, and every bin keeps a 64-bit mask with one bit for each triangle of the batch. When a batch
+closes, the non-empty masks are coded into records and written to a ring buffer in memory over
+AXI4. The block is built in the ASAP7 PDK for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
+The GPU has two geometry front ends, and so two binners, from the same implementation.
+
+The function seen at the ports, the memory formats and the register map are in the binner
+interface document. The split between the levels and their internal interfaces are in the binner
+microarchitecture document.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - top
+     - ``binner``
+     - 1
+     - 10,000 of its own
+     - 2 x ``sram_1r1w_64x64_wide`` (record staging)
+   * - setup partition
+     - ``setup_partition``
+     - ``u_setup``
+     - 20,000
+     - 2 x ``sram_1r1w_64x64`` (triangle FIFO)
+   * - bin partition
+     - ``bin_partition``
+     - ``u_bin0`` to ``u_bin3``
+     - 24,000 each
+     - 4 x ``sram_1r1w_128x64_mask`` (banks)
+
+The total is 126,000 cells and 20 macros. Both partitions are hardened and placed in the top as
+macros. The bin partition's parameter ``BINS_PER_CYCLE`` (4 or 8) sets how many bins its tester
+tests in a cycle. It is set once, as the module's default, from the cell count of the first
+synthesis, and the top overrides no parameter of a partition.
+
+Data flow
+---------
+
+Triangles enter the setup partition on its west edge. After the triangle FIFO, the setup
+pipeline culls, forms the bounding box in bins and the three edge functions, and sends a 262-bit
+packet that the top broadcasts to the four bin partitions. Bin partition p owns every fourth bin
+column (c mod 4 = p). Its tester walks the box one bin row a cycle and tests eight bins at a
+time. Hits pass a crossbar into four bank queues and set the triangle's bit in one of four SRAM
+banks. Each bank holds 64 bins for two batches, so one batch fills while the previous one is
+read. When a batch closes, four coders read the banks, code the masks into records, and a
+partition merge sends them south in bin order. The top merges the four partitions' streams in
+bin order, puts the batch header in front, packs 128-bit beats into a staging FIFO, and the AXI
+write master writes whole 256-byte lines. The command processor returns ring space in lines on
+the sideband.
+
+Throughput
+----------
+
+A triangle whose box spans one bin row and covers at most four bins of every partition's share
+makes at most one write in every bank, so each partition takes one such triangle a cycle. Other
+triangles take one cycle per row of their box in the tester, and each partition retires up to
+four bin writes a cycle. A batch's banks are read in at most 64 cycles while the next batch
+fills, provided the record path is not held up. The goal locked for sign-off is at least 1,000
+triangles per 1,000 cycles on the testbench's sustained workload.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Uncertainty setup / hold
+     - Logic
+   * - core
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - 30 / 8 ps
+     - everything but the ring node's ring side
+   * - ring
+     - ``ring_clk``
+     - 5.0 ns
+     - 10 ns
+     - 150 / 150 ps
+     - ring node
+
+The clocks are asynchronous. The only crossings are inside the ring node: the register request
+into the core and the acknowledge back, a four-phase handshake with held data behind synchronizer
+wrappers, the core's reset state into the ring domain, and the two resets. No partition sees
+``ring_clk``. Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation for setup and
+hold, and at FF for hold.
+
+Both resets are active low and asynchronous at the pins, and each is synchronized in its own
+domain. Every register uses the synchronized reset synchronously, so that every register can be
+a scan flop (ASAP7's scan flops have no reset). Reset behaviour and minimum lengths are in the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - both at 100 MHz
+
+Scan is full mux-D scan on both clocks. The bin partition has 4 chains, the setup partition 4 and
+the top 2 on ``clk`` and 1 on ``ring_clk``, 23 chains in all, each with its own pin pair. Clock
+gates are ICG cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``, so
+that clocks are forced on only while shifting and capture uses the functional enables. They gate
+the SRAM clocks and wide registers (packet queues, tester accumulators, ID slots).
+
+Partition timing budgets
+------------------------
+
+Partition pins are registered on both sides, so every boundary path runs from a register in one
+level to a register in the other. Of the 943 ps period, each partition keeps 30% (283 ps) for its
+side of the path and the top gets 40% (377 ps) for wire and repeaters. A partition's input and
+output delays are therefore 660 ps. 377 ps covers about 200 um of buffered M4 or M6, which is
+more than the longest top route (the packet from C1 to ``u_bin1`` and ``u_bin3`` through the
+middle channel and C2, about 150 um).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Planned outline
+   * - ``sram_1r1w_128x64_mask``
+     - bin banks, two clocks, bit mask
+     - 16
+     - 24 x 22.6 um, write pins west, read pins east
+   * - ``sram_1r1w_64x64``
+     - triangle FIFO
+     - 2
+     - 16.5 x 16.5 um, write pins west, read pins east
+   * - ``sram_1r1w_64x64_wide``
+     - record staging
+     - 2
+     - 40 x 6.8 um, pins north
+
+The PDK has none of these memories. The two 64x64 shapes are one memory with two aspect ratios,
+so that the staging copies fit the 10 um south strip. One generator in the project writes their
+LEF, Liberty for SS, TT and FF, GDS abstract and behavioural model, with timing scaled from the
+PDK's single-port 128x64 abstract (218 ps clock to data, 50 ps setup and hold, typical only).
+Every figure that rests on these views is an estimate. Read data is registered in a flop right
+after the macro. For static IR each 128x64 draws 1.4 mW and each 64x64 0.8 mW.
+
+Floorplan
+---------
+
+Utilization is standard-cell plus macro area over core area. The average cell area is planned
+at 0.13 um2 after scan and is measured at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Macros
+     - Base outline
+     - Strip outline
+     - Utilization
+   * - bin partition (x4)
+     - 24,000 x 0.13 = 3,120 um2
+     - 4 x 542 = 2,170 um2
+     - 132 x 71.5 um
+     - same
+     - 56.0%
+   * - setup partition
+     - 20,000 x 0.13 = 2,600 um2
+     - 2 x 272 = 544 um2
+     - 40.8 x 151 um
+     - 37.1 x 151 um
+     - 51.0% / 56.1%
+   * - top
+     - 10,000 x 0.13 = 1,300 um2
+     - 2 x 272 = 544 um2
+     - channels and south strip
+     -
+     -
+   * - die
+     -
+     -
+     - 323.6 x 161 um (2.01:1)
+     - 317.1 x 161 um (1.97:1)
+     -
+
+The bin partition's core is 132 x 71.5 = 9,438 um2, and (3,120 + 2,170) / 9,438 = 56.0%. The setup
+partition's is 6,161 um2 at base and 5,602 um2 in the strip, for 51.0% and 56.1%.
+
+::
+
+   north: clk, ring_clk, resets, scan (west half)
+   +-------+----+-------------+----+-------------+
+   |       |    |   u_bin0    |    |   u_bin1    |
+   |u_setup| C1 +-------------+ C2 +-------------+  east: cp_*, ring_in_*,
+   |       |    |   middle channel (both columns)|  ring_out_* (south end)
+   |       |    +-------------+    +-------------+
+   |       |    |   u_bin2    |    |   u_bin3    |
+   +-------+----+-------------+----+-------------+
+   | south strip (10 um): merge, header, packer, staging, AXI, ring node |
+   +---------------------------------------------------------------------+
+   south: axi_* (all at x < 300 um)         west: tri_* on u_setup's edge
+
+The die's width is 40.8 (setup) + 9.4 (C1) + 132 + 9.4 (C2) + 132 = 323.6 um, and its height 10
+(south strip) + 71.5 + 8 (middle channel) + 71.5 = 161 um. Every gap of the top is within the
+10 um channel limit: C1 and C2 are 9.4 um, the middle channel 8 um and the south strip 10 um,
+which holds the 6.8 um staging macros with 3.2 um of rows above their pins.
+
+Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
+The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
+reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records leave each bin partition
+on its south edge, and the north row's records cross the middle channel and the south row on M7.
+Inside a bin partition the tester is on the west side, the banks stand at the north and south
+edges with write pins toward the crossbar and read pins toward the coders, and the record merge
+is at the south-east corner.
+
+Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M6. The top routes
+signals on M1 to M7 and its grid on M8 and M9. Over a partition the top has only M7, which is
+vertical, so every horizontal top net runs in a channel or the south strip. All four bin
+partitions are placed R0.
+
+Strip revision
+--------------
+
+The second stepping cedes an east strip to the neighbouring tile buffer. The east edge moves in
+over the full height by 2% of the base width, rounded up to the 0.054 um site grid: 2% of
+323.6 um is 6.472 um, and 120 sites make 6.48 um. The setup partition narrows by 3.7 um (51.0% to
+56.1% utilization), C1 and C2 narrow by 1.39 um each to 8.0 um, the bin partitions move west with
+their layout unchanged, and the south strip loses its east 6.48 um. West, south and north pins
+keep their coordinates and east pins keep their order. Both revisions come from one RTL,
+selected by ``variant`` = ``base`` or ``strip`` in the flow and in sign-off.
+
+Power
+-----
+
+Partitions have M1 rails and M5 and M6 straps, with supply pins on M6. The top has an M8 and M9
+mesh that drops through M7 to the partitions' M6 straps and to its own grid in the channels and
+the strip. The static drop limit of 2.5% per rail is shared out because the drops of the levels
+add: 1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV
+and 10.5 mV. The macros draw 16 x 1.4 + 4 x 0.8 = 25.6 mW of the block's static IR load.
+
+Sign-off
+--------
+
+Each hardened level has its own configuration: ``signoff/bin_partition.toml``,
+``signoff/setup_partition.toml`` (name ``setup_partition-$variant``) and ``signoff/binner.toml``
+(name ``binner-$variant``), each including the locked limits of its level. The bin partition is
+tested where it stands, by the top's testbench.
