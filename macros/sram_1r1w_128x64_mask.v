@@ -31,9 +31,9 @@ module sram_1r1w_128x64_mask (
 `else
   // the two clocks can rise at one instant in either order, so each port
   // records its last access time and checks the other port's record
-  time read_time;
-  time write_time;
-  time collision_time;
+  realtime read_time = -1.0;
+  realtime write_time = -2.0;
+  realtime collision_time = -3.0;
   reg [6:0] read_address;
   reg [6:0] write_address;
   reg read_collision;
@@ -41,24 +41,24 @@ module sram_1r1w_128x64_mask (
   // verilator lint_off BLKSEQ
   always @(posedge rclk) begin
     if (ren) begin
-      read_time = $time;
+      read_time = $realtime;
       read_address = raddr;
-      read_collision <= write_time === $time && write_address == raddr;
+      read_collision <= write_time == $realtime && write_address == raddr;
     end
   end
 
   always @(posedge wclk) begin
     if (wen) begin
-      write_time = $time;
+      write_time = $realtime;
       write_address = waddr;
-      if (read_time === $time && read_address == waddr) begin
-        collision_time <= $time;
+      if (read_time == $realtime && read_address == waddr) begin
+        collision_time <= $realtime;
       end
     end
   end
   // verilator lint_on BLKSEQ
 
-  assign rdata = (read_collision || collision_time === read_time) ? {64{1'bx}} : read_data;
+  assign rdata = (read_collision || collision_time == read_time) ? {64{1'bx}} : read_data;
 `endif
 
 endmodule
