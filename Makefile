@@ -1,0 +1,121 @@
+THREADS ?= 4
+BUILD_DIR := build
+ABSTRACT_FROM ?= 6_place
+export THREADS
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+ifndef pnr_stage
+$(error tools/tools.mk gives no pnr_stage command for the layout scripts)
+endif
+
+# build/ may be a link whose target does not exist yet
+$(shell mkdir -p "$$(readlink -m $(BUILD_DIR))")
+
+PARTITIONS := bin_partition setup_partition-base setup_partition-strip
+TOPS := binner-base binner-strip
+DESIGNS := $(PARTITIONS) $(TOPS)
+CORNERS := ss tt ff
+STAGES := floorplan pdn scan gpl stitch place abstract picture check
+
+level = $(call level_of,$1)
+variant = $(call variant_of,$1)
+
+COMMON := flow/common.tcl
+LAYOUT_VIEWS := $(sort $(wildcard macros/*.lef macros/*.lib))
+
+.PHONY: all partitions tops ci-flow FORCE $(DESIGNS) $(foreach stage,$(STAGES),$(addsuffix -$(stage),$(DESIGNS)))
+
+all: $(TOPS)
+partitions: $(PARTITIONS)
+tops: $(TOPS)
+
+# A stage's .hash file takes a new date only when the content of the stage's inputs
+# (or the command that runs it) changes, so touching a file does not redo a stage.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(PIN) $(PNR)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+abstract_views = $(BUILD_DIR)/$1/abstract/$(call level,$1).lef \
+  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$1/abstract/$(call level,$1)_$(corner).lib)
+
+# partitions that a top reads as macros
+top_abstracts = $(call abstract_views,bin_partition) $(call abstract_views,setup_partition-$(call variant,$1))
+
+# $(call layout_rules,DESIGN)
+define layout_rules
+$(BUILD_DIR)/$1/2_floorplan.hash: $(BUILD_DIR)/$1/1_synth.v $(BUILD_DIR)/$1/1_synth.sdc flow/floorplan.tcl \
+    $(COMMON) $(LAYOUT_VIEWS) $(if $(filter binner,$(call level,$1)),$(call top_abstracts,$1)) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/2_floorplan.odb: $(BUILD_DIR)/$1/2_floorplan.hash
+	$$(call pnr_stage,floorplan,$1)
+
+$(BUILD_DIR)/$1/3_pdn.hash: $(BUILD_DIR)/$1/2_floorplan.odb flow/pdn.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/3_pdn.odb: $(BUILD_DIR)/$1/3_pdn.hash
+	$$(call pnr_stage,pdn,$1)
+
+$(BUILD_DIR)/$1/4_scan.hash: $(BUILD_DIR)/$1/3_pdn.odb flow/scan_insert.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/4_scan.odb: $(BUILD_DIR)/$1/4_scan.hash
+	$$(call pnr_stage,scan_insert,$1)
+
+$(BUILD_DIR)/$1/5_gpl.hash: $(BUILD_DIR)/$1/4_scan.odb flow/global_place.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/5_gpl.odb $(BUILD_DIR)/$1/5_gpl.def &: $(BUILD_DIR)/$1/5_gpl.hash
+	$$(call pnr_stage,global_place,$1)
+
+$(BUILD_DIR)/$1/5_stitch.hash: $(BUILD_DIR)/$1/5_gpl.odb flow/scan_stitch.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/5_stitch.odb $(BUILD_DIR)/$1/5_stitch.def $(BUILD_DIR)/$1/5_stitch.v $(BUILD_DIR)/$1/5_stitch.chains &: \
+    $(BUILD_DIR)/$1/5_stitch.hash
+	$$(call pnr_stage,scan_stitch,$1)
+
+$(BUILD_DIR)/$1/6_place.hash: $(BUILD_DIR)/$1/5_stitch.odb flow/detail_place.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/6_place.odb $(BUILD_DIR)/$1/6_place.def &: $(BUILD_DIR)/$1/6_place.hash
+	$$(call pnr_stage,detail_place,$1)
+
+# timing views one corner a session, so no view takes another corner's clock-to-output
+$(BUILD_DIR)/$1/abstract.hash: $(BUILD_DIR)/$1/$(ABSTRACT_FROM).odb flow/abstract.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(call abstract_views,$1) &: $(BUILD_DIR)/$1/abstract.hash
+	CORNERS=ss SOURCE_DB=$(ABSTRACT_FROM).odb $$(call pnr_stage,abstract,$1)
+	CORNERS=tt SOURCE_DB=$(ABSTRACT_FROM).odb $$(call pnr_stage,abstract,$1)
+	CORNERS=ff SOURCE_DB=$(ABSTRACT_FROM).odb $$(call pnr_stage,abstract,$1)
+
+$(BUILD_DIR)/$1/6_place.png: $(BUILD_DIR)/$1/6_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ \
+	  ABSTRACTS="$(if $(filter binner,$(call level,$1)),$(filter %.lef,$(call top_abstracts,$1)))" \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/$1/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$1/picture.log; exit 1; }
+
+$1-floorplan: $(BUILD_DIR)/$1/2_floorplan.odb
+$1-pdn: $(BUILD_DIR)/$1/3_pdn.odb
+$1-scan: $(BUILD_DIR)/$1/4_scan.odb
+$1-gpl: $(BUILD_DIR)/$1/5_gpl.odb
+$1-stitch: $(BUILD_DIR)/$1/5_stitch.odb
+$1-place: $(BUILD_DIR)/$1/6_place.odb
+$1-abstract: $(call abstract_views,$1)
+$1-picture: $(BUILD_DIR)/$1/6_place.png
+$1-check: $(BUILD_DIR)/$1/6_place.def $(if $(filter strip,$(call variant,$1)),$(BUILD_DIR)/$(subst -strip,-base,$1)/6_place.def)
+	python3 scripts/check_floorplan.py --level $(call level,$1) --variant $(call variant,$1) \
+	  $(if $(filter binner,$(call level,$1)),$(addprefix --lef ,$(filter %.lef,$(call top_abstracts,$1)))) \
+	  $(if $(filter strip,$(call variant,$1)),--base $(BUILD_DIR)/$(subst -strip,-base,$1)/6_place.def) \
+	  $(BUILD_DIR)/$1/6_place.def
+
+$1: $1-place $1-picture $1-check $(if $(filter binner,$(call level,$1)),,$1-abstract)
+endef
+
+$(foreach design,$(DESIGNS),$(eval $(call layout_rules,$(design))))
+
+# the top is synthesized against the partitions' timing views, which the base setup gives for both revisions
+$(BUILD_DIR)/synth/binner/1_synth.v: $(call abstract_views,bin_partition) $(call abstract_views,setup_partition-base)
+
+# continuous integration: the bin partition through scan stitching, and legalized for the floorplan check
+ci-flow: $(BUILD_DIR)/bin_partition/5_stitch.def bin_partition-check
+
+FORCE:

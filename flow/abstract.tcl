@@ -1,0 +1,21 @@
+set design_input 6_place.odb
+if {[info exists ::env(SOURCE_DB)] && $::env(SOURCE_DB) ne ""} {
+  set design_input $::env(SOURCE_DB)
+}
+
+# the constraints then leave out set_driving_cell, which would count the port driver into every arc
+set timing_view 1
+source [file join [file dirname [info script]] common.tcl]
+
+if {[llength $corners] != 1} {
+  error "a timing view is written with one corner loaded, not $corners"
+}
+set corner [lindex $corners 0]
+set abstract_dir $design_dir/abstract
+file mkdir $abstract_dir
+
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
+
+# the top routes only M7 over a partition, so every partition layer is blocked whole
+write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef

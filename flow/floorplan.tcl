@@ -1,0 +1,268 @@
+set design_input 1_synth.v
+source [file join [file dirname [info script]] common.tcl]
+
+check_constraints $report_dir/2_check_setup.rpt
+
+# site and row grid
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+proc sites {length} {
+  expr {int(round($length / $::site_width))}
+}
+proc rows {length} {
+  expr {int(round($length / $::row_height))}
+}
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+proc instances_of {master} {
+  lmap inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set inst
+  }
+}
+
+# outline
+switch $level {
+  bin_partition {
+    set core_sites [sites 132.0]
+    set core_rows [rows 71.5]
+  }
+  setup_partition {
+    set core_sites [sites [dict get {base 40.8 strip 37.1} $variant]]
+    set core_rows [rows 151.0]
+  }
+  binner {
+    lassign [master_size bin_partition] bin_width bin_height
+    lassign [master_size setup_partition] setup_width setup_height
+    set bin_sites [sites $bin_width]
+    set bin_rows [rows $bin_height]
+
+    # the base die is the sum of its columns; the strip cuts 2% of it, rounded up to whole sites
+    set base_sites [expr {[sites 40.8] + 2 * [sites 9.4] + 2 * $bin_sites}]
+    set strip_cut [expr {int(ceil(0.02 * $base_sites))}]
+    set core_sites [dict get [list base $base_sites strip [expr {$base_sites - $strip_cut}]] $variant]
+    set channel_c1 [expr {[sites [dict get {base 9.4 strip 8.0} $variant]] * $site_width}]
+    set channel_c2 [expr {($core_sites - [sites $setup_width] - 2 * $bin_sites) * $site_width - $channel_c1}]
+
+    set core_rows [rows 161.0]
+    set south_strip [expr {[rows 10.0] * $row_height}]
+    set middle_channel [expr {($core_rows - [rows 10.0] - 2 * $bin_rows) * $row_height}]
+    if {[rows $setup_height] != $core_rows - [rows 10.0]} {
+      error "setup partition is [format %.2f $setup_height] um tall, the floorplan wants [format %.2f [expr {($core_rows - [rows 10.0]) * $row_height}]]"
+    }
+  }
+}
+set die_width [expr {$core_sites * $site_width}]
+set die_height [expr {$core_rows * $row_height}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_layer_range
+
+# macros
+set macro_halo [dict get {bin_partition {2.16 1.08} setup_partition {2.16 1.08} binner {0.54 0.27}} $level]
+switch $level {
+  bin_partition {
+    # banks at the north and south edges, write pins west toward the tester and crossbar,
+    # read pins east toward the coders and the record merge in the south-east corner
+    set banks [instances_of sram_1r1w_128x64_mask]
+    if {[llength $banks] != 4} {
+      error "expected 4 banks, found [llength $banks]"
+    }
+    lassign [master_size sram_1r1w_128x64_mask] bank_width bank_height
+
+    # the tester takes the west 34 um, and 14 um between the columns leave rows
+    # for the write side of the east banks
+    set column_x [list [expr {[sites 34.0] * $site_width}]]
+    lappend column_x [expr {[sites [expr {34.0 + $bank_width + 14.0}]] * $site_width}]
+    set row_y [list [expr {$die_height - $bank_height}] 0.0]
+    foreach bank $banks index {0 1 2 3} {
+      place_macro -macro_name [$bank getName] -orientation R0 -exact \
+        -location [list [lindex $column_x [expr {$index % 2}]] [lindex $row_y [expr {$index / 2}]]]
+    }
+  }
+  setup_partition {
+    # the two halves of the triangle FIFO stacked at mid-height next to the west input edge,
+    # write pins toward the input register and read pins toward the setup pipeline
+    set fifo [instances_of sram_1r1w_64x64]
+    if {[llength $fifo] != 2} {
+      error "expected 2 FIFO macros, found [llength $fifo]"
+    }
+    lassign [master_size sram_1r1w_64x64] fifo_width fifo_height
+    set fifo_x [expr {[sites 4.0] * $site_width}]
+    set fifo_y [expr {[rows [expr {$die_height / 2 - $fifo_height - 2.0}]] * $row_height}]
+    foreach macro $fifo {
+      place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $fifo_x $fifo_y]
+      set fifo_y [expr {[rows [expr {$fifo_y + $fifo_height + 4.0}]] * $row_height}]
+    }
+  }
+  binner {
+    set setup [instances_of setup_partition]
+    set bins [instances_of bin_partition]
+    if {[llength $setup] != 1 || [llength $bins] != 4} {
+      error "expected one setup and four bin partitions"
+    }
+    place_macro -macro_name [[lindex $setup 0] getName] -orientation R0 -exact \
+      -location [list 0.0 $south_strip]
+
+    # u_bin0 and u_bin1 north of the middle channel, u_bin2 and u_bin3 south of it
+    set column_x [list [expr {$setup_width + $channel_c1}]]
+    lappend column_x [expr {[lindex $column_x 0] + $bin_width + $channel_c2}]
+    set row_y [list [expr {$south_strip + $bin_height + $middle_channel}] $south_strip]
+    foreach bin $bins index {0 1 2 3} {
+      place_macro -macro_name [$bin getName] -orientation R0 -exact \
+        -location [list [lindex $column_x [expr {$index % 2}]] [lindex $row_y [expr {$index / 2}]]]
+    }
+
+    # staging memories at the foot of the south strip, pins up, under u_bin2
+    set staging [instances_of sram_1r1w_64x64_wide]
+    lassign [master_size sram_1r1w_64x64_wide] staging_width staging_height
+    set staging_x [expr {[sites 60.0] * $site_width}]
+    foreach macro $staging {
+      place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $staging_x 0.0]
+      set staging_x [expr {$staging_x + [sites [expr {$staging_width + 2.0}]] * $site_width}]
+    }
+    puts [format "channels: C1 %.3f um, C2 %.3f um, middle %.3f um, south strip %.3f um" \
+      $channel_c1 $channel_c2 $middle_channel $south_strip]
+  }
+}
+foreach macro [macro_instances] {
+  $macro setPlacementStatus FIRM
+}
+
+# rows, end caps and taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+global_connect
+
+# pins
+proc ports {args} {
+  set names {}
+  foreach pattern $args {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {$matched eq ""} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# spread ports in order over a stretch of one die edge, one per free track
+proc place_on_edge {names edge layer from to} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+  if {$edge in {left right}} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set low [ord::microns_to_dbu [expr {min($from, $to)}]]
+  set high [ord::microns_to_dbu [expr {max($from, $to)}]]
+  set free [lmap track $tracks {
+    if {$track < $low || $track > $high} continue
+    set track
+  }]
+  if {$from > $to} {
+    set free [lreverse $free]
+  }
+  set count [llength $names]
+  if {2 * $count > [llength $free]} {
+    error "$count pins do not fit $edge $from-$to on $layer"
+  }
+  set step [expr {double([llength $free] - 1) / max($count - 1, 1)}]
+  set index 0
+  foreach name $names {
+    set track [ord::dbu_to_microns [lindex $free [expr {int(round($index * $step))}]]]
+    incr index
+    switch $edge {
+      left { set location [list [ord::dbu_to_microns [$die xMin]] $track] }
+      right { set location [list [ord::dbu_to_microns [$die xMax]] $track] }
+      bottom { set location [list $track [ord::dbu_to_microns [$die yMin]]] }
+      top { set location [list $track [ord::dbu_to_microns [$die yMax]]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+}
+
+switch $level {
+  bin_partition {
+    # packets and control on the west edge, control in the middle for the clock root
+    set middle [expr {$die_height / 2}]
+    set packet [ports pkt_valid pkt_data*]
+    set half [expr {[llength $packet] / 2}]
+    place_on_edge [lrange $packet 0 [expr {$half - 1}]] left M4 [expr {$die_height - 1.0}] [expr {$middle + 3.0}]
+    place_on_edge [lrange $packet $half end] left M4 [expr {$middle - 3.0}] 1.0
+    place_on_edge [ports pkt_credit clk rst_n scan_en scan_in* scan_out* partition_index*] \
+      left M4 [expr {$middle + 2.5}] [expr {$middle - 2.5}]
+
+    # records on the south edge, east of the banks
+    set east_bank [lindex [instances_of sram_1r1w_128x64_mask] end]
+    set records_from [expr {[ord::dbu_to_microns [[$east_bank getBBox] xMax]] + [lindex $macro_halo 0] + 1.0}]
+    place_on_edge [ports rec_valid rec_data* rec_credit] bottom M5 $records_from [expr {$die_width - 1.0}]
+  }
+  setup_partition {
+    # triangles in on the west edge, packets and credits out on the east edge toward C1
+    place_on_edge [ports tri_valid tri_data* tri_ready] left M4 [expr {$die_height - 6.0}] 6.0
+    set middle [expr {$die_height / 2}]
+    set packet [ports pkt_valid pkt_data*]
+    set half [expr {[llength $packet] / 2}]
+    place_on_edge [lrange $packet 0 [expr {$half - 1}]] right M4 [expr {$die_height - 1.0}] [expr {$middle + 4.0}]
+    place_on_edge [lrange $packet $half end] right M4 [expr {$middle - 4.0}] 12.0
+    place_on_edge [ports pkt_credit* clk rst_n scan_en scan_in* scan_out*] \
+      right M4 [expr {$middle + 3.5}] [expr {$middle - 3.5}]
+
+    # primitive IDs and static configuration on the south edge, toward the south strip,
+    # within the strip revision's width so both revisions put them in the same place
+    place_on_edge [ports prim_* cfg_*] bottom M5 2.0 [expr {[sites 37.1] * $site_width - 2.0}]
+  }
+  binner {
+    # triangles enter at u_setup's own west pins, on the same tracks
+    set setup [lindex [instances_of setup_partition] 0]
+    set setup_y [ord::dbu_to_microns [lindex [$setup getOrigin] 1]]
+    foreach name [ports tri_*] {
+      set mterm [[$setup getMaster] findMTerm $name]
+      set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+      set y [expr {$setup_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      place_pin -pin_name $name -layer M4 -location [list 0.0 $y] -force_to_die_boundary
+    }
+
+    # AXI on the south edge east of the staging memories, all below x = 300 um
+    set staging_end [ord::dbu_to_microns [[[lindex [instances_of sram_1r1w_64x64_wide] end] getBBox] xMax]]
+    place_on_edge [ports axi_aw* axi_w* axi_b*] bottom M5 [expr {$staging_end + 4.0}] 290.0
+
+    # east edge within the south strip, the ring below the sideband; the strip keeps these heights
+    place_on_edge [ports ring_in_*] right M4 0.4 5.2
+    place_on_edge [ports ring_out_*] right M6 0.4 6.7
+    place_on_edge [ports cp_*] right M4 6.9 [expr {$south_strip - 0.4}]
+
+    # clocks, resets and scan on the north edge where C1 of both revisions overlaps
+    set north_from [expr {[sites 40.8] * $site_width + 0.4}]
+    set north_to [expr {[sites 37.1] * $site_width + [sites 8.0] * $site_width - 0.4}]
+    place_on_edge [ports clk ring_clk rst_n ring_rst_n scan_en scan_in*] top M5 $north_from $north_to
+    place_on_edge [ports scan_out*] top M7 $north_from $north_to
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place"
+  }
+}
+
+write_db $design_dir/2_floorplan.odb

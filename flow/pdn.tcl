@@ -1,0 +1,84 @@
+set design_input 2_floorplan.odb
+source [file join [file dirname [info script]] common.tcl]
+
+proc supply_layers {master_name} {
+  set layers {}
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $layers} {
+          lappend layers $layer
+        }
+      }
+    }
+  }
+  return $layers
+}
+
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set memories {}
+foreach inst [macro_instances] {
+  set master [[$inst getMaster] getName]
+  if {[string match sram_* $master] && $master ni $memories} {
+    lappend memories $master
+  }
+}
+
+if {$level ne "binner"} {
+  # rails on M1, M5 and M6 straps, and the M6 straps are the partition's supply pins
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
+  add_pdn_connect -grid core -layers {M1 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # the core straps run over the memories, which block only up to M4, and drop onto their pins
+  foreach memory $memories {
+    define_pdn_grid -name $memory -voltage_domains CORE -macro -cells $memory
+    foreach layer [supply_layers $memory] {
+      if {$layer ne "M5"} {
+        add_pdn_connect -grid $memory -layers [list $layer M5]
+      }
+    }
+    add_pdn_connect -grid $memory -layers {M5 M6}
+  }
+} else {
+  # M8 and M9 mesh, M7 straps down to the rails of the channels and the south strip
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+  add_pdn_connect -grid core -layers {M1 M7}
+  add_pdn_connect -grid core -layers {M7 M8}
+  # default via arrays between M8 and M9 break the layout checks
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # the partitions' M6 pins meet the M7 straps; default V6 arrays are too dense
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {bin_partition setup_partition}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+  # staging memories: M5 and M6 straps of their own up to the M7 straps above
+  foreach memory $memories {
+    define_pdn_grid -name $memory -voltage_domains CORE -macro -cells $memory
+    add_pdn_stripe -grid $memory -layer M5 -width 0.12 -pitch 2.7 -offset 1.35
+    add_pdn_stripe -grid $memory -layer M6 -width 0.288 -pitch 2.7 -offset 1.35
+    foreach layer [supply_layers $memory] {
+      if {$layer ne "M5"} {
+        add_pdn_connect -grid $memory -layers [list $layer M5]
+      }
+    }
+    add_pdn_connect -grid $memory -layers {M5 M6}
+    add_pdn_connect -grid $memory -layers {M6 M7} -cut_pitch 0.078
+  }
+}
+
+pdngen
+check_supplies floorplan
+
+write_db $design_dir/3_pdn.odb
