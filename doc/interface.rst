@@ -221,7 +221,8 @@ Edge k runs from vertex i to vertex j, with (i, j) = (0, 1), (1, 2) and (2, 0)::
     A_k = y_i - y_j        B_k = x_j - x_i        E_k(x, y) = A_k * (x - x_i) + B_k * (y - y_i)
 
 When ``area2`` is negative (a triangle that is not culled), A_k and B_k are negated for all three
-edges, so that the inside of the triangle is always E >= 0. A and B fit 19 bits, and every value
+edges, so that the inside of the triangle is always E >= 0. Everything below uses the negated
+values. A and B fit 19 bits, and every value
 of E at a bin corner of the region fits 40 bits.
 
 Bin test
@@ -256,7 +257,8 @@ The rest of the last line is not written: its beats, and the upper half of a bea
 word is the end word, have their strobes low. The next batch starts on the next line. A batch
 therefore takes ``lines = ceil(words / 32)`` lines.
 
-Every word starts with a two-bit code in bits [63:62].
+The header, the first word of each record and the end word carry a two-bit code in bits
+[63:62]. ID words and the second word of a raw record are data.
 
 .. list-table:: Header word (code 00)
    :header-rows: 1
@@ -350,8 +352,9 @@ master has a single ID and needs responses in order. Lines are written in order,
 
     axi_awaddr = RING_BASE + 256 x (line_index mod RING_SIZE)
 
-where ``line_index`` counts lines from 0 after a core reset and after every write of ``RING_BASE``
-or ``RING_SIZE``.
+where ``line_index`` counts lines from 0 after a core reset and after every accepted write of
+``RING_BASE`` or ``RING_SIZE``. The address wraps modulo 2^32, so software keeps the ring below
+that limit.
 
 .. list-table:: Beats of a line
    :header-rows: 1
@@ -376,7 +379,7 @@ beats. At most 8 bursts await their responses. ``axi_bready`` is high whenever t
 reset and while it drains (see Resets).
 
 A line is issued only with a credit. The master holds a count of free lines, set to
-``RING_SIZE`` at a core reset and at every write of ``RING_BASE`` or ``RING_SIZE``. The address
+``RING_SIZE`` at a core reset and at every accepted write of ``RING_BASE`` or ``RING_SIZE``. The address
 handshake of a line takes one credit, and ``cp_credit_count`` lines are added at every cycle with
 ``cp_credit_valid`` and ``cp_ready`` high. Both can happen in one cycle, and both count. A count
 that would exceed ``RING_SIZE`` is held at ``RING_SIZE`` and sets ``STATUS.credit_overflow``.
@@ -510,11 +513,11 @@ about 4 ``ring_clk`` cycles plus 4 ``clk`` cycles.
      - 0
      - [15:0] batches reported, [16] response_error, [17] credit_overflow
 
-Writes to CONTROL bits [31:3] are ignored. A write to RING_BASE or RING_SIZE while
+Writes to CONTROL bits [31:3] and RING_BASE bits [7:0] are ignored. A write to RING_BASE or RING_SIZE while
 ``CONTROL.enable`` is 1 is refused with VALUE. A write to RING_SIZE of less than 65 or of more
 than 65535 is refused with VALUE. STATUS bits 16 and 17 are sticky until a core reset.
-Clearing ``CONTROL.enable`` stops the intake of triangles only: everything already accepted is
-binned, written and reported.
+Clearing ``CONTROL.enable`` stops the intake of triangles only. Everything already accepted is
+binned, written and reported, and an open batch stays open until its closing triangle arrives.
 
 Resets
 ------
