@@ -20,15 +20,16 @@ module bin_bank
 
   // batch state
   input  logic [1:0]                    closed_batch,
-  input  logic [1:0]                    coder_batch,
+  output logic [1:0]                    coder_batch,
 
-  // coder, driven by the merge
-  input  logic                          read_select,
-  input  logic                          coder_restart,
-  output logic                          coder_waiting,
-  output logic                          coder_reading,
-  output logic [5:0]                    coder_word,
-  output logic [63:0]                   read_data
+  // coded records toward the partition merge
+  output logic                          record_valid,
+  output logic                          record_end,
+  output logic                          record_last,
+  output logic                          record_raw,
+  output logic [5:0]                    record_word,
+  output logic [63:0]                   record_payload,
+  input  logic                          record_pop
 );
 
   logic                      head_valid;
@@ -58,13 +59,13 @@ module bin_bank
     .pop(pop)
   );
 
-  // buffer hand-off: batch n waits on a word that the coder has not yet read in batch n - 2
-  logic coder_done;
-  logic coder_passed;
-  logic blocked;
+  // buffer hand-off: batch n waits on a word that this bank's coder has not yet read in batch n - 2
+  logic       coder_waiting;
+  logic [5:0] coder_word;
+  logic       coder_passed;
+  logic       blocked;
 
-  assign coder_done = !coder_waiting && !coder_reading;
-  assign coder_passed = coder_done || (coder_reading && coder_word > head_word);
+  assign coder_passed = !coder_waiting && coder_word > head_word;
   assign blocked = head_batch - coder_batch == 2'd2 && !coder_passed;
   assign pop = head_valid && !blocked;
 
@@ -72,6 +73,7 @@ module bin_bank
   logic [127:0] word_valid;
   logic [6:0]   head_address;
   logic [6:0]   read_address;
+  logic         read_enable;
 
   assign head_address = {head_batch[0], head_word};
   assign read_address = {coder_batch[0], coder_word};
@@ -84,7 +86,7 @@ module bin_bank
       for (int w = 0; w < 128; w++) begin
         if (pop && head_address == 7'(w)) begin
           word_valid[w] <= 1'b1;
-        end else if (read_select && read_address == 7'(w)) begin
+        end else if (read_enable && read_address == 7'(w)) begin
           word_valid[w] <= 1'b0;
         end
       end
@@ -116,6 +118,7 @@ module bin_bank
   // the first write of a word in a batch writes all of it, so no clearing pass is needed
   logic [63:0] write_bit;
   logic [63:0] write_mask;
+  logic [63:0] read_data;
 
   assign write_bit = 64'd1 << write_position;
   assign write_mask = write_whole ? '1 : write_bit;
@@ -127,30 +130,70 @@ module bin_bank
     .write_address(write_address),
     .write_data(write_bit),
     .write_mask(write_mask),
-    .read_enable(read_select),
+    .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data)
   );
 
-  // coder
-  logic coder_start;
+  // coder: the queue keeps batch order, so a closed batch has retired once no head of it is left;
+  // its last write can still sit in the write register, one cycle ahead of the first read
+  localparam int RECORD_DEPTH = 3;
 
-  // the queue keeps batch order, so the batch has retired once its head shows another batch;
-  // waiting for the write register too puts the first read two cycles behind the last write
-  assign coder_start = closed_batch != coder_batch
-                       && !(head_valid && head_batch == coder_batch)
-                       && !(write_valid && write_address[6] == coder_batch[0]);
+  logic       coder_start;
+  logic       slot_valid;
+  logic       slot_end;
+  logic       slot_last;
+  logic [5:0] slot_word;
 
-  bin_coder u_coder (
+  assign coder_start = closed_batch != coder_batch && !(head_valid && head_batch == coder_batch);
+
+  bin_coder #(
+    .QUEUE_DEPTH(RECORD_DEPTH)
+  ) u_coder (
     .clk(clk),
     .reset(reset),
     .word_valid(coder_batch[0] ? word_valid[127:64] : word_valid[63:0]),
     .start(coder_start),
-    .read_select(read_select),
-    .restart(coder_restart),
     .waiting(coder_waiting),
-    .reading(coder_reading),
-    .word(coder_word)
+    .batch(coder_batch),
+    .word(coder_word),
+    .read_enable(read_enable),
+    .slot_valid(slot_valid),
+    .slot_end(slot_end),
+    .slot_last(slot_last),
+    .slot_word(slot_word),
+    .pop(record_pop)
+  );
+
+  // coding stage and record queue
+  logic        coded_raw;
+  logic [63:0] coded_payload;
+
+  bin_record_coder u_record_coder (
+    .mask(read_data),
+    .raw(coded_raw),
+    .payload(coded_payload)
+  );
+
+  bin_record_queue #(
+    .DEPTH(RECORD_DEPTH)
+  ) u_records (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(slot_valid),
+    .push_end(slot_end),
+    .push_last(slot_last),
+    .push_raw(coded_raw),
+    .push_word(slot_word),
+    .push_payload(coded_payload),
+    .pop(record_pop),
+    .head_valid(record_valid),
+    .head_end(record_end),
+    .head_last(record_last),
+    .head_raw(record_raw),
+    .head_word(record_word),
+    .head_payload(record_payload)
   );
 
 endmodule

@@ -6,167 +6,168 @@ module bin_merge
   input  logic                   scan_en,
   input  logic [1:0]             partition,
 
-  // coders
-  input  logic [BANKS-1:0]       coder_waiting,
-  input  logic [BANKS-1:0]       coder_reading,
-  input  logic [BANKS-1:0][5:0]  coder_word,
-  output logic [BANKS-1:0]       read_select,
-  output logic                   coder_restart,
-  output logic [1:0]             coder_batch,
-  input  logic [BANKS-1:0][63:0] bank_read_data,
+  // heads of the four record queues
+  input  logic [BANKS-1:0]       head_valid,
+  input  logic [BANKS-1:0]       head_end,
+  input  logic [BANKS-1:0]       head_last,
+  input  logic [BANKS-1:0]       head_raw,
+  input  logic [BANKS-1:0][5:0]  head_word,
+  input  logic [BANKS-1:0][63:0] head_payload,
+  output logic [BANKS-1:0]       pop,
 
-  // masks in bin order, with an end marker after each batch
-  input  logic                   pop,
-  output logic                   head_valid,
-  output logic [63:0]            head_mask,
-  output logic [9:0]             head_bin,
-  output logic                   head_end
+  // record port, 8 credits
+  input  logic                   credit,
+  output logic                   record_valid,
+  output logic [REC_WIDTH-1:0]   record_data
 );
 
-  localparam int DEPTH = 3;
+  // a bank that sent its last record of the batch waits for the end word with its next batch held
+  logic [BANKS-1:0] ended;
+  logic [BANKS-1:0] ready;
+  logic [BANKS-1:0] record;
+
+  assign ready = ended | head_valid;
+  assign record = head_valid & ~ended & ~head_end;
 
   // lowest word first, and the lower bank on equal words, which is bin order
   logic [BANKS-1:0] lowest;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      lowest[b] = coder_reading[b];
+      lowest[b] = record[b];
       for (int c = 0; c < BANKS; c++) begin
         if (c < b) begin
-          lowest[b] &= !coder_reading[c] || coder_word[b] < coder_word[c];
+          lowest[b] &= !record[c] || head_word[b] < head_word[c];
         end else if (c > b) begin
-          lowest[b] &= !coder_reading[c] || coder_word[b] <= coder_word[c];
+          lowest[b] &= !record[c] || head_word[b] <= head_word[c];
         end
       end
     end
   end
 
-  // issue a read or the end marker only with room for it in the queue below, counting the
-  // two reads in flight and the entry that leaves this cycle
-  logic [1:0] count;
-  logic       first_valid;
-  logic       second_valid;
-  logic       room;
-  logic       settled;
-  logic       issue;
-  logic       issue_end;
-
-  assign room = pop || 3'(count) + 3'(first_valid) + 3'(second_valid) < 3'(DEPTH);
-  assign settled = coder_waiting == '0;
-  assign issue = settled && room;
-  assign issue_end = issue && coder_reading == '0;
-  assign read_select = issue ? lowest : '0;
-  assign coder_restart = issue_end;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      coder_batch <= '0;
-    end else if (issue_end) begin
-      coder_batch <= coder_batch + 1'b1;
-    end
-  end
-
-  // two stages of read latency
-  logic       first_end;
-  logic [1:0] first_bank;
-  logic [5:0] first_word;
-  logic       second_end;
-  logic [1:0] second_bank;
-  logic [5:0] second_word;
-  logic [1:0] lowest_bank;
+  // the second word of a raw record follows its first from the same bank
+  logic             second_word;
+  logic [1:0]       second_bank;
+  logic [BANKS-1:0] choice;
 
   always_comb begin
-    lowest_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      lowest_bank |= lowest[b] ? 2'(b) : 2'd0;
+      choice[b] = second_word ? second_bank == 2'(b) : lowest[b];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      first_valid <= 1'b0;
-      second_valid <= 1'b0;
-    end else begin
-      first_valid <= issue;
-      second_valid <= first_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first_end <= issue_end;
-    first_bank <= lowest_bank;
-    first_word <= coder_word[lowest_bank];
-    second_end <= first_end;
-    second_bank <= first_bank;
-    second_word <= first_word;
-  end
-
-  // landing queue for the read data
-  typedef struct packed {
-    logic [63:0] mask;
-    logic [9:0]  bin;
-    logic        last;
-  } entry_t;
-
-  entry_t     entries [DEPTH];
-  entry_t     entry_in;
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-
-  assign entry_in.mask = bank_read_data[second_bank];
-  assign entry_in.bin = {second_word, second_bank, partition};
-  assign entry_in.last = second_end;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(second_valid && write_pointer == 2'(i)),
-      .scan_en(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    entry_t stored;
-
-    always_ff @(posedge entry_clk) begin
-      stored <= entry_in;
-    end
-
-    assign entries[i] = stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (second_valid) begin
-        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 1'b1;
-      end
-      count <= count + 2'(second_valid) - 2'(pop);
-    end
-  end
-
-  entry_t head;
+  logic [1:0]  chosen_bank;
+  logic        chosen_raw;
+  logic        chosen_last;
+  logic [5:0]  chosen_word;
+  logic [63:0] chosen_payload;
 
   always_comb begin
-    head = entries[0];
-    if (read_pointer == 2'd1) begin
-      head = entries[1];
-    end
-    if (read_pointer == 2'd2) begin
-      head = entries[2];
+    chosen_bank = '0;
+    chosen_raw = 1'b0;
+    chosen_last = 1'b0;
+    chosen_word = '0;
+    chosen_payload = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      chosen_bank |= choice[b] ? 2'(b) : 2'd0;
+      chosen_raw |= choice[b] && head_raw[b];
+      chosen_last |= choice[b] && head_last[b];
+      chosen_word |= choice[b] ? head_word[b] : 6'd0;
+      chosen_payload |= choice[b] ? head_payload[b] : 64'd0;
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_mask = head.mask;
-  assign head_bin = head.bin;
-  assign head_end = head.last;
+  // send only with a credit, and only once every bank shows its next record or has ended
+  logic [3:0] credits;
+  logic       send;
+  logic       any_record;
+  logic       end_word;
+  logic       first_of_raw;
+
+  assign any_record = record != '0;
+  assign send = credits != '0 && (second_word || ready == '1);
+  assign end_word = send && !second_word && !any_record;
+  assign first_of_raw = send && !second_word && any_record && chosen_raw;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (end_word) begin
+        pop[b] = !ended[b];
+      end else begin
+        pop[b] = send && choice[b] && !first_of_raw;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ended <= '0;
+      second_word <= 1'b0;
+      credits <= 4'(REC_QUEUE_DEPTH);
+    end else begin
+      if (end_word) begin
+        ended <= '0;
+      end else if (chosen_last) begin
+        ended <= ended | pop;
+      end
+      if (send) begin
+        second_word <= first_of_raw;
+      end
+      credits <= credits - 4'(send) + 4'(credit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_of_raw) begin
+      second_bank <= chosen_bank;
+    end
+  end
+
+  // record words: a run's length is formed here, once for the partition
+  logic [3:0][11:0]     runs;
+  logic [9:0]           bin;
+  logic [REC_WIDTH-1:0] word;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      runs[r] = {chosen_payload[12 * r + 6 +: 6] - chosen_payload[12 * r +: 6], chosen_payload[12 * r +: 6]};
+    end
+  end
+
+  assign bin = {chosen_word, chosen_bank, partition};
+
+  always_comb begin
+    if (second_word) begin
+      word = chosen_payload;
+    end else if (!any_record) begin
+      word = {WORD_END, 62'd0};
+    end else if (chosen_raw) begin
+      word = {WORD_RAW, bin, 52'd0};
+    end else begin
+      word = {WORD_RUNS, bin, chosen_payload[51:50], 2'b00, runs};
+    end
+  end
+
+  // output port register
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= send;
+    end
+  end
+
+  always_ff @(posedge record_clk) begin
+    record_data <= word;
+  end
 
 endmodule

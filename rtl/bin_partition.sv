@@ -23,7 +23,6 @@ module bin_partition
 );
 
   localparam int ROW_WIDTH = BIN_COORD_WIDTH;
-  localparam int WORD_WIDTH = 6;
   localparam int HIGH_WIDTH = 30;
 
   // chains are stitched in the layout flow
@@ -103,7 +102,7 @@ module bin_partition
 
   // tester
   logic [BANKS-1:0]          bank_stall;
-  logic [1:0]                coder_batch;
+  logic [BANKS-1:0][1:0]     coder_batch;
   logic [1:0]                closed_batch;
   logic [BANKS-1:0]          request_first;
   logic [BANKS-1:0]          request_second;
@@ -144,12 +143,13 @@ module bin_partition
   );
 
   // banks with their queues and coders
-  logic [BANKS-1:0]                 coder_waiting;
-  logic [BANKS-1:0]                 coder_reading;
-  logic [BANKS-1:0][WORD_WIDTH-1:0] coder_word;
-  logic [BANKS-1:0]                 read_select;
-  logic                             coder_restart;
-  logic [BANKS-1:0][63:0]           bank_read_data;
+  logic [BANKS-1:0]        record_valid;
+  logic [BANKS-1:0]        record_end;
+  logic [BANKS-1:0]        record_last;
+  logic [BANKS-1:0]        record_raw;
+  logic [BANKS-1:0][5:0]   record_word;
+  logic [BANKS-1:0][63:0]  record_payload;
+  logic [BANKS-1:0]        record_pop;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bin_bank #(
@@ -168,52 +168,30 @@ module bin_partition
       .hit_batch(hit_batch),
       .stall(bank_stall[b]),
       .closed_batch(closed_batch),
-      .coder_batch(coder_batch),
-      .read_select(read_select[b]),
-      .coder_restart(coder_restart),
-      .coder_waiting(coder_waiting[b]),
-      .coder_reading(coder_reading[b]),
-      .coder_word(coder_word[b]),
-      .read_data(bank_read_data[b])
+      .coder_batch(coder_batch[b]),
+      .record_valid(record_valid[b]),
+      .record_end(record_end[b]),
+      .record_last(record_last[b]),
+      .record_raw(record_raw[b]),
+      .record_word(record_word[b]),
+      .record_payload(record_payload[b]),
+      .record_pop(record_pop[b])
     );
   end
 
-  // merge in bin order
-  logic                  merged_valid;
-  logic [63:0]           merged_mask;
-  logic [9:0]            merged_bin;
-  logic                  merged_end;
-  logic                  merged_pop;
-
+  // merge in bin order and output port
   bin_merge u_merge (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .partition(partition_q),
-    .coder_waiting(coder_waiting),
-    .coder_reading(coder_reading),
-    .coder_word(coder_word),
-    .read_select(read_select),
-    .coder_restart(coder_restart),
-    .coder_batch(coder_batch),
-    .bank_read_data(bank_read_data),
-    .pop(merged_pop),
-    .head_valid(merged_valid),
-    .head_mask(merged_mask),
-    .head_bin(merged_bin),
-    .head_end(merged_end)
-  );
-
-  // record coding and output port
-  bin_record_coder u_record_coder (
-    .clk(clk),
-    .reset(reset),
-    .scan_en(scan_en),
-    .head_valid(merged_valid),
-    .head_mask(merged_mask),
-    .head_bin(merged_bin),
-    .head_end(merged_end),
-    .pop(merged_pop),
+    .head_valid(record_valid),
+    .head_end(record_end),
+    .head_last(record_last),
+    .head_raw(record_raw),
+    .head_word(record_word),
+    .head_payload(record_payload),
+    .pop(record_pop),
     .credit(record_credit_q),
     .record_valid(rec_valid),
     .record_data(rec_data)

@@ -20,7 +20,7 @@ module bin_tester
   output logic                              take,
 
   input  logic [BANKS-1:0]                  bank_stall,
-  input  logic [1:0]                        coder_batch,
+  input  logic [BANKS-1:0][1:0]             coder_batch,
 
   // hits toward the bank queues, one register stage
   output logic [BANKS-1:0]                  request_first,
@@ -70,8 +70,16 @@ module bin_tester
   assign finish = emit && last_pass && last_row;
   assign advance_row = emit && last_pass && !last_row;
 
-  // a bank is never more than three batches behind, so batch numbers compare mod 4
-  assign hold = batch_start && (next_batch - coder_batch) == 2'd3;
+  // a coder is never more than three batches behind, so batch numbers compare mod 4
+  logic [BANKS-1:0] behind;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      behind[b] = next_batch - coder_batch[b] == 2'd3;
+    end
+  end
+
+  assign hold = batch_start && behind != '0;
   assign take = head_valid && !hold && (!current_valid || finish);
 
   // whenever the accumulators load, this tells a new packet from a row step without the stall
