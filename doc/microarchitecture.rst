@@ -157,17 +157,22 @@ until every coder of the partition has finished batch n - 3, so that no bank is 
 three batches behind the tester, and batch numbers mod 4 compare safely. That hold matters only
 with several short batches in flight. In steady traffic nothing waits.
 
-**Coders.** Once a batch is closed and every write of it has retired from a bank's queue, that
-bank's coder reads the batch's buffer in address order, one word a cycle. It jumps over words
-with a clear valid flag without spending a cycle, and clears each flag as it reads the word. Each
-mask becomes a run record or a raw record (binner interface, Layout of a batch in memory), with
-the global bin index 32 x r + 4 l + p. A coder whose buffer has no valid word ends the batch at
-once.
+**Coders.** Each bank has its own coder. Once a batch is closed and no write of it is left at
+the head of the bank's queue, the coder reads the batch's buffer in address order, one word a
+cycle. It finds the next valid word above the current one in the same cycle, so clear words cost
+nothing, and it clears each flag as it reads the word. The read data is coded two cycles after the
+read into a run record or a raw record (binner interface, Layout of a batch in memory), with the
+global bin index 32 x r + 4 l + p, and written into the coder's own record queue of three
+entries. A read reserves its entry when it is issued, so the coder stops reading while its queue
+is full. A coder whose buffer has no valid word ends the batch at once. The last write of a batch
+may still be in the bank's write register when its coder starts, so a read of a word lands at
+least one clock edge after its last write, and never on the same edge.
 
-**Partition merge.** Merges the four coders' records in bin order (row, then local column) at one
-64-bit word a cycle, keeping the two words of a raw record together, and sends an end word (code
-11, other bits 0) after the batch's last record. Every batch, including one without a record,
-gives exactly one end word.
+**Partition merge.** Takes the coded records of the four queues in bin order (row, then local
+column), waiting until every coder shows a record or has ended the batch. It sends one 64-bit
+word a cycle, the two words of a raw record back to back, and an end word (code 11, other bits
+0) once every coder has ended the batch. Every batch, including one without a record, gives
+exactly one end word. From a coder's read to ``rec_valid`` takes 4 cycles.
 
 Top
 ---
