@@ -1,0 +1,127 @@
+# team tools
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# every run is pinned to its own cores
+THREADS ?= 4
+CPUS ?= 0-3
+PIN := taskset -c $(CPUS)
+
+FLOW_HOME ?= /opt/orfs/flow
+CELL_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(CELL_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) $(CELL_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+RTL := $(wildcard rtl/*.sv)
+MACRO_VIEWS := $(wildcard macros/*_ss.lib macros/*.v)
+
+# design name to level and variant: setup_partition-strip is level setup_partition, variant strip
+level_of = $(firstword $(subst -, ,$(1)))
+variant_of = $(or $(word 2,$(subst -, ,$(1))),base)
+
+# synthesis, once per level
+build/synth/%/1_synth.v: tools/synth.tcl constraints/%.sdc $(RTL) $(MACRO_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	THREADS=$(THREADS) $(PIN) $(SYNTH) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/synth_vt.txt
+
+# both variants of a level share its netlist
+SYNTH_DESIGNS := bin_partition setup_partition-base setup_partition-strip binner-base binner-strip
+
+define synth_design
+build/$(1)/1_synth.v: build/synth/$(call level_of,$(1))/1_synth.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/1_synth.sdc: constraints/$(call level_of,$(1)).sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach design,$(SYNTH_DESIGNS),$(eval $(call synth_design,$(design))))
+
+.PHONY: synth
+synth: $(foreach design,$(SYNTH_DESIGNS),build/$(design)/1_synth.v build/$(design)/1_synth.sdc)
+
+# one layout stage: $(call pnr_stage,SCRIPT,DESIGN)
+pnr_stage = env LEVEL=$(call level_of,$(2)) VARIANT=$(call variant_of,$(2)) DESIGN_DIR=build/$(2) THREADS=$(THREADS) \
+	$(PIN) $(PNR) -exit -no_splash flow/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }
+
+# functional models of the cells, for netlist simulation
+build/cell_models.v: $(SLOW_LIBS)
+	mkdir -p $(@D)
+	$(SYNTH) models $(SLOW_LIBS:%=--lib %) -o $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# scan shift through every chain of a stitched netlist
+build/%/scan_flush.log: build/%/5_stitch.v build/cell_models.v scripts/scan_flush scripts/scan_flush_tb.sv
+	SIMULATE="$(PIN) $(SIM) sim --top scan_flush_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" CELL_MODELS=build/cell_models.v \
+		scripts/scan_flush $(call level_of,$*) build/$* > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -6 $@
+
+scan-flush-%: build/%/scan_flush.log ;
+.PRECIOUS: build/%/scan_flush.log
+
+# equivalence of the stitched netlist with the RTL, with scan held off and the scan outputs made inner wires.
+# only exit 0 passes
+comma := ,
+quoted_list = [$(subst $() ,$(comma) ,$(foreach file,$(1),'$(or $(realpath $(file)),$(abspath $(file)))'))]
+EQUIV_CLOCKS_bin_partition := clk
+EQUIV_CLOCKS_setup_partition := clk
+EQUIV_CLOCKS_binner := clk, ring_clk
+EQUIV_BOXES_bin_partition := sram_1r1w_128x64_mask
+EQUIV_BOXES_setup_partition := sram_1r1w_64x64
+EQUIV_BOXES_binner := sram_1r1w_64x64_wide bin_partition setup_partition
+equiv_views = $(foreach box,$(EQUIV_BOXES_$(call level_of,$(1))),$(if $(filter bin_partition,$(box)),build/bin_partition/abstract/bin_partition_ss.lib,$(if \
+	$(filter setup_partition,$(box)),build/setup_partition-$(call variant_of,$(1))/abstract/setup_partition_ss.lib,macros/$(box)_ss.lib)))
+
+# the synthesis stages guide the checker from the RTL through the synthesized netlist to the stitched one.
+# registers are free (the RTL's unread packet bits have no flop), and where the RTL leaves a value open (an x)
+# that value may be anything.
+# the control rule is off because it reads the scan multiplexer's SI input as a pulse on the data of registers
+# behind clock gates, though scan_en = 0 masks it. The timer checks those paths.
+# the checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder behind build.
+define equiv_design
+build/$(1)/equiv.log: folder = $$(realpath build)/$(1)/equiv
+build/$(1)/equiv.log: build/$(1)/5_stitch.v build/synth/$(2)/1_synth.v $$(RTL) $$(MACRO_VIEWS)
+	rm -rf $$(folder)
+	mkdir -p $$(folder)/in
+	$$(PIN) $$(SYNTH) ref --top $(2) $$(SLOW_LIBS:%=--lib %) \
+		$$(EQUIV_BOXES_$(2):%=--blackbox %) --remove-port scan_out --findings $$(folder)/in/ref.found \
+		-o $$(folder)/in/ref.v -y rtl -y macros rtl/binner_pkg.sv rtl/$(2).sv \
+		> $$(folder)/ref.log 2>&1 || { tail -20 $$(folder)/ref.log; exit 1; }
+	perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/^(\s*)output(\s*(\[[^]]*\]\s*)?scan_out\s*;)/$$$$1wire$$$$2/m; s/^\s*TAPCELL_\w+\s+\S+\s*\(\);\n//mg' \
+		build/$(1)/5_stitch.v > $$(folder)/in/net.v
+	cp -r build/synth/$(2)/synth_stages $$(folder)/in/stages
+	printf '%s\n' \
+		"input_paths: ['in/ref.v', 'in/net.v']" \
+		"verilog_design1_top: $(2)" \
+		"verilog_design2_top: $(2)" \
+		"liberty_files: $$(call quoted_list,$$(SLOW_LIBS) $$(call equiv_views,$(1)))" \
+		"hints: ['in/stages']" \
+		"mode: replace" \
+		"coarse_cells: true" \
+		"control_rule: off" \
+		"clock: [$$(EQUIV_CLOCKS_$(2))]" \
+		"constants: {scan_en: 0}" \
+		"threads: $$(THREADS)" \
+		"budget_wall_s: 3600" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" \
+		> $$(folder)/job.yaml
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$(folder)/in/ref.found; then \
+		echo "golden_x: dont_care"; \
+	else \
+		echo "golden_x: free"; \
+	fi >> $$(folder)/job.yaml
+	cd $$(folder) && $$(PIN) $$(EQUIV) --config job.yaml > run.log 2>&1; \
+		status=$$$$?; grep -h "Verdict" run.log; exit $$$$status
+	cp $$(folder)/run.log $$@
+endef
+$(foreach design,$(SYNTH_DESIGNS),$(eval $(call equiv_design,$(design),$(call level_of,$(design)))))
+
+.PHONY: equiv
+equiv-%: build/%/equiv.log ;
+equiv: equiv-bin_partition
