@@ -81,7 +81,15 @@ module bin_record_queue
 
   entry_t head;
 
-  assign head = entries[read_pointer];
+  // an explicit select, since a depth that is not a power of two leaves pointer codes with no entry
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        head = entries[i];
+      end
+    end
+  end
   assign head_valid = count != '0;
   assign head_end = head.end_marker;
   assign head_last = head.last;

@@ -50,6 +50,7 @@ module binner
 
   // resets
   logic core_reset;
+  logic report_enable;
   logic [4:0] partition_rst_n;
   logic ring_reset;
 
@@ -61,6 +62,7 @@ module binner
     .core_reset(core_reset),
     .partition_rst_n(partition_rst_n),
     .cp_ready(cp_ready),
+    .report_enable(report_enable),
     .ring_reset(ring_reset)
   );
 
@@ -330,7 +332,7 @@ module binner
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
-    .cp_ready(cp_ready),
+    .report_enable(report_enable),
     .ring_base(ring_base),
     .ring_size(ring_size),
     .ring_restart(ring_restart),

@@ -4,7 +4,7 @@ module top_axi_master
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          scan_en,
-  input  logic                          cp_ready,
+  input  logic                          report_enable,
 
   // ring registers
   input  logic [23:0]                   ring_base,
@@ -273,7 +273,7 @@ module top_axi_master
     end
   end
 
-  // batch done, shown only while cp_ready is high
+  // batch done, registered at the port and only while cp_ready is high
   logic done_valid;
   logic done_error;
   logic [BATCH_NUMBER_WIDTH-1:0] done_batch;
@@ -284,14 +284,14 @@ module top_axi_master
       done_error <= 1'b0;
       done_batch <= '0;
     end else begin
-      done_valid <= batch_done;
-      done_error <= batch_done && (batch_error || response_bad);
-      done_batch <= batch_done ? batches_reported : '0;
+      done_valid <= batch_done && report_enable;
+      done_error <= batch_done && report_enable && (batch_error || response_bad);
+      done_batch <= batch_done && report_enable ? batches_reported : '0;
     end
   end
 
-  assign cp_done_valid = done_valid && cp_ready;
-  assign cp_done_error = done_error && cp_ready;
-  assign cp_done_batch = cp_ready ? done_batch : '0;
+  assign cp_done_valid = done_valid;
+  assign cp_done_error = done_error;
+  assign cp_done_batch = done_batch;
 
 endmodule

@@ -6,6 +6,7 @@ module top_reset (
   output logic       core_reset,
   output logic [4:0] partition_rst_n,
   output logic       cp_ready,
+  output logic       report_enable,
   output logic       ring_reset
 );
 
@@ -24,14 +25,21 @@ module top_reset (
     .q(ring_rst_sync_n)
   );
 
-  // one stage for the top and one for each partition, all of the same depth
+  logic reset_early;
+
+  // two stages for the top's logic and one for each partition, whose own input register makes the second
   always_ff @(posedge clk) begin
-    core_reset <= !core_rst_sync_n;
+    reset_early <= !core_rst_sync_n;
+    core_reset <= reset_early;
     partition_rst_n <= {5{core_rst_sync_n}};
   end
 
-  // falls with the synchronizer, one cycle before core_reset rises
-  assign cp_ready = core_rst_sync_n && !core_reset;
+  // cp_ready is a register that falls one cycle before core_reset rises and rises once it has fallen
+  assign report_enable = core_rst_sync_n && !reset_early;
+
+  always_ff @(posedge clk) begin
+    cp_ready <= report_enable;
+  end
 
   assign ring_reset = !ring_rst_sync_n;
 
