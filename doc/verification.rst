@@ -1,0 +1,304 @@
+Verification
+============
+
+The binner is verified at its top level by one self-checking testbench, ``binner_tb`` in ``tb/``,
+which is written from the binner interface document alone. It instantiates ``binner`` once as
+``dut`` with its default parameters and sees only its ports. Expected beats and batch-done
+reports come from the reference model's case files in ``tests/cases/`` (see the reference model
+and test cases document). Everything else that the interface document defines is checked by the
+testbench's own models and assertions.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``binner_tb``
+     - Clocks, resets, the run sequences and the watchdog. ``clk`` takes its period from the
+       plusarg ``+period_ns`` (0.943 ns by default) and ``ring_clk`` runs at 5 ns.
+   * - ``triangle_source``
+     - Offers a case's triangle words on ``tri_*``, with random gaps, junk on ``tri_data`` between
+       words and, where asked, junk in the reserved bits. Records the cycle of each transfer.
+   * - ``axi_slave``
+     - AXI4 write slave with a sparse memory that holds only the bytes written. Random stalls on
+       ``axi_awready`` and ``axi_wready``, random response delays, chosen SLVERR and DECERR
+       responses, and a silent mode in which it answers nothing.
+   * - ``command_processor``
+     - Takes ``cp_done_*`` and returns the lines of each reported batch, taken from its end word,
+       after a programmable delay and in groups of random size. Credits can be held back.
+   * - ``ring_controller``
+     - Register ring controller with one request outstanding. Builds request packets, sends
+       packets for other nodes, and checks every packet on ``ring_out``: passed packets one cycle
+       later and in order, and exactly one response to each request that the node took.
+   * - ``scoreboard``
+     - Pairs beats with their burst address, compares every beat and every batch-done with the
+       case, and parses the written words against the batch layout.
+   * - ``protocol_checker``
+     - Assertions on the AXI, triangle and sideband ports, the credit count and the core reset.
+   * - ``bench_pkg``
+     - Register addresses, status codes and the failure routine.
+
+The clock-gate cell ``ICGx1_ASAP7_75t_R`` has a model in ``tb/cells/icg_model.v`` that only the
+project's own simulator targets add. The sign-off supplies its own models of kit cells, so the
+bench's file list in ``design.json`` leaves it out.
+
+A run passes when its last line is ``BENCH PASS``. A failure prints ``BENCH FAIL`` with its reason,
+the cycle and the port values where they matter, and ends the run with ``$fatal``. A case file
+that is missing or shorter than its counts fails the run. The watchdog ends a run after 150 us of
+simulated time (``+watchdog_us`` changes it), and a case that makes no progress for 20,000
+cycles fails on its own.
+
+Every run starts with both resets low from time 0, and no output is judged before the first reset
+has ended, so a run may start from random register values.
+
+Running
+-------
+
+``tools/bench.mk`` holds the simulator command lines. ``make bench`` builds the testbench in
+Verilator as the sign-off does (``--binary --timing``, from the project's root) and runs every
+run with ``+period_ns=0.943`` appended. ``make bench-poppy`` runs the same list in the
+four-state simulator. Logs are written to ``build/bench/``.
+
+The runs for the sign-off configuration are these plusargs entries:
+
+.. code-block:: text
+
+   +test=workload
+   +test=directed
+   +test=directed_cw
+   +test=fullscreen
+   +test=random
+   +test=short_batches
+   +test=errors
+   +test=ring
+   +test=reset_core
+   +test=reset_ring
+   +test=reset_min +verilator+rand+reset+2 +verilator+seed+7
+
+The bench build keeps X values random (``--x-initial unique``), so the last entry starts
+``reset_min`` from random register and memory contents. The four-state simulator gets the same
+start from ``--two-state=random:7 --two-state-module binner``. All runs together take about
+10 seconds in Verilator.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Case ``workload``: 1,024 one-row triangles in batches of 64, then 1,024 in batches of 16,
+       with the slave always ready, credits returned at once and no gaps. Every beat, batch-done
+       and the memory image are compared. Prints each phase's rate and ``FIGURE
+       triangles_per_kcycle``, the lower of the two, counted between the transfers of the
+       triangles one eighth into and one eighth before the end of each phase. Fails below 1,000.
+       Its activity is the power workload.
+   * - ``directed``
+     - Case ``directed`` beat by beat, with triangles offered in sparse gaps. CONTROL.enable is
+       cleared after a third of the triangles: ``tri_ready`` must stay low, and every batch closed
+       by a taken triangle must still be written and reported before the intake is enabled again.
+   * - ``directed_cw``
+     - Case ``directed_cw`` (``front_cw`` and ``cull_back`` set) beat by beat.
+   * - ``fullscreen``
+     - Case ``fullscreen``: the largest batches at the minimum ring of 65 lines, with credits
+       returned 20 to 300 cycles after each report. The case must wrap the ring and credits must
+       run short at least once. A credit deadlock ends in the progress check.
+   * - ``random``
+     - Case ``random`` with random ``axi_awready`` and ``axi_wready`` stalls, response delays up to
+       30 cycles, credits up to 1,500 cycles late in groups of 1 to 7 lines and held back for
+       3,000 of every 4,500 cycles, random ``tri_valid`` gaps and junk in the reserved bits. The
+       memory image and the batch-done sequence must match. Credits must run short, and a credit
+       must arrive in the cycle of a burst address at least once.
+   * - ``short_batches``
+     - Case ``short_batches`` (the buffer hand-off case) with stalls of up to 120 cycles on both
+       AXI channels, so that the record path backs up and later batches wait for their buffers.
+       Memory and batch-done sequence must match.
+   * - ``errors``
+     - Case ``directed`` with SLVERR on the first and last bursts and on the first line of a
+       two-line batch, and DECERR on its second line and on one more burst. ``cp_done_error`` must
+       be set for exactly the batches whose lines got an error, STATUS bit 16 must be set, and all
+       beats, reports, credits and other STATUS bits must be unchanged.
+   * - ``ring``
+     - Every register's reset value and access, ADDRESS for six unused addresses and for writes to
+       the read-only registers, VALUE for RING_SIZE of 0, 64, 65536 and 2^32 - 1 and for
+       RING_BASE and RING_SIZE written while enabled, CONTROL bits 31:3 ignored, RING_BASE bits
+       7:0 read as 0, CREDITS set by a RING_SIZE write, a credit beyond the ring size held at it
+       with STATUS bit 17 set, BUSY for a read and a write sent while a core access is served
+       (the write leaves SCRATCH unchanged), packets for other nodes with hop counts 1 to 7 and
+       responses passed in order, an answer that waits for the first cycle without a passed
+       packet, and the registers during and after a core reset.
+   * - ``reset_core``
+     - Case ``directed`` cut by a core reset in the middle of a burst (beat 6 of 16) and again
+       while credits are being returned. During each reset no triangle, credit or batch-done is
+       taken or given, every started burst is finished with zero-strobe beats and its responses
+       collected, and ring-domain registers answer while core registers answer RESET. A triangle,
+       a credit and a ring read wait on the ports in the first cycle after each reset. After the
+       second reset the case is programmed again and must run whole, beat for beat, so a replayed
+       burst or batch fails.
+   * - ``reset_ring``
+     - Case ``random`` with three ring resets: during a core register read, during a core
+       register write, and during a stream of passed packets. No packet may leave while
+       ``ring_rst_n`` is low or in the 3 cycles after, packets of those cycles are dropped, a
+       read in the 4th cycle is served, the abandoned access gets no response, and the core keeps
+       its registers and bins the case to the end.
+   * - ``reset_min``
+     - From random register values: a power-up with both resets at their minimum (300 and 8
+       cycles) and a slave that never answers, after which the master must be idle and a case
+       must run clean; a ring reset alone and a core reset alone in traffic, both together, a
+       core reset started in each ``clk`` cycle of a ring-to-core transfer (once for a write of
+       CONTROL and once for a read of RING_BASE), and a ring reset started in each ``ring_clk``
+       cycle of a transfer. Each access gets exactly one response, OKAY (with the right data) or
+       RESET, and no write is performed after the reset that cut it.
+
+Assertions
+----------
+
+These hold in every run from the first completed core reset on. Edge n of a reset is the n-th
+rising edge of its clock that samples the reset low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``address_held``, ``data_held``
+     - A valid stays high with its payload unchanged until its ready.
+   * - ``burst_shape``, ``burst_aligned``
+     - ``axi_awlen`` 15, ``axi_awsize`` 4, ``axi_awburst`` 1, address a multiple of 256.
+   * - ``last_on_sixteenth_beat``
+     - ``axi_wlast`` on every 16th beat and only there, counted across resets.
+   * - ``at_most_eight_outstanding``
+     - At most 8 accepted burst addresses await their responses.
+   * - ``address_has_credit``
+     - Every burst address is covered by a free line, counting RING_SIZE at a reset or a ring
+       placement write, one line for each address and every credit taken, held at RING_SIZE.
+   * - ``response_ready``, ``response_ready_in_drain``
+     - ``axi_bready`` high from 16 cycles after ``rst_n`` rises, and during a reset while any
+       burst awaits its response.
+   * - ``no_triangle_in_reset``, ``no_credit_in_reset``
+     - ``tri_ready`` and ``cp_ready`` low from edge 5 of a core reset.
+   * - ``no_triangle_while_disabled``
+     - ``tri_ready`` low while CONTROL.enable is 0.
+   * - ``credit_ready_after_reset``
+     - ``cp_ready`` high from the 9th edge after ``rst_n`` rises.
+   * - ``no_done_in_reset``, ``done_fields_idle``
+     - ``cp_done_valid`` low from edge 6 of a core reset, and ``cp_done_batch`` and
+       ``cp_done_error`` 0 outside done cycles.
+   * - ``no_address_in_drain``, ``zero_strobes_in_drain``
+     - From edge 7 of a core reset no new burst address, and every beat has zero strobes.
+   * - ``bursts_finished_in_drain``, ``master_idle_after_reset``
+     - When ``rst_n`` rises after at least 300 cycles, every started burst has 16 beats and a
+       response, and ``axi_awvalid`` and ``axi_wvalid`` are low.
+   * - ``controls_known``, ``payloads_known``
+     - No control output, and no payload under a high valid, is unknown (four-state runs).
+   * - ``done_in_order``, ``done_after_end_word``, ``done_after_all_responses``
+     - Batch-done reports in batch order, each after its end word was written and all its
+       lines' responses arrived.
+   * - ``done_error_from_responses``, ``done_error_as_injected``
+     - ``cp_done_error`` is the OR of the batch's responses and matches the injected errors.
+   * - ``response_hops``, ``write_response_data``, ``refused_read_data``
+     - A response has hop count 0, a write response carries the write data, and a refused read
+       returns 0.
+   * - ``throughput_goal``
+     - ``workload`` reaches 1,000 triangles per 1,000 cycles.
+
+The scoreboard also parses every written word: header fields, unused ID fields at 0, records in
+increasing bin order, run records with maximal runs inside the batch's count, raw records only for
+masks of more than four runs, the end word's words and lines fields, strobes of FFFF, 00FF or
+0000 only, and zero data and strobes past the end word.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Finding
+     - Covered by
+   * - R1
+     - ``workload``: ``throughput_goal`` for batches of 64 and of 16. ``short_batches`` and
+       ``workload``: every record compared and no run past the batch's count, so no word of a
+       batch is written before its coder has read it.
+   * - R2
+     - ``directed``, ``short_batches``: each short batch's last line is compared beat by beat,
+       including its zero-strobe beats, and every batch-done must arrive with no later triangle.
+   * - R3
+     - ``ring``: VALUE for RING_SIZE below 65. ``fullscreen``: 65-line batches at 65 lines, with
+       credits short and the progress check.
+   * - R4
+     - ``directed``, ``random``: triangles wholly off each of the four sides and straddling each
+       edge, compared with the model.
+   * - R5
+     - ``directed``, ``directed_cw``, ``random``: boxes starting in every column modulo 4,
+       compared with the model.
+   * - R6
+     - ``reset_min``: a core reset in each ``clk`` cycle and a ring reset in each ``ring_clk``
+       cycle of one transfer, with exactly one response and no replayed write. ``reset_ring``: the
+       access cut by a ring reset gets no response and is not repeated.
+   * - R7
+     - ``reset_core``: ``zero_strobes_in_drain``, ``bursts_finished_in_drain``,
+       ``no_address_in_drain``, ``no_triangle_in_reset``, ``no_credit_in_reset``,
+       ``address_has_credit`` and the whole case after the reset.
+   * - R8 to R12
+     - Not shown by the testbench: scan, floorplan, channel width, utilization and routing are
+       covered by their own checks.
+
+Readings of the interface document
+----------------------------------
+
+Where the interface document leaves a choice, the testbench takes these readings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Question
+     - Reading
+   * - When does "no later than the fourth ``clk`` edge after ``rst_n`` falls" take effect?
+     - ``tri_ready`` and ``cp_ready`` may change at edge 4, so they are checked low from edge 5.
+       ``cp_done_valid`` is checked from edge 6, one cycle after the logic is reset.
+   * - When has the core reset reached the AXI master?
+     - By edge 6 (the 6 synchronizer and register stages), so new addresses and beats with
+       strobes are refused from edge 7.
+   * - Which bursts count toward the 8 that await their responses?
+     - Every burst whose address was accepted and whose response has not arrived.
+   * - What does a write response carry when the write is refused?
+     - The write data, whatever the status. A refused read carries 0.
+   * - Do bits outside the listed fields read as 0?
+     - Yes, for every register (CORE_STATE bits 31:1, CONTROL bits 31:3, RING_SIZE and CREDITS
+       bits 31:16, STATUS bits 31:18).
+   * - "While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and packets are dropped."
+     - From the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` low, packets on
+       ``ring_in`` are dropped. ``ring_out`` may still show, at that edge, the packet that the node
+       took before the reset, and must be quiet from the second edge.
+   * - "For 3 ``ring_clk`` cycles after it rises."
+     - Packets sampled at the first three rising edges after the rise are dropped, and a request
+       at the fourth is served.
+   * - What may a read in the first cycle after a core reset return?
+     - RESET, or OKAY with the reset value, since the ring node sees the core leave reset 3
+       ``ring_clk`` cycles late.
+   * - Does a credit offered during a core reset count once ``cp_ready`` rises?
+     - Yes, the command processor holds it until it is taken, and in the testbench it then
+       exceeds RING_SIZE and sets STATUS bit 17.
+   * - When is an answer ready to leave, for "the first cycle in which the node is not passing
+       another packet"?
+     - A core register read sent in front of 40 passed packets must leave in the cycle right
+       after the last of them.
+
+Not checked
+-----------
+
+The batch number's wrap from 65535 to 0 needs 65,536 batches and is not run. The restart of
+``line_index`` by a RING_BASE or RING_SIZE write is checked only at programming before a case.
+The rate of four bin writes per partition per cycle for larger triangles is not measured, and
+``tri_ready`` falling on a full triangle FIFO is only exercised, not counted. Scan is left to the
+scan shift simulation.
