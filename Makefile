@@ -5,6 +5,8 @@ export THREADS
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/bench.mk
+include macros/views.mk
 
 ifndef pnr_stage
 $(error tools/tools.mk gives no pnr_stage command for the layout scripts)

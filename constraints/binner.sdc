@@ -80,8 +80,9 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[22]}]
 
 # asynchronous resets
 # both resets are asynchronous at the pins and only feed a synchronizer in their own domain, so they get a delay bound and no hold check
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs
 
 # crossings in the ring node
 # requests and acknowledges cross through synchronizers, and their data is held until the far side answers,

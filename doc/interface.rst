@@ -554,12 +554,16 @@ response of a burst within 200 cycles of its last beat for the drain to be compl
 answers every access to a core register with RESET while the core is in reset, and keeps serving
 the ring-domain registers. ``cp_ready`` rises within 8 cycles after ``rst_n`` rises.
 
-**Ring reset alone.** The ring node's ring side and its registers return to reset. While
-``ring_rst_n`` is low and for 3 ``ring_clk`` cycles after it rises, ``ring_out_valid`` is 0 and
-packets that arrive are dropped, neither passed on nor answered. The core keeps running with its
-register values. A core register access that was in flight is performed at most once, and its
-response is lost with the node's state; the ring controller, which shares ``ring_rst_n``,
-abandons it.
+**Ring reset alone.** ``ring_rst_n`` is synchronized, so the ring node acts on it two
+``ring_clk`` edges late. Packets sampled at the first two edges at which ``ring_rst_n`` is low are
+still handled as usual. From the third such edge the node's ring side and its registers are in
+reset, ``ring_out_valid`` is 0 after that edge, and packets that arrive are dropped, neither passed
+on nor answered. After ``ring_rst_n`` rises, packets sampled at the first five edges at which it is
+high are dropped too, while the handshake's synchronizers settle, and packets from the sixth edge
+on are served. The core keeps running with its register values. A core register access that was in
+flight is performed at most once. Its response is sent only if the acknowledge came before the
+reset acted, and is otherwise lost with the node's state; the ring controller, which shares
+``ring_rst_n``, abandons it.
 
 **Access in flight at a core reset.** The handshake between the clocks completes every access
 once. A core reset during an access gives the response RESET, except that an access that the core

@@ -167,8 +167,42 @@ proc macro_instances {} {
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
   set channel [open $report]
-  set findings [lsearch -all -inline -regexp [split [read $channel] "\n"] {^Warning:}]
+  set lines [split [read $channel] "\n"]
   close $channel
+
+  # an endpoint fed only by an input that the SDC lists as asynchronous is bounded by its set_max_delay,
+  # which check_setup does not count, since the port has no input delay
+  set bounded {}
+  if {[info exists ::asynchronous_inputs]} {
+    set asynchronous [lmap port $::asynchronous_inputs {get_full_name $port}]
+    foreach line $lines {
+      set pin [string trim $line]
+      if {![regexp {^\S+/\S+$} $pin] || [catch {get_pins $pin} endpoint] || $endpoint eq ""} {
+        continue
+      }
+      set starts [lmap start [all_fanin -to $endpoint -startpoints_only] {get_full_name $start}]
+      if {[llength $starts] > 0 && [llength [lmap start $starts {expr {$start in $asynchronous ? [continue] : $start}}]] == 0} {
+        lappend bounded $pin
+      }
+    }
+  }
+
+  set findings {}
+  set unconstrained 0
+  foreach line $lines {
+    set pin [string trim $line]
+    if {[regexp {^Warning: There are (\d+) unconstrained endpoints} $line -> count]} {
+      set unconstrained $count
+    } elseif {[regexp {^Warning:} $line]} {
+      lappend findings $line
+    }
+  }
+  if {$unconstrained > [llength $bounded]} {
+    lappend findings "[expr {$unconstrained - [llength $bounded]}] unconstrained endpoints"
+  }
+  if {[llength $bounded] > 0} {
+    puts "bounded by set_max_delay from asynchronous inputs: [join $bounded {, }]"
+  }
   if {$findings ne ""} {
     puts [join $findings "\n"]
     error "constraints leave paths untimed, see $report"
