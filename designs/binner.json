@@ -26,6 +26,7 @@
     "rtl/top_record_queue.sv",
     "rtl/top_merge.sv",
     "rtl/top_header.sv",
+    "rtl/top_beat_slice.sv",
     "rtl/top_packer.sv",
     "rtl/top_axi_master.sv",
     "rtl/top_registers.sv",

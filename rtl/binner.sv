@@ -210,7 +210,12 @@ module binner
   );
 
   // batch header
-  logic [BATCH_NUMBER_WIDTH-1:0] batch_number;
+  logic id_valid;
+  logic [AXI_DATA_WIDTH-1:0] id_data;
+  logic id_last;
+  logic id_half;
+  logic id_take;
+  logic id_taken;
   logic header_valid;
   logic [AXI_DATA_WIDTH-1:0] header_data;
   logic header_last;
@@ -225,12 +230,28 @@ module binner
     .prim_id(prim_id),
     .prim_last(prim_last),
     .prim_credit(prim_credit),
-    .batch_number(batch_number),
-    .beat_valid(header_valid),
-    .beat_data(header_data),
-    .beat_last(header_last),
-    .beat_half(header_half),
-    .beat_take(header_take)
+    .beat_valid(id_valid),
+    .beat_data(id_data),
+    .beat_last(id_last),
+    .beat_half(id_half),
+    .beat_take(id_taken)
+  );
+
+  assign id_taken = id_valid && id_take;
+
+  // the ID slots' read runs across the channels, so its beats are registered before the packer
+  top_beat_slice #(
+    .WIDTH(AXI_DATA_WIDTH + 2)
+  ) u_header_slice (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .in_valid(id_valid),
+    .in_data({id_last, id_half, id_data}),
+    .in_take(id_take),
+    .out_valid(header_valid),
+    .out_data({header_last, header_half, header_data}),
+    .out_take(header_take)
   );
 
   // packer and staging
@@ -256,7 +277,6 @@ module binner
     .header_last(header_last),
     .header_half(header_half),
     .header_take(header_take),
-    .batch_number(batch_number),
     .merge_valid(merge_valid),
     .merge_end(merge_end),
     .merge_word(merge_word),

@@ -60,6 +60,7 @@ module setup_pipeline
   logic [PRIM_ID_WIDTH-1:0]        s2_id;
   logic [POSITION_WIDTH-1:0]       s2_position;
   logic                            s2_close;
+  logic [BIN_COORD_WIDTH-1:0]      s2_row_start;
 
   logic signed [DIFF_WIDTH-1:0]    s3_a [3];
   logic signed [DIFF_WIDTH-1:0]    s3_b [3];
@@ -73,12 +74,13 @@ module setup_pipeline
   logic [PRIM_ID_WIDTH-1:0]        s3_id;
   logic [POSITION_WIDTH-1:0]       s3_position;
   logic                            s3_close;
+  logic signed [ROW_LOW_WIDTH-1:0]  s3_row_low [3];
+  logic signed [ROW_HIGH_WIDTH-1:0] s3_row_high [3];
 
   logic signed [DIFF_WIDTH-1:0]     s4_a [3];
   logic signed [DIFF_WIDTH-1:0]     s4_b [3];
   logic signed [CROSS_WIDTH-1:0]    s4_c [3];
-  logic signed [ROW_LOW_WIDTH-1:0]  s4_row_low [3];
-  logic signed [ROW_HIGH_WIDTH-1:0] s4_row_high [3];
+  logic signed [ROW_WIDTH-1:0]      s4_row_product [3];
   logic                             s4_outside;
   logic [BIN_COORD_WIDTH-1:0]       s4_xmin;
   logic [BIN_COORD_WIDTH-1:0]       s4_xmax;
@@ -194,16 +196,20 @@ module setup_pipeline
     s2_xmax <= column_high;
     s2_ymin <= row_low;
     s2_ymax <= row_high;
+    s2_row_start <= row_low < 0 ? '0 : row_low[BIN_COORD_WIDTH-1:0];
     s2_id <= s1_id;
     s2_position <= s1_position;
     s2_close <= s1_close;
   end
 
-  // stage 3: products, clipped box
+  // stage 3: products, clipped box, partial products of B x ymin
+  // ymin is clipped a stage early for the multiply, since a triangle whose box starts below row 31 is empty anyway
   for (genvar k = 0; k < 3; k++) begin : g_stage3
     always_ff @(posedge stage_clk[3]) begin
       s3_a[k] <= s2_a[k];
       s3_b[k] <= s2_b[k];
+      s3_row_low[k] <= ROW_LOW_WIDTH'(s2_b[k]) * $signed({1'b0, s2_row_start[2:0]});
+      s3_row_high[k] <= ROW_HIGH_WIDTH'(s2_b[k]) * $signed({1'b0, s2_row_start[4:3]});
       s3_p[k] <= (PRODUCT_WIDTH'(s2_p_high[k]) <<< SPLIT) + PRODUCT_WIDTH'(s2_p_low[k]);
       s3_q[k] <= (PRODUCT_WIDTH'(s2_q_high[k]) <<< SPLIT) + PRODUCT_WIDTH'(s2_q_low[k]);
     end
@@ -220,14 +226,13 @@ module setup_pipeline
     s3_close <= s2_close;
   end
 
-  // stage 4: edge constants, partial products of B x ymin
+  // stage 4: edge constants, B x ymin
   for (genvar k = 0; k < 3; k++) begin : g_stage4
     always_ff @(posedge stage_clk[4]) begin
       s4_a[k] <= s3_a[k];
       s4_b[k] <= s3_b[k];
       s4_c[k] <= CROSS_WIDTH'(s3_p[k]) - CROSS_WIDTH'(s3_q[k]);
-      s4_row_low[k] <= ROW_LOW_WIDTH'(s3_b[k]) * $signed({1'b0, s3_ymin[2:0]});
-      s4_row_high[k] <= ROW_HIGH_WIDTH'(s3_b[k]) * $signed({1'b0, s3_ymin[4:3]});
+      s4_row_product[k] <= (ROW_WIDTH'(s3_row_high[k]) <<< 3) + ROW_WIDTH'(s3_row_low[k]);
     end
   end
 
@@ -251,7 +256,7 @@ module setup_pipeline
     logic signed [ROW_WIDTH-1:0] a_negative;
     logic signed [ROW_WIDTH-1:0] b_negative;
 
-    assign row_product = (ROW_WIDTH'(s4_row_high[k]) <<< 3) + ROW_WIDTH'(s4_row_low[k]);
+    assign row_product = s4_row_product[k];
     assign a_positive = (s4_a[k] > 0) ? ROW_WIDTH'(s4_a[k]) : '0;
     assign b_positive = (s4_b[k] > 0) ? ROW_WIDTH'(s4_b[k]) : '0;
     assign a_negative = (s4_a[k] < 0) ? ROW_WIDTH'(s4_a[k]) : '0;

@@ -12,7 +12,6 @@ module top_header
   output logic                          prim_credit,
 
   // header and ID words, one beat a cycle
-  input  logic [BATCH_NUMBER_WIDTH-1:0] batch_number,
   output logic                          beat_valid,
   output logic [2*REC_WIDTH-1:0]        beat_data,
   output logic                          beat_last,
@@ -219,6 +218,17 @@ module top_header
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_id[lane] = lanes_left > (COUNT_WIDTH+1)'(lane) ? bank_id[window_lane + LANE_WIDTH'(lane)] : '0;
+    end
+  end
+
+  // the header's own batch count, so that a header can run ahead of the packer's end word
+  logic [BATCH_NUMBER_WIDTH-1:0] batch_number;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_number <= '0;
+    end else if (length_pop) begin
+      batch_number <= batch_number + 1'b1;
     end
   end
 

@@ -10,7 +10,6 @@ module top_packer
   input  logic                          header_last,
   input  logic                          header_half,
   output logic                          header_take,
-  output logic [BATCH_NUMBER_WIDTH-1:0] batch_number,
 
   // merged records
   input  logic                          merge_valid,
@@ -35,6 +34,7 @@ module top_packer
 
   localparam int WORD_COUNT_WIDTH = 12;
 
+  logic [BATCH_NUMBER_WIDTH-1:0] batch_number;
   logic records_phase;
   logic residual_valid;
   logic [REC_WIDTH-1:0] residual;
