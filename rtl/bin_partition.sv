@@ -1,7 +1,7 @@
 module bin_partition
   import binner_pkg::*;
 #(
-  parameter int BINS_PER_CYCLE = 8
+  parameter int BINS_PER_CYCLE = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
