@@ -577,7 +577,15 @@ module binner_tb;
     slave.longest_stall = 120;
     processor.delay_max = 100;
     program_case();
+
+    // the fabric takes no address for 2,000 cycles while one-triangle batches arrive, so the header's ID
+    // slots fill and the intake must stop before an ID is lost
+    slave.address_hold = 2000;
     start_case();
+    clocks(2000);
+    if (source.accepted >= case_triangles) bench_fail("every triangle was taken while no burst could be written");
+    $display("%0d of %0d triangles taken while the address channel was held for 2000 cycles", source.accepted,
+             case_triangles);
     finish_case();
     check_quiet(200);
     check_registers_after_case(1'b0);
