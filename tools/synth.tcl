@@ -49,6 +49,9 @@ set_layout_estimate -figures {leak_price 0.12}
 
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
+# a late derate 5% over the layout's leaves room for the wires and repair that placement adds
+set_timing_derate -late 1.10
+
 # instantiated clock gates stay, the always-enabled ones too
 set_dont_touch [get_cells -hierarchical *u_icg]
 
