@@ -62,7 +62,10 @@ set_output_delay {*}$ring_edge -max 2250 [get_ports {ring_out_valid ring_out_dat
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # scan, north
-# chain 22 shifts on ring_clk and the others on clk, and scan ports take a quarter of their clock's period in either mode
+# chain 22 shifts on ring_clk and the others on clk; scan_in takes a quarter of its clock's period in either mode.
+# scan_out gets a quarter in shift, and the whole period in func, where it shows only the last flop of a chain
+# and nothing outside reads it
+set scan_out_share [dict get {func 0.0 shift 0.25} $sdc_mode]
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 22} {incr chain} {
@@ -71,11 +74,11 @@ for {set chain 0} {$chain < 22} {incr chain} {
 }
 set_input_delay {*}$core_edge -max [expr {round(0.25 * $core_period)}] $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max [expr {round(0.25 * $core_period)}] $core_scan_out
+set_output_delay {*}$core_edge -max [expr {round($scan_out_share * $core_period)}] $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$ring_edge -max [expr {round(0.25 * $ring_period)}] [get_ports {scan_in[22]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[22]}]
-set_output_delay {*}$ring_edge -max [expr {round(0.25 * $ring_period)}] [get_ports {scan_out[22]}]
+set_output_delay {*}$ring_edge -max [expr {round($scan_out_share * $ring_period)}] [get_ports {scan_out[22]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[22]}]
 
 # asynchronous resets

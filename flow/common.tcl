@@ -180,7 +180,7 @@ proc check_constraints {report} {
       if {![regexp {^\S+/\S+$} $pin] || [catch {get_pins $pin} endpoint] || $endpoint eq ""} {
         continue
       }
-      set starts [lmap start [all_fanin -to $endpoint -startpoints_only] {get_full_name $start}]
+      set starts [lmap start [get_fanin -to $endpoint -startpoints_only] {get_full_name $start}]
       if {[llength $starts] > 0 && [llength [lmap start $starts {expr {$start in $asynchronous ? [continue] : $start}}]] == 0} {
         lappend bounded $pin
       }

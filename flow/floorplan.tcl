@@ -30,15 +30,21 @@ proc instances_of {master} {
   }
 }
 
-# outline
+# outline, sized from the placed cell area for 56% in the bin partition and 51% and 56% in the setup partition
+set bin_outline {141.966 77.22}
+set setup_widths {base 33.642 strip 30.618}
+set c1_widths {base 9.99 strip 8.1}
+set south_strip_height 9.99
+set middle_channel_height 8.1
+set setup_rows [expr {2 * [rows [lindex $bin_outline 1]] + [rows $middle_channel_height]}]
 switch $level {
   bin_partition {
-    set core_sites [sites 132.0]
-    set core_rows [rows 71.5]
+    set core_sites [sites [lindex $bin_outline 0]]
+    set core_rows [rows [lindex $bin_outline 1]]
   }
   setup_partition {
-    set core_sites [sites [dict get {base 40.8 strip 37.1} $variant]]
-    set core_rows [rows 151.0]
+    set core_sites [sites [dict get $setup_widths $variant]]
+    set core_rows $setup_rows
   }
   binner {
     lassign [master_size bin_partition] bin_width bin_height
@@ -47,17 +53,17 @@ switch $level {
     set bin_rows [rows $bin_height]
 
     # the base die is the sum of its columns; the strip cuts 2% of it, rounded up to whole sites
-    set base_sites [expr {[sites 40.8] + 2 * [sites 9.4] + 2 * $bin_sites}]
+    set base_sites [expr {[sites [dict get $setup_widths base]] + 2 * [sites [dict get $c1_widths base]] + 2 * $bin_sites}]
     set strip_cut [expr {int(ceil(0.02 * $base_sites))}]
     set core_sites [dict get [list base $base_sites strip [expr {$base_sites - $strip_cut}]] $variant]
-    set channel_c1 [expr {[sites [dict get {base 9.4 strip 8.0} $variant]] * $site_width}]
+    set channel_c1 [expr {[sites [dict get $c1_widths $variant]] * $site_width}]
     set channel_c2 [expr {($core_sites - [sites $setup_width] - 2 * $bin_sites) * $site_width - $channel_c1}]
 
-    set core_rows [rows 161.0]
-    set south_strip [expr {[rows 10.0] * $row_height}]
-    set middle_channel [expr {($core_rows - [rows 10.0] - 2 * $bin_rows) * $row_height}]
-    if {[rows $setup_height] != $core_rows - [rows 10.0]} {
-      error "setup partition is [format %.2f $setup_height] um tall, the floorplan wants [format %.2f [expr {($core_rows - [rows 10.0]) * $row_height}]]"
+    set core_rows [expr {[rows $south_strip_height] + 2 * $bin_rows + [rows $middle_channel_height]}]
+    set south_strip [expr {[rows $south_strip_height] * $row_height}]
+    set middle_channel [expr {[rows $middle_channel_height] * $row_height}]
+    if {[rows $setup_height] != $core_rows - [rows $south_strip_height]} {
+      error "setup partition is [format %.2f $setup_height] um tall, the floorplan wants [format %.2f [expr {($core_rows - [rows $south_strip_height]) * $row_height}]]"
     }
   }
 }
@@ -229,7 +235,7 @@ switch $level {
 
     # primitive IDs and static configuration on the south edge, toward the south strip,
     # within the strip revision's width so both revisions put them in the same place
-    place_on_edge [ports prim_* cfg_*] bottom M5 2.0 [expr {[sites 37.1] * $site_width - 2.0}]
+    place_on_edge [ports prim_* cfg_*] bottom M5 2.0 [expr {[sites [dict get $setup_widths strip]] * $site_width - 2.0}]
   }
   binner {
     # triangles enter at u_setup's own west pins, on the same tracks
@@ -252,8 +258,8 @@ switch $level {
     place_on_edge [ports cp_*] right M4 6.9 [expr {$south_strip - 0.4}]
 
     # clocks, resets and scan on the north edge where C1 of both revisions overlaps
-    set north_from [expr {[sites 40.8] * $site_width + 0.4}]
-    set north_to [expr {[sites 37.1] * $site_width + [sites 8.0] * $site_width - 0.4}]
+    set north_from [expr {[sites [dict get $setup_widths base]] * $site_width + 0.4}]
+    set north_to [expr {([sites [dict get $setup_widths strip]] + [sites [dict get $c1_widths strip]]) * $site_width - 0.4}]
     place_on_edge [ports clk ring_clk rst_n ring_rst_n scan_en scan_in*] top M5 $north_from $north_to
     place_on_edge [ports scan_out*] top M7 $north_from $north_to
   }

@@ -13,11 +13,11 @@ PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "plat
 
 # outline (um), utilization (%), keep-out around macros (x, y in um) and scan chains per level
 TARGETS = {
-    ("bin_partition", "base"): dict(outline=(132.0, 71.5), utilization=56.0, keepout=(2.16, 1.08), chains=4),
-    ("setup_partition", "base"): dict(outline=(40.8, 151.0), utilization=51.0, keepout=(2.16, 1.08), chains=4),
-    ("setup_partition", "strip"): dict(outline=(37.1, 151.0), utilization=56.0, keepout=(2.16, 1.08), chains=4),
-    ("binner", "base"): dict(outline=(323.6, 161.0), utilization=None, keepout=(0.54, 0.27), chains=3),
-    ("binner", "strip"): dict(outline=(317.1, 161.0), utilization=None, keepout=(0.54, 0.27), chains=3),
+    ("bin_partition", "base"): dict(outline=(141.966, 77.22), utilization=56.0, keepout=(2.16, 1.08), chains=4),
+    ("setup_partition", "base"): dict(outline=(33.642, 162.54), utilization=51.0, keepout=(2.16, 1.08), chains=4),
+    ("setup_partition", "strip"): dict(outline=(30.618, 162.54), utilization=56.0, keepout=(2.16, 1.08), chains=4),
+    ("binner", "base"): dict(outline=(337.554, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
+    ("binner", "strip"): dict(outline=(330.75, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
 }
 OUTLINE_TOLERANCE = 0.15
 UTILIZATION_TOLERANCE = 1.0
