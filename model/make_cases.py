@@ -347,6 +347,24 @@ def random_case():
             stream.add(random_vertices(rng), end=close and k == size - 1,
                        reserved=rng.randrange(8), primitive_id=rng.randrange(0x10000))
         total += size
+
+    # batches whose positions are dealt at random among a few bins of one row, so that masks take every
+    # shape of runs and raw records of several partitions meet in the merge
+    for _ in range(8):
+        row = rng.randrange(32)
+        columns = rng.sample(range(32), 6)
+        shapes = [cell(row, rng.choice(columns)) for _ in range(64)]
+        stream.batch(shapes)
+
+    # and in stretches of a few positions among three bins, which gives masks of three to five runs
+    for _ in range(8):
+        row = rng.randrange(32)
+        columns = rng.sample(range(32), 3)
+        shapes = []
+        while len(shapes) < 64:
+            column = rng.choice(columns)
+            shapes += [cell(row, column)] * rng.randint(1, 12)
+        stream.batch(shapes[:64])
     return Case("random", control, 0x7FFF0000, 67, stream.words)
 
 
