@@ -190,32 +190,56 @@ module top_header
   assign lanes_left = (COUNT_WIDTH+1)'(count) + (COUNT_WIDTH+1)'(4) - {beat, 3'b000};
   assign length_pop = beat_take && beat_last;
 
-  always_ff @(posedge clk) begin
+  logic [SLOT_WIDTH-1:0] window_next;
+
+  always_comb begin
     if (reset) begin
-      beat <= '0;
-      window <= SLOT_WIDTH'(-4);
+      window_next = SLOT_WIDTH'(-4);
     end else if (length_pop) begin
-      beat <= '0;
-      window <= window + SLOT_WIDTH'(count) - {beat[SLOT_WIDTH-4:0], 3'b000};
+      window_next = window + SLOT_WIDTH'(count) - {beat[SLOT_WIDTH-4:0], 3'b000};
     end else if (beat_take) begin
-      beat <= beat + 1'b1;
-      window <= window + SLOT_WIDTH'(LANES);
+      window_next = window + SLOT_WIDTH'(LANES);
+    end else begin
+      window_next = window;
     end
   end
 
-  // eight slots from any window: one row of each bank, then a rotation
+  always_ff @(posedge clk) begin
+    window <= window_next;
+    if (reset) begin
+      beat <= '0;
+    end else if (length_pop) begin
+      beat <= '0;
+    end else if (beat_take) begin
+      beat <= beat + 1'b1;
+    end
+  end
+
+  // eight slots from any window: one row of each bank, read a cycle ahead from the next window, then a rotation.
+  // The read is taken again every cycle, and a batch's length is found at least a cycle after its last ID is
+  // written, so the banks never show a slot older than its batch.
   logic [LANE_WIDTH-1:0] window_lane;
-  logic [SLOT_WIDTH-LANE_WIDTH-1:0] window_row;
+  logic [LANE_WIDTH-1:0] next_lane;
+  logic [SLOT_WIDTH-LANE_WIDTH-1:0] next_row;
+  logic [LANES-1:0][PRIM_ID_WIDTH-1:0] bank_read;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] bank_id;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] lane_id;
 
   assign window_lane = window[LANE_WIDTH-1:0];
-  assign window_row = window[SLOT_WIDTH-1:LANE_WIDTH];
+  assign next_lane = window_next[LANE_WIDTH-1:0];
+  assign next_row = window_next[SLOT_WIDTH-1:LANE_WIDTH];
 
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
-      bank_id[bank] = slot_id[{window_row + (LANE_WIDTH+1)'(LANE_WIDTH'(bank) < window_lane), LANE_WIDTH'(bank)}];
+      bank_read[bank] = slot_id[{next_row + (LANE_WIDTH+1)'(LANE_WIDTH'(bank) < next_lane), LANE_WIDTH'(bank)}];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_id <= bank_read;
+  end
+
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_id[lane] = lanes_left > (COUNT_WIDTH+1)'(lane) ? bank_id[window_lane + LANE_WIDTH'(lane)] : '0;
     end
