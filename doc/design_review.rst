@@ -23,7 +23,7 @@ carry, and the test or run that covers it. A cover marked planned has not run ye
      - high
      - Per-word hand-off: a write waits only while the coder has not passed its word, and coders
        skip clear words without spending a cycle.
-     - bench run ``workload`` (``FIGURE triangles_per_kcycle``, batches of 64 and 16)
+     - bench run ``workload`` (``FIGURE triangles_per_kcycle`` 1000 for batches of 64 and of 16)
    * - R2
      - A short last batch of a frame fills less than a burst, and a master that issues only
        whole bursts waits for data that only the next batch brings.
@@ -112,7 +112,8 @@ carry, and the test or run that covers it. A cover marked planned has not run ye
        the header logic loses them.
      - high
      - 128 ID slots in the header logic with a credit for each, held by the setup partition.
-     - bench run ``random`` with back-pressure
+     - bench run ``short_batches``, with the AXI address channel held for 2,000 cycles under
+       one-triangle batches
    * - S4
      - Padding with zero strobes leaves stale records of an earlier lap behind a batch's last
        record, and the reader cannot tell where the batch ends.

@@ -52,8 +52,10 @@ that is missing or shorter than its counts fails the run. The watchdog ends a ru
 simulated time (``+watchdog_us`` changes it), and a case that makes no progress for 20,000
 cycles fails on its own.
 
-Every run starts with both resets low from time 0, and no output is judged before the first reset
-has ended, so a run may start from random register values.
+Every run but ``reset_min`` holds ``rst_n`` high for eight cycles and then low for 320, so that a
+four-state simulator sees the reset begin and the AXI master's drain window count from a known
+value. ``reset_min`` holds both resets low from time 0, from random register values. No output is
+judged before the first reset has ended.
 
 Running
 -------
@@ -119,6 +121,8 @@ Runs
    * - ``short_batches``
      - Case ``short_batches`` (the buffer hand-off case) with stalls of up to 120 cycles on both
        AXI channels, so that the record path backs up and later batches wait for their buffers.
+       The address channel is held for the first 2,000 cycles while one-triangle batches arrive,
+       so the header's ID slots fill, and intake must stop before every triangle is taken.
        Memory and batch-done sequence must match.
    * - ``errors``
      - Case ``directed`` with SLVERR on the first and last bursts and on the first line of a
@@ -248,6 +252,20 @@ Review findings
      - ``reset_core``: ``zero_strobes_in_drain``, ``bursts_finished_in_drain``,
        ``no_address_in_drain``, ``no_triangle_in_reset``, ``no_credit_in_reset``,
        ``address_has_credit`` and the whole case after the reset.
+   * - S1
+     - ``reset_min``: power-up with ``rst_n`` low from time 0, random register values and an AXI
+       slave that never answers, after which a whole case must run.
+   * - S2
+     - ``short_batches``: one- and two-triangle batches behind batches that fill the banks.
+   * - S3
+     - ``short_batches``: the address channel held for 2,000 cycles under one-triangle batches.
+   * - S4
+     - ``directed``, ``fullscreen``, ``random``: the end word in every batch, with the ring
+       wrapping over earlier laps; the model's unit tests walk each batch back from the memory
+       image to its end word.
+   * - S5
+     - ``reset_min``: a core reset in each ``clk`` cycle of one register read and write; OKAY
+       with the right data or RESET, never a zeroed value with OKAY.
    * - R8 to R12
      - Not shown by the testbench: scan, floorplan, channel width, utilization and routing are
        covered by their own checks.
