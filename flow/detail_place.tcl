@@ -6,6 +6,7 @@ check_macros
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_check_placement.rpt
 check_macros
