@@ -37,7 +37,7 @@ tops: $(TOPS)
 # (or the command that runs it) changes, so touching a file does not redo a stage.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(PIN) $(PNR)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(PNR) threads $(THREADS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -121,3 +121,8 @@ $(BUILD_DIR)/synth/binner/1_synth.v: $(call abstract_views,bin_partition) $(call
 ci-flow: $(BUILD_DIR)/bin_partition/5_stitch.def bin_partition-check
 
 FORCE:
+
+# the test command of continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# continuous integration: every step runs, each is counted, and any failure fails the whole
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CPUS=${CPUS:-0-11}
+THREADS=${THREADS:-4}
+SIGNOFF_CORES=${SIGNOFF_CORES:-12}
+export CPUS THREADS
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-28s pass  %4d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-28s FAIL  %4d s\n' "$name" $((SECONDS - start))
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a step that must fail, to show that its check can
+step_fails() {
+  local name=$1
+  shift
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-28s FAIL  the check passed a bad input\n' "$name"
+  else
+    passed=$((passed + 1))
+    printf '%-28s pass  (rejected as it should be)\n' "$name"
+  fi
+}
+
+# specification, model and views
+step lock signoff lock
+step model_tests python3 model/test_model.py
+step model_cases python3 model/make_cases.py --check
+step sram_views make views-check
+
+# function on the RTL, for each level
+for level in binner setup_partition bin_partition; do
+  step "signoff_$level" taskset -c "$CPUS" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+    --out "build/signoff/ci-$level" -j "$SIGNOFF_CORES"
+done
+
+# the bin partition through global placement and scan stitching, its equivalence with the RTL, and the floorplan check
+step flow_bin_partition make ci-flow
+step equiv_bin_partition make equiv-bin_partition
+step scan_flush_bin_partition make scan-flush-bin_partition
+step_fails floorplan_check_bad python3 scripts/check_floorplan.py --level bin_partition --variant base \
+  tests/cases/floorplan_bin_partition_bad.def
+
+# constraints and taps of every level before routing
+step early_bin_partition taskset -c "$CPUS" signoff run signoff/bin_partition.toml \
+  --early build/bin_partition/5_stitch.def --out build/signoff/early-bin_partition -j "$SIGNOFF_CORES"
+step synth_setup_partition make build/setup_partition-base/1_synth.v
+step early_setup_partition taskset -c "$CPUS" signoff run signoff/setup_partition.toml \
+  --early build/setup_partition-base/1_synth.v --out build/signoff/early-setup_partition -j "$SIGNOFF_CORES"
+step synth_binner make build/binner-base/1_synth.v
+step early_binner taskset -c "$CPUS" signoff run signoff/binner.toml \
+  --early build/binner-base/1_synth.v --out build/signoff/early-binner -j "$SIGNOFF_CORES"
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
