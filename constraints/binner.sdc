@@ -63,9 +63,9 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data*}
 
 # scan, north
 # chain 22 shifts on ring_clk and the others on clk; scan_in takes a quarter of its clock's period in either mode.
-# scan_out gets a quarter in shift, and the whole period in func, where it shows only the last flop of a chain
+# scan_out gets a quarter in shift, and a tenth in func, where it shows only the last flop of a chain
 # and nothing outside reads it
-set scan_out_share [dict get {func 0.0 shift 0.25} $sdc_mode]
+set scan_out_share [dict get {func 0.1 shift 0.25} $sdc_mode]
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 22} {incr chain} {

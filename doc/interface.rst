@@ -137,7 +137,7 @@ Port timing budgets count from the mean clock arrival at the registers. The budg
 interfaces are those of the specification's targets. ``tri_ready`` has an output budget of 380 ps,
 like the inputs of its edge. The scan ports have an input and an output budget of 2.5 ns against
 the 10 ns shift clock. In functional operation ``scan_out`` shows only the last flop of each chain,
-which nothing outside reads, so it has no output budget there.
+which nothing outside reads, so its output budget there is a tenth of the period (94 ps).
 
 Triangle input
 --------------

@@ -20,6 +20,56 @@ name = "shift"
 sdc = ["constraints/binner.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# budgets that the locked limits leave to the specification: tri_ready and the scan ports, and every
+# interface in the shift mode, where the functional budgets stand against the 10 ns clocks
+[[timing.port]]
+name = ["tri_ready"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.236]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.094]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["tri_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["cp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.250]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.250]
+
 [[macro]]
 name = "sram_1r1w_64x64_wide"
 lef = "macros/sram_1r1w_64x64_wide.lef"

@@ -20,6 +20,23 @@ name = "shift"
 sdc = ["constraints/setup_partition.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# partition budgets: pins are registered on both sides, and the partition keeps 30% of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.660]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "sram_1r1w_64x64"
 lef = "macros/sram_1r1w_64x64.lef"
