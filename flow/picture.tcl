@@ -31,9 +31,18 @@ foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 V7 M8 V8 M9} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 
+# a smaller picture without the grid shows the placement alone
+set largest 1600
+if {[info exists ::env(PLACEMENT_ONLY)]} {
+  set largest 900
+  foreach control {Nets/Power Nets/Ground} {
+    gui::set_display_controls $control visible false
+  }
+}
+
 # the offscreen view has no size of its own, so the area is given
 gui::fit
 set die [[ord::get_db_block] getDieArea]
 set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $corner}]
-set width [expr {min(1600, int(1600.0 * [$die dx] / [$die dy]))}]
+set width [expr {min($largest, int(double($largest) * [$die dx] / [$die dy]))}]
 save_image -area $area -width $width $image
