@@ -78,12 +78,14 @@ carry, and the test or run that covers it. A cover marked planned has not run ye
      - 2% of the width was rounded wrongly and the setup partition missed its 51% and 56%
        utilization.
      - medium
-     - Setup 40.8 um wide at base and 37.1 um in the strip; the cut is 6.48 um.
+     - The cut is 2% of the width rounded up to whole sites (126 sites, 6.804 um). With the
+       outlines sized from the placed area, the setup partition is 33.642 um wide at base and
+       30.618 um in the strip.
      - floorplan check (utilization and outline), both revisions
    * - R11
      - In the strip revision C1 and C2 were 6.65 um and about 298 vertical nets filled them.
      - high
-     - C1 and C2 are 9.4 um at base and 8.0 um in the strip; the primitive ID goes only to the
+     - C1 and C2 are 9.99 um at base and 8.10 um in the strip; the primitive ID goes only to the
        header logic.
      - global route of the strip revision without overflow in C1 and C2 (planned)
    * - R12

@@ -167,49 +167,54 @@ after the macro. For static IR each 128x64 draws 1.4 mW and each 64x64 0.8 mW.
 Floorplan
 ---------
 
-Utilization is standard-cell plus macro area over core area. The average cell area is planned
-at 0.13 um2 after scan and is measured at the first synthesis.
+Utilization is standard-cell area, taps included, plus macro area over core area. The plan's
+outlines assumed 0.13 um2 a cell after scan. The first placements measured the areas below, and
+the outlines are sized from them, so that they are met at placement. The figures are from the
+placement runs in runs/runs.rst (run 7).
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Cells
+     - Cells and taps
      - Macros
      - Base outline
      - Strip outline
      - Utilization
    * - bin partition (x4)
-     - 24,000 x 0.13 = 3,120 um2
-     - 4 x 542 = 2,170 um2
-     - 132 x 71.5 um
+     - 3,987 um2
+     - 4 x 543.8 = 2,175 um2
+     - 141.966 x 77.22 um
      - same
-     - 56.0%
+     - 56.2%
    * - setup partition
-     - 20,000 x 0.13 = 2,600 um2
-     - 2 x 272 = 544 um2
-     - 40.8 x 151 um
-     - 37.1 x 151 um
-     - 51.0% / 56.1%
+     - 2,242 um2
+     - 2 x 272.2 = 544 um2
+     - 33.642 x 162.54 um
+     - 30.618 x 162.54 um
+     - 51.0% / 55.9%
    * - top
-     - 10,000 x 0.13 = 1,300 um2
-     - 2 x 272 = 544 um2
+     - 4,027 um2
+     - 2 x 270.1 = 540 um2
      - channels and south strip
      -
      -
    * - die
      -
      -
-     - 323.6 x 161 um (2.01:1)
-     - 317.1 x 161 um (1.97:1)
+     - 337.554 x 172.53 um (1.96:1)
+     - 330.75 x 172.53 um (1.92:1)
      -
 
-The bin partition's core is 132 x 71.5 = 9,438 um2, and (3,120 + 2,170) / 9,438 = 56.0%. The setup
-partition's is 6,161 um2 at base and 5,602 um2 in the strip, for 51.0% and 56.1%.
+The bin partition needs (3,987 + 2,175) / 0.56 = 11,004 um2 of core. At 286 rows (77.22 um) that
+is 2,629 sites (141.966 um), 10,963 um2, for 56.2%. The setup partition is as tall as the two bin
+rows and the middle channel, 2 x 286 + 30 = 602 rows (162.54 um). For 51% it needs
+(2,242 + 544) / 0.51 = 5,463 um2, so 623 sites (33.642 um), and for 56% in the strip 4,975 um2,
+so 567 sites (30.618 um).
 
 ::
 
-   north: clk, ring_clk, resets, scan (west half)
+   north: clk, ring_clk, resets, scan (over C1)
    +-------+----+-------------+----+-------------+
    |       |    |   u_bin0    |    |   u_bin1    |
    |u_setup| C1 +-------------+ C2 +-------------+  east: cp_*, ring_in_*,
@@ -221,10 +226,11 @@ partition's is 6,161 um2 at base and 5,602 um2 in the strip, for 51.0% and 56.1%
    +---------------------------------------------------------------------+
    south: axi_* (all at x < 300 um)         west: tri_* on u_setup's edge
 
-The die's width is 40.8 (setup) + 9.4 (C1) + 132 + 9.4 (C2) + 132 = 323.6 um, and its height 10
-(south strip) + 71.5 + 8 (middle channel) + 71.5 = 161 um. Every gap of the top is within the
-10 um channel limit: C1 and C2 are 9.4 um, the middle channel 8 um and the south strip 10 um,
-which holds the 6.8 um staging macros with 3.2 um of rows above their pins.
+The die's width is 623 (setup) + 185 (C1) + 2,629 + 185 (C2) + 2,629 = 6,251 sites, or
+337.554 um, and its height 37 (south strip) + 286 + 30 (middle channel) + 286 = 639 rows, or
+172.53 um. Every gap of the top is within the 10 um channel limit: C1 and C2 are 9.99 um, the
+middle channel 8.10 um and the south strip 9.99 um, which holds the 6.75 um staging macros with
+3.24 um of rows above their pins.
 
 Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
 The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
@@ -232,7 +238,8 @@ reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records lea
 on its south edge, and the north row's records cross the middle channel and the south row on M7.
 Inside a bin partition the tester is on the west side, the banks stand at the north and south
 edges with write pins toward the crossbar and read pins toward the coders, and the record merge
-is at the south-east corner.
+is at the south-east corner. The clock, reset and scan pins stand on the north edge where C1 of
+both revisions overlaps.
 
 Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M6. The top routes
 signals on M1 to M7 and its grid on M8 and M9. Over a partition the top has only M7, which is
@@ -243,12 +250,13 @@ Strip revision
 --------------
 
 The second stepping cedes an east strip to the neighbouring tile buffer. The east edge moves in
-over the full height by 2% of the base width, rounded up to the 0.054 um site grid: 2% of
-323.6 um is 6.472 um, and 120 sites make 6.48 um. The setup partition narrows by 3.7 um (51.0% to
-56.1% utilization), C1 and C2 narrow by 1.39 um each to 8.0 um, the bin partitions move west with
-their layout unchanged, and the south strip loses its east 6.48 um. West, south and north pins
-keep their coordinates and east pins keep their order. Both revisions come from one RTL,
-selected by ``variant`` = ``base`` or ``strip`` in the flow and in sign-off.
+over the full height by 2% of the base width, rounded up to the 0.054 um site grid: 2% of 6,251
+sites is 125.02, so the cut is 126 sites (6.804 um) and the strip die is 330.75 um wide. The setup
+partition narrows by 56 sites (3.024 um, 51.0% to 55.9% utilization), C1 and C2 narrow by 35 sites
+each to 150 sites (8.10 um), the bin partitions move west with their layout unchanged, and the
+south strip loses its east 6.804 um. West, south and north pins keep their coordinates and east
+pins keep their order. Both revisions come from one RTL, selected by ``variant`` = ``base`` or
+``strip`` in the flow and in sign-off.
 
 Power
 -----

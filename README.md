@@ -4,7 +4,7 @@ The binner takes triangles from one geometry front end of a tile GPU, tests each
 64x64-pixel bins of a 2048x2048-pixel region, and writes one record per touched bin and batch to a
 ring buffer in memory over AXI4. It is built in the ASAP7 PDK for 1.06 GHz at the slow corner as a
 top level (`binner`) with one setup partition, four bin partitions and 20 SRAM macros, in a base
-revision and a strip revision that cedes 6.75 um of its east edge.
+revision and a strip revision that cedes 6.804 um of its east edge.
 
 ![A bin partition after placement: tester to the west, banks at the north and south edges, coders and record merge to the east](runs/bin_partition-placed.png)
 
