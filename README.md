@@ -38,15 +38,16 @@ abstract, so every timing and power figure that involves a macro is an estimate.
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and its cases, the RTL of every level,
-the testbench (11 runs passing in Verilator and in the four-state simulator), mutants on the top
-(27 of 30 and 20 of 20 caught), constraints of both modes that pass `signoff --early` on every
+the testbench (11 runs passing in Verilator and in the four-state simulator), mutants on every
+level (top 27 of 30 and 19 of 20 in control logic, bin partition 29 and 19, setup partition 28 and
+19, against bars of 26 and 14), constraints of both modes that pass `signoff --early` on every
 level, synthesis, floorplan, power grid, scan insertion and stitching, and placement of every
 level and both revisions with timing met at SS.
 
 Open: clock trees, routing, GDS, hand-off views, the full `signoff run` at every level, flat
 timing across the hierarchy, static IR, coverage (joins CI at RTL freeze), global route of the
-strip revision, the shift-mode and fast-corner timing, and RTL freeze. Three mutants of the first
-draw survived; runs/mutants.rst lists them with what has been done about each.
+strip revision, the shift-mode and fast-corner timing, and RTL freeze. Nine mutants survived the
+testbench across the three levels; doc/verification.rst lists them and the tests added for them.
 
 ## Using the repository
 
@@ -62,6 +63,7 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make views-check` | the committed SRAM views against a fresh run of their generator |
 | `python3 model/make_cases.py --check` | the committed test cases against a fresh run of the model |
 
+On commit `14d8cc8`, `make ci` passed its 16 steps in 12 minutes from an empty build folder.
 `build/` holds everything that is built and is never committed.
 
 | Folder | Holds |
