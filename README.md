@@ -13,12 +13,12 @@ timing met at the slow corner; clock trees, routing, GDS and the sign-off runs a
 
 ## Targets and results
 
-Figures are from commit `d910492` (placement) and `14d8cc8` (testbench and constraints), on the
+Figures are from commit `14d8cc8`, on the
 runs named in the last column; runs/runs.rst holds the table of every run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | placed WNS: bin partition +33 ps, setup +34 ps (base) and +18 ps (strip), top +59 ps (base) and +67 ps (strip) | placement, runs/placement.rst |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | placed WNS: bin partition +33 ps, setup +34 ps (base) and +18 ps (strip), top +55 ps (base) and +67 ps (strip) | placement, runs/placement.rst |
 | Hold at FF, ring clock, shift mode | met | not yet timed after a clock tree | open |
 | Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | bench `workload` |
 | Bin partition utilization | 56% | 56.2% | placement |
