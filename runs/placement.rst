@@ -72,7 +72,7 @@ Results
      - 55.9
    * - binner-base
      - -349
-     - +59
+     - +55
      -
    * - binner-strip
      - -814
