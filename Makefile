@@ -1,6 +1,6 @@
 THREADS ?= 4
 BUILD_DIR := build
-ABSTRACT_FROM ?= 6_place
+ABSTRACT_FROM ?= 9_route
 export THREADS
 .DEFAULT_GOAL := all
 
@@ -126,3 +126,47 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# clock tree, routing and the final layout of the partitions
+ROUTE_STAGES := cts grt route final
+
+# $(call route_rules,DESIGN)
+define route_rules
+$(BUILD_DIR)/$1/7_cts.hash: $(BUILD_DIR)/$1/6_place.odb flow/clock_tree.tcl scripts/clock_tree_report.tcl \
+    scripts/stage_hold.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/7_cts.odb: $(BUILD_DIR)/$1/7_cts.hash
+	$$(call pnr_stage,clock_tree,$1)
+
+$(BUILD_DIR)/$1/8_grt.hash: $(BUILD_DIR)/$1/7_cts.odb flow/global_route.tcl scripts/stage_hold.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/8_grt.odb: $(BUILD_DIR)/$1/8_grt.hash
+	$$(call pnr_stage,global_route,$1)
+
+$(BUILD_DIR)/$1/9_route.hash: $(BUILD_DIR)/$1/8_grt.odb flow/detail_route.tcl scripts/stage_hold.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/9_route.odb $(BUILD_DIR)/$1/9_route.def &: $(BUILD_DIR)/$1/9_route.hash
+	$$(call pnr_stage,detail_route,$1)
+
+$(BUILD_DIR)/$1/10_final.hash: $(BUILD_DIR)/$1/9_route.odb flow/finish.tcl scripts/clock_tree_report.tcl \
+    scripts/stage_hold.tcl scripts/merge_gds.py $(COMMON) $(MACRO_GDS) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/10_final.odb $(BUILD_DIR)/$1/final.def $(BUILD_DIR)/$1/final.gds &: $(BUILD_DIR)/$1/10_final.hash
+	$$(call pnr_stage,finish,$1)
+	$$(call merge_gds,$1)
+
+$1-cts: $(BUILD_DIR)/$1/7_cts.odb
+$1-grt: $(BUILD_DIR)/$1/8_grt.odb
+$1-route: $(BUILD_DIR)/$1/9_route.odb
+$1-final: $(BUILD_DIR)/$1/final.gds
+endef
+
+$(foreach design,$(PARTITIONS),$(eval $(call route_rules,$(design))))
+.PHONY: $(foreach stage,$(ROUTE_STAGES),$(addsuffix -$(stage),$(PARTITIONS)))
+
+# GDS of a routed level: the cells' and macros' layouts streamed in under the DEF, with KLayout
+merge_gds = cd $(BUILD_DIR)/$1 && QT_QPA_PLATFORM=offscreen klayout -zz \
+	-rd def=final.def -rd out=final.gds -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(wildcard macros/*.lef))" \
+	-rd gds="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(MACRO_GDS))" \
+	-r $(abspath scripts/merge_gds.py) > merge_gds.log 2>&1 || { tail -20 merge_gds.log; exit 1; }

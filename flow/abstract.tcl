@@ -5,6 +5,9 @@ if {[info exists ::env(SOURCE_DB)] && $::env(SOURCE_DB) ne ""} {
 
 # the constraints then leave out set_driving_cell, which would count the port driver into every arc
 set timing_view 1
+if {[scan $design_input %d stage] == 1 && $stage >= 7} {
+  set clock_tree_built 1
+}
 source [file join [file dirname [info script]] common.tcl]
 
 if {[llength $corners] != 1} {
@@ -14,7 +17,12 @@ set corner [lindex $corners 0]
 set abstract_dir $design_dir/abstract
 file mkdir $abstract_dir
 
-estimate_parasitics -placement
+if {[info exists stage] && $stage >= 9} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
 
 # the top routes only M7 over a partition, so every partition layer is blocked whole

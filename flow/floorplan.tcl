@@ -23,6 +23,15 @@ proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
+# the memories' pins sit on the M4 track step from their origin, so a memory's y is rounded
+# down to that step, or the router finds no way into its pins
+proc on_m4_tracks {y} {
+  set block [ord::get_db_block]
+  set tracks [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+  set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  ord::dbu_to_microns [expr {[ord::microns_to_dbu $y] / $step * $step}]
+}
+
 proc instances_of {master} {
   lmap inst [macro_instances] {
     if {[[$inst getMaster] getName] ne $master} continue
@@ -88,9 +97,11 @@ switch $level {
 
     # the tester takes the west 34 um, and 14 um between the columns leave rows
     # for the write side of the east banks
+    # the east column is a whole number of M5 strap periods (5.4 um) east of the west one, so that
+    # no strap lies over its read pins, as one did 14 um away
     set column_x [list [expr {[sites 34.0] * $site_width}]]
-    lappend column_x [expr {[sites [expr {34.0 + $bank_width + 14.0}]] * $site_width}]
-    set row_y [list [expr {$die_height - $bank_height}] 0.0]
+    lappend column_x [expr {[lindex $column_x 0] + 5.4 * round(($bank_width + 14.0) / 5.4)}]
+    set row_y [list [on_m4_tracks [expr {$die_height - $bank_height}]] 0.0]
     foreach bank $banks index {0 1 2 3} {
       place_macro -macro_name [$bank getName] -orientation R0 -exact \
         -location [list [lindex $column_x [expr {$index % 2}]] [lindex $row_y [expr {$index / 2}]]]
@@ -104,10 +115,11 @@ switch $level {
       error "expected 2 FIFO macros, found [llength $fifo]"
     }
     lassign [master_size sram_1r1w_64x64] fifo_width fifo_height
-    set fifo_x [expr {[sites 4.0] * $site_width}]
+    # the pins at both edges fall between the M5 straps, which run every 2.7 um from x = 1.29 um
+    set fifo_x [expr {[sites 5.2] * $site_width}]
     set fifo_y [expr {[rows [expr {$die_height / 2 - $fifo_height - 2.0}]] * $row_height}]
     foreach macro $fifo {
-      place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $fifo_x $fifo_y]
+      place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $fifo_x [on_m4_tracks $fifo_y]]
       set fifo_y [expr {[rows [expr {$fifo_y + $fifo_height + 4.0}]] * $row_height}]
     }
   }

@@ -29,12 +29,16 @@ foreach inst [macro_instances] {
 }
 
 if {$level ne "binner"} {
-  # rails on M1, M5 and M6 straps, and the M6 straps are the partition's supply pins
+  # rails on M1 and M2, M5 and M6 straps, and the M6 straps are the partition's supply pins.
+  # The M2 rails give the rails' V1 cuts their end caps: with M1 rails alone, V1 arrays under the straps
+  # stood within 30 nm of the flops' own V1 corners (V1.S.3 in the kit's deck)
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
   add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
-  add_pdn_connect -grid core -layers {M1 M5}
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
   # the core straps run over the memories, which block only up to M4, and drop onto their pins

@@ -152,3 +152,170 @@ The top's utilization counts the partitions as macros and has no target. Runs 1 
 commits from ``0d79b24`` (run 2) to ``d910492`` (run 7) and ``14d8cc8`` (run 8, from an empty build
 folder, which repeated run 7's partition figures exactly); run 1 is on the first RTL of the bin
 partition. The record of these runs is runs/placement.rst.
+
+Runs 8 to 13 carry the partitions from placement through the clock tree, global and detailed
+routing to the final layout. WNS and TNS are setup at SS, on global-route estimates at the global
+route and on extracted wires after detailed routing. Hold is the worst slack at FF with 8 ps of
+uncertainty, and the repairs aim 10 ps past it. Overflow counts gcells over capacity after global
+route, and DRC the detailed router's own violations. Area is the standard-cell area with taps,
+before fill. The records are runs/macro-pin-access.rst, runs/setup-clock-gate.rst,
+runs/layer-adjustment.rst and runs/bin-partition-signoff.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 12 8 8 8 8 8 10 24
+
+   * - Run
+     - Design
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Change that the run tested
+   * - 8
+     - bin_partition
+     - clock tree
+     - +6
+     - 0
+     - +10
+     -
+     -
+     - 4,186
+     - first clock tree, memory clock pins off the tree
+   * - 8
+     - bin_partition
+     - global route
+     - +12
+     - 0
+     - +11
+     - 0
+     -
+     - 4,244
+     - 25% of every layer held back
+   * - 8
+     - bin_partition
+     - detailed route
+     -
+     -
+     -
+     -
+     - stopped
+     -
+     - 71 bank pins without access (DRT-0073)
+   * - 9
+     - bin_partition
+     - detailed route
+     -
+     -
+     -
+     -
+     - 165
+     -
+     - north banks on the M4 track step
+   * - 9
+     - setup_partition-base
+     - global route
+     - -21
+     - -0.021
+     - +10
+     - 4
+     -
+     - 2,448
+     - first clock tree and global route
+   * - 10
+     - bin_partition
+     - detailed route
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,271
+     - east bank column clear of the M5 straps
+   * - 10
+     - setup_partition-base
+     - global route
+     - -21
+     - -0.021
+     - +10
+     - 0
+     -
+     - 2,448
+     - M3 and M5 keep 85% of their tracks
+   * - 11
+     - setup_partition-base
+     - detailed route
+     - +4
+     - 0
+     - +10
+     - 0
+     - 172
+     - 2,448
+     - useful skew at the FIFO word gate (global route figures)
+   * - 12
+     - bin_partition
+     - final
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,322
+     - port buffers, scan_en hold repair, 20% slew margin
+   * - 12
+     - setup_partition-base
+     - final
+     - +17
+     - 0
+     - +11
+     - 0
+     - 0
+     - 2,483
+     - FIFO clear of the M5 straps, as run 12 of the bin partition
+   * - 12
+     - setup_partition-strip
+     - final
+     - +19
+     - 0
+     - +9
+     - 0
+     - 0
+     - 2,502
+     - first route of the strip revision
+
+   * - 13
+     - bin_partition
+     - final
+     - +14
+     - 0
+     - +11
+     - 0
+     - 0
+     - 4,329
+     - slew repair on the scan_en tree, M2 rails in the grid
+   * - 13
+     - setup_partition-base
+     - final
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 2,488
+     - as run 13 of the bin partition
+   * - 13
+     - setup_partition-strip
+     - final
+     - +16
+     - 0
+     - +10
+     - 0
+     - 0
+     - 2,495
+     - as run 13 of the bin partition
+
+Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
+checks (runs/bin-partition-signoff.rst).
