@@ -260,7 +260,128 @@ def directed_cw():
         else:
             shapes.append(front(cell(9, 3), control))
     stream.batch(shapes)
+
+    for runs in (4, 3, 2):
+        for offset in range(0, 2 * runs, 2):
+            dealt_batch(stream, spaced_groups(runs, offset), control, first_row=3 * offset + runs)
+    rng = random.Random(7007)
+    for runs in (4, 4, 3, 5):
+        dealt_batch(stream, segmented_groups(rng, runs), control, first_row=rng.randrange(20))
+    stream.batch(near_corner_shapes(rng, positive=False))
+    for partition in range(4):
+        stream.batch([front(tall_triangle(5 * partition, 2 * partition), control)] * 12)
     return Case("directed_cw", control, 0x00000000, 70, stream.words)
+
+
+# dealt masks
+# Each position's triangle covers one half of a bin row, so every coder of every partition codes the
+# same masks: a group of positions in its lower word and the next group in its upper word.
+
+def half_row(row, half):
+    left = 16 * BIN_PIXELS * half + 1
+    top = BIN_PIXELS * row + 6
+    return units([(left, top), (left + 16 * BIN_PIXELS - 2, top), (left, top + 50)])
+
+
+def spaced_groups(runs, offset):
+    """Single positions two apart, so that every position starts and ends run r of some mask."""
+    groups = []
+    period = 2 * runs
+    for first in range(offset, 64 - period + 1, period):
+        groups.append([first + 2 * r for r in range(runs)])
+        groups.append([first + 1 + 2 * r for r in range(runs)])
+    return groups
+
+
+def segmented_groups(rng, runs):
+    """Blocks cut into segments dealt alternately to two groups, so runs of one to four positions."""
+    groups = []
+    position = 0
+    while True:
+        lengths = [rng.randint(1, 4) for _ in range(2 * runs)]
+        if position + sum(lengths) > 64:
+            return groups
+        pair = ([], [])
+        for k, length in enumerate(lengths):
+            pair[k % 2].extend(range(position, position + length))
+            position += length
+        groups += pair
+
+
+def dealt_batch(stream, groups, control, first_row):
+    owner = {position: k for k, group in enumerate(groups) for position in group}
+    filler = cell(first_row + len(groups) // 2 + 1, 31)
+    shapes = []
+    for position in range(64):
+        if position in owner:
+            k = owner[position]
+            shapes.append(front(half_row(first_row + k // 2, k % 2), control))
+        else:
+            shapes.append(front(filler, control))
+    stream.batch(shapes)
+
+
+# edges that pass close to a bin corner, with E up to 65,535 on either side, so that a start value
+# that is wrong in one bit moves a bin into or out of the triangle
+
+def near_corners(vertices):
+    triangle = bm.decode_triangle(bm.encode_triangle(vertices))
+    triangle_edges = bm.edges(triangle)
+    box = bm.clipped_box(triangle)
+    misses = [None] * 3
+    hits = [None] * 3
+    if box is None:
+        return misses, hits
+    for row in range(box.ymin, box.ymax + 1):
+        for column in range(box.xmin, box.xmax + 1):
+            values = [bm.corner_value(edge, row, column) for edge in triangle_edges]
+            for k, value in enumerate(values):
+                if any(other < 0 for j, other in enumerate(values) if j != k):
+                    continue
+                if value < 0 and (misses[k] is None or value > misses[k]):
+                    misses[k] = value
+                if value >= 0 and (hits[k] is None or value < hits[k]):
+                    hits[k] = value
+    return misses, hits
+
+
+def distance_band(value):
+    return (abs(value) >> 10).bit_length()
+
+
+def near_corner_shapes(rng, positive, bands=7):
+    wanted = {}
+    for k in range(3):
+        for band in range(bands):
+            wanted[("miss", k, band)] = 2
+            wanted[("hit", k, band)] = 1
+    shapes = []
+    while any(wanted.values()):
+        reach = rng.choice((300, 800, 2000, 5000))
+        center = (rng.randrange(1024, 31744), rng.randrange(1024, 31744))
+        vertices = tuple((center[0] + rng.randrange(-reach, reach + 1), center[1] + rng.randrange(-reach, reach + 1))
+                         for _ in range(3))
+        if area2_of(vertices) == 0:
+            continue
+        vertices = wound(vertices, positive)
+        misses, hits = near_corners(vertices)
+        for k in range(3):
+            keys = [(kind, k, distance_band(value)) for kind, value in (("miss", misses[k]), ("hit", hits[k]))
+                    if value is not None]
+            key = next((key for key in keys if wanted.get(key, 0) > 0), None)
+            if key is not None:
+                wanted[key] -= 1
+                shapes.append(vertices)
+                break
+    return shapes
+
+
+# a box one column wide and sixteen rows tall keeps only the partition of that column busy
+
+def tall_triangle(column, row):
+    left = BIN_PIXELS * column + 10
+    top = BIN_PIXELS * row + 10
+    return units([(left, top), (left + 40, top + 8), (left + 20, top + 16 * BIN_PIXELS - 20)])
 
 
 # full screen
@@ -365,6 +486,7 @@ def random_case():
             column = rng.choice(columns)
             shapes += [cell(row, column)] * rng.randint(1, 12)
         stream.batch(shapes[:64])
+    stream.batch(near_corner_shapes(rng, positive=True) + near_corner_shapes(rng, positive=False))
     return Case("random", control, 0x7FFF0000, 67, stream.words)
 
 
@@ -380,11 +502,11 @@ def short_batches():
     rng = random.Random(4004)
     control = ENABLE | CULL_BACK
     stream = Stream(first_id=0x5000)
-    for _ in range(2):
+    for block in range(2):
         stream.batch([front(large_vertices(rng), control) for _ in range(64)])
         for _ in range(80):
             shapes = []
-            for _ in range(rng.choice((1, 1, 2))):
+            for _ in range(1 if block == 0 else rng.choice((1, 1, 2))):
                 if rng.randrange(6):
                     row, column = rng.randrange(32), rng.randrange(32)
                     shapes.append(front(cell(row, column), control))
@@ -437,6 +559,30 @@ def check_case(case, result):
         raise ValueError("fullscreen: no batch of 65 lines")
     if case.name == "directed" and not any(len(words) % 32 == 1 for words in result.words):
         raise ValueError("directed: no batch ends with the end word alone on its last line")
+    if case.name == "directed_cw":
+        missing = missing_run_ends(result)
+        if missing:
+            raise ValueError(f"directed_cw: {len(missing)} run ends never coded, such as {missing[0]}")
+
+
+def missing_run_ends(result):
+    """Return the (runs, run, start or end, position) of every run record that no batch of the case codes."""
+    seen = set()
+    for words in result.words:
+        records = iter(words[1 + -(-(words[0] & 0x7F) // bm.IDS_PER_WORD):-1])
+        for word in records:
+            if word >> 62 == bm.CODE_RAW:
+                next(records)
+                continue
+            count = (word >> 50 & 3) + 1
+            for r in range(count):
+                first = word >> (12 * r) & 63
+                last = first + (word >> (12 * r + 6) & 63)
+                seen.update({(count, r, "start", first), (count, r, "end", last)})
+    wanted = {(count, r, side, position)
+              for count in (2, 3, 4) for r in range(count) for side in ("start", "end")
+              for position in range(2 * r, 64 - 2 * (count - 1 - r))}
+    return sorted(wanted - seen)
 
 
 def generate(root):

@@ -394,9 +394,10 @@ module binner_tb;
     logic [7:0] image [longint unsigned];
     for (int i = 0; i < board.beat_count; i++) begin
       automatic logic [191:0] beat = board.expected_beats[i];
+      automatic logic [31:0] line = board.placed_address(i / BEATS_PER_LINE, beat[175:144]);
       for (int byte_index = 0; byte_index < 16; byte_index++) begin
         if (beat[128 + byte_index]) begin
-          image[longint'(beat[175:144]) + 16 * (i % BEATS_PER_LINE) + byte_index] = beat[8 * byte_index +: 8];
+          image[longint'(line) + 16 * (i % BEATS_PER_LINE) + byte_index] = beat[8 * byte_index +: 8];
         end
       end
     end
@@ -568,6 +569,47 @@ module binner_tb;
     compare_memory();
   endtask
 
+  // Each write of RING_BASE is sent while the address channel is held and the first large batch waits to be
+  // written. The channel is freed a few cycles later, so that burst addresses are taken while the write reaches
+  // the core and a write performed twice would send two lines to one place.
+  task automatic move_ring_in_traffic();
+    automatic logic [31:0] bases [3] = '{32'h0040_0000, 32'h0050_0000, 32'h0060_0000};
+    automatic int release_delays [3] = '{8, 14, 20};
+    automatic logic [2:0] status;
+    automatic logic [31:0] data;
+    automatic int id;
+    write_register(CONTROL, control_value & ~32'd1);
+    slave.address_stall_percent = 0;
+    slave.data_stall_percent = 0;
+    foreach (bases[i]) begin
+      automatic longint armed_cycle;
+      if (i == 1) begin
+        write_register(RING_SIZE, 96);
+        size_value = 96;
+      end
+      ring_clocks(1);
+      board.arm_move(bases[i], size_value);
+      armed_cycle = cycle;
+      id = ring.issue(1'b1, RING_BASE, bases[i]);
+      clocks(release_delays[i]);
+      slave.address_hold = 0;
+      ring.wait_answer(id, 400, status, data);
+      if (status != OKAY) bench_fail($sformatf("write of RING_BASE with the intake stopped answered %s", status_name(status)));
+      board.move_answered();
+      protocol.reset_credits(size_value);
+      base_value = bases[i];
+      while (board.move_armed && cycle - armed_cycle < 1000) clocks(1);
+      if (board.move_armed) bench_fail($sformatf("no burst at RING_BASE 0x%08h within 1000 cycles of its write", bases[i]));
+      clocks(30);
+      slave.address_hold = 1000000;
+      clocks(20);
+    end
+    write_register(CONTROL, control_value | 32'd1);
+    slave.address_hold = 0;
+    slave.address_stall_percent = 2;
+    slave.data_stall_percent = 2;
+  endtask
+
   task automatic run_short_batches();
     power_up();
     load_case("short_batches");
@@ -580,12 +622,13 @@ module binner_tb;
 
     // the fabric takes no address for 2,000 cycles while one-triangle batches arrive, so the header's ID
     // slots fill and the intake must stop before an ID is lost
-    slave.address_hold = 2000;
+    slave.address_hold = 1000000;
     start_case();
     clocks(2000);
     if (source.accepted >= case_triangles) bench_fail("every triangle was taken while no burst could be written");
     $display("%0d of %0d triangles taken while the address channel was held for 2000 cycles", source.accepted,
              case_triangles);
+    move_ring_in_traffic();
     finish_case();
     check_quiet(200);
     check_registers_after_case(1'b0);
