@@ -354,7 +354,9 @@ master has a single ID and needs responses in order. Lines are written in order,
     axi_awaddr = RING_BASE + 256 x (line_index mod RING_SIZE)
 
 where ``line_index`` counts lines from 0 after a core reset and after every accepted write of
-``RING_BASE`` or ``RING_SIZE``. The address wraps modulo 2^32, so software keeps the ring below
+``RING_BASE`` or ``RING_SIZE``. A burst address that was presented before such a write took effect
+keeps its old address, as the AXI handshake demands, and takes neither a line nor a credit of the
+new ring, so the first address presented after the write is line 0 of the new ring. The address wraps modulo 2^32, so software keeps the ring below
 that limit.
 
 .. list-table:: Beats of a line

@@ -36,7 +36,8 @@ Testbench
        later and in order, and exactly one response to each request that the node took.
    * - ``scoreboard``
      - Pairs beats with their burst address, compares every beat and every batch-done with the
-       case, and parses the written words against the batch layout.
+       case, follows the ring to a new base written in traffic, and parses the written words
+       against the batch layout.
    * - ``protocol_checker``
      - Assertions on the AXI, triangle and sideband ports, the credit count and the core reset.
    * - ``bench_pkg``
@@ -84,7 +85,7 @@ The runs for the sign-off configuration are these plusargs entries:
 The bench build keeps X values random (``--x-initial unique``), so the last entry starts
 ``reset_min`` from random register and memory contents. The four-state simulator gets the same
 start from ``--two-state=random:7 --two-state-module binner``. All runs together take about
-10 seconds in Verilator.
+12 seconds in Verilator.
 
 Runs
 ----
@@ -107,7 +108,10 @@ Runs
        cleared after a third of the triangles: ``tri_ready`` must stay low, and every batch closed
        by a taken triangle must still be written and reported before the intake is enabled again.
    * - ``directed_cw``
-     - Case ``directed_cw`` (``front_cw`` and ``cull_back`` set) beat by beat.
+     - Case ``directed_cw`` (``front_cw`` and ``cull_back`` set) beat by beat: clockwise front
+       faces, dealt masks that all 16 coders code alike with every feasible start and end of
+       every run of two to four runs, edges that pass close to bin corners, and tall boxes in one
+       column that fill one bin partition's packet queue while the other three are idle.
    * - ``fullscreen``
      - Case ``fullscreen``: the largest batches at the minimum ring of 65 lines, with credits
        returned 20 to 300 cycles after each report. The case must wrap the ring and credits must
@@ -123,7 +127,13 @@ Runs
        AXI channels, so that the record path backs up and later batches wait for their buffers.
        The address channel is held for the first 2,000 cycles while one-triangle batches arrive,
        so the header's ID slots fill, and intake must stop before every triangle is taken.
-       Memory and batch-done sequence must match.
+       CONTROL.enable is then cleared and the ring is moved three times (RING_BASE each time,
+       RING_SIZE once before the second move) while the first large batch waits to be written.
+       Each write of RING_BASE is sent with the address channel held, and the channel is freed
+       8, 14 or 20 cycles later, so that burst addresses are taken while the write reaches the
+       core. Every later line must follow at the new base in order, and a burst address raised
+       after the write was answered must be at the new base. Memory and batch-done sequence must
+       match.
    * - ``errors``
      - Case ``directed`` with SLVERR on the first and last bursts and on the first line of a
        two-line batch, and DECERR on its second line and on one more burst. ``cp_done_error`` must
@@ -312,11 +322,89 @@ Where the interface document leaves a choice, the testbench takes these readings
      - A core register read sent in front of 40 passed packets must leave in the cycle right
        after the last of them.
 
+Mutants
+-------
+
+The sign-off's mutation check draws its mutants from the RTL text of each level, and the bin and
+setup partitions are mutated where they stand in the binner. A mutant that survived the
+testbench is answered with a test that makes it change a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Test that catches it
+   * - ``bin_record_coder``: the search for the second of three or four runs misses a run that
+       starts at position 56 or 57
+     - ``directed_cw``: dealt masks give every feasible start and end of every run of two to four
+       runs, in all 16 coders.
+   * - ``bin_record_coder``: a run that starts at position 40 is coded as starting at 41
+     - ``directed_cw``, the same masks.
+   * - ``ring_core_access``: the core repeats a register access every other cycle while the ring
+       side still holds its request
+     - ``short_batches``: a repeated write of RING_BASE restarts the line index a second time
+       after a line was taken, so two lines go to one place of the new ring.
+   * - ``top_header``: the end flag of one ID slot is lost unless the scan finds it at once
+     - ``short_batches``: 80 one-triangle batches while the record path is held, so every slot
+       from 64 round to 15 holds a batch end that must wait.
+   * - ``setup_pipeline``: one bit of the start value of a negative-area triangle that is not
+       culled
+     - ``directed_cw`` and ``random``: edges that miss or hit a bin corner by every power of two
+       of E up to 65,535.
+
+Three survivors change no port in any input sequence that the interface document allows, and a
+fourth changes only timing that the document leaves open.
+
+``top_merge`` takes the second word of a raw record when the record queue of its own partition
+shows a head. A mutant that looks at the queue of the neighbouring partition instead (the queue
+number with bit 0 inverted) cannot be told from it, for two reasons. First, the first word is
+taken only while all four queues show a head, and until the second word has gone nothing else is
+popped, so the neighbouring queue still shows a head. Second, the second word is always in its
+queue by the cycle after the first word was taken. A bin partition sends the second word in the
+cycle after the first unless it has no credit left. A word sent in cycle t shows at the head of
+the top's queue from cycle t + 3, and a word popped in cycle u gives the partition its credit back
+in cycle u + 3. If the first word, sent in cycle t, took the last of the 8 credits, the 7 words
+before it were popped in cycle t - 1 or later. Since the first word is alone in its queue when it
+is popped in cycle v, those 7 were popped before v, one a cycle, so the earliest of them no later
+than v - 7. Its credit came back by v - 4, and the second word was sent then at the latest and
+shows at the head by v - 1.
+
+``bin_bank`` loads the write register in front of its macro (address, position and the
+whole-word flag) in a cycle with a pop, and the mutant loads it in every cycle. The register
+drives only the macro's write pins, which act only while ``wen``, the pop of the cycle before, is
+high. In that cycle both registers hold what they took in the pop's cycle.
+
+``ram_64x128`` loads its read register in the cycle after a read, and the mutant loads it in every
+cycle. The macro changes its read data only at an edge with ``ren`` high, so in a cycle with no
+read in the cycle before its output still holds what the register took after the last read, and
+both registers hold the same value. Before the first read the triangle FIFO and the staging
+FIFO take nothing from the register.
+
+``setup_output`` sends a packet only while every bin partition has a packet credit or gets one
+back in that cycle. A mutant that reads a count of 1 as none and a count of 0 as some never lets
+the count of its partition reach 0, because at 1 it sends only in a cycle in which a credit comes
+back. It acts as a packet queue one entry shorter in that partition. A credit comes back 7 cycles
+after its packet was sent (the packet registers of the setup partition, the top and the bin
+partition, the queue's head register, and the credit registers on the way back), so 7 credits
+still carry a packet every cycle and every word and report is unchanged. Only the cycle at which
+``tri_ready`` falls behind a full queue moves, and the interface document does not fix it. The
+tall boxes of ``directed_cw`` fill that queue, so a count that let a packet through at 0 would be
+caught.
+
+The mutation check keeps these as survivors because its proofs do not finish on a design of this
+size, and it sets aside changes at a memory's pins only for macros that carry the pin names of a
+kit's memory.
+
 Not checked
 -----------
 
-The batch number's wrap from 65535 to 0 needs 65,536 batches and is not run. The restart of
-``line_index`` by a RING_BASE or RING_SIZE write is checked only at programming before a case.
+The batch number's wrap from 65535 to 0 needs 65,536 batches and is not run. The cycle at which
+a RING_BASE or RING_SIZE write reaches the core cannot be seen at the ports, so after a ring move
+in traffic the testbench restarts its free-line count at the write's response. Its count is then
+never below the binner's, and ``address_has_credit`` is looser until the lines of the move are
+returned. STATUS bit 17 is compared only at the end of the case, when both counts have
+overflowed.
 The rate of four bin writes per partition per cycle for larger triangles is not measured, and
 ``tri_ready`` falling on a full triangle FIFO is only exercised, not counted. Scan is left to the
 scan shift simulation.

@@ -316,7 +316,7 @@ module binner
   logic [23:0] ring_base;
   logic [15:0] ring_size;
   logic ring_restart;
-  logic address_taken;
+  logic line_taken;
   logic credit_available;
   logic batch_done;
   logic response_error;
@@ -340,7 +340,7 @@ module binner
     .cp_ready(cp_ready),
     .cp_credit_valid(cp_credit_valid),
     .cp_credit_count(cp_credit_count),
-    .address_taken(address_taken),
+    .address_taken(line_taken),
     .credit_available(credit_available),
     .batch_done(batch_done),
     .response_error(response_error),
@@ -357,7 +357,7 @@ module binner
     .ring_size(ring_size),
     .ring_restart(ring_restart),
     .credit_available(credit_available),
-    .address_taken(address_taken),
+    .line_taken(line_taken),
     .batch_done(batch_done),
     .response_error(response_error),
     .batches_reported(batches_reported),

@@ -11,7 +11,7 @@ module top_axi_master
   input  logic [15:0]                   ring_size,
   input  logic                          ring_restart,
   input  logic                          credit_available,
-  output logic                          address_taken,
+  output logic                          line_taken,
   output logic                          batch_done,
   output logic                          response_error,
   input  logic [BATCH_NUMBER_WIDTH-1:0] batches_reported,
@@ -93,6 +93,8 @@ module top_axi_master
   // address channel
   // the line address is summed a cycle ahead, so no burst is issued in the cycle after a handshake or a restart
   logic issue;
+  logic address_taken;
+  logic address_stale;
   logic [15:0] ring_line;
   logic [23:0] line_base;
   logic address_settle;
@@ -126,10 +128,24 @@ module top_axi_master
     end
   end
 
+  // an address that was presented before the ring moved keeps its old line, and takes no line or credit
+  // of the new ring, so the new ring starts at its line 0
+  always_ff @(posedge clk) begin
+    if (master_reset) begin
+      address_stale <= 1'b0;
+    end else if (ring_restart) begin
+      address_stale <= axi_awvalid;
+    end else if (address_taken) begin
+      address_stale <= 1'b0;
+    end
+  end
+
+  assign line_taken = address_taken && !address_stale;
+
   always_ff @(posedge clk) begin
     if (reset || ring_restart) begin
       ring_line <= '0;
-    end else if (address_taken) begin
+    end else if (line_taken) begin
       ring_line <= ring_line + 1'b1 == ring_size ? '0 : ring_line + 1'b1;
     end
   end

@@ -47,6 +47,24 @@ module scoreboard #(
   longint       bursts_answered = 0;
   int           burst_batch [longint];
 
+  // ring placements taken up in traffic: burst first_burst is line first_index of a ring at base
+  typedef struct {
+    longint      first_burst;
+    int          first_index;
+    logic [31:0] base;
+    int          size;
+  } placement_t;
+
+  placement_t   placements [$];
+  bit           move_armed = 1'b0;
+  logic [31:0]  move_base = '0;
+  int           move_size = 0;
+  longint       move_answer_cycle = -1;
+  int           old_after_move = 0;
+  longint       address_raised = 0;
+  logic         previous_awvalid = 1'b0;
+  logic         previous_awready = 1'b0;
+
   // batches as parsed from the written words
   int           lines_of_batch [int];
   int           answers_of_batch [int];
@@ -104,10 +122,53 @@ module scoreboard #(
     bursts_formed = 0;
     bursts_answered = 0;
     burst_batch.delete();
+    placements.delete();
+    move_armed = 1'b0;
     lines_of_batch.delete();
     answers_of_batch.delete();
     error_of_batch.delete();
   endtask
+
+  // A write of RING_BASE restarts the line index. A burst address raised before the write reaches the core and
+  // taken after it keeps its old address and takes no line of the new ring, so the first line at the new base is
+  // line 0.
+  function automatic void arm_move(logic [31:0] base, int size);
+    move_armed = 1'b1;
+    move_base = base;
+    move_size = size;
+    move_answer_cycle = -1;
+    old_after_move = 0;
+  endfunction
+
+  function automatic void move_answered();
+    move_answer_cycle = cycle;
+  endfunction
+
+  function automatic void take_moved_address(logic [31:0] address, longint burst);
+    if (address == move_base) begin
+      placements.push_back('{burst, 0, move_base, move_size});
+      move_armed = 1'b0;
+      $display("ring moved to 0x%08h at burst %0d, after %0d bursts at the old place", move_base, burst,
+               old_after_move);
+    end else if (address == move_base + 32'd256) begin
+      bench_fail($sformatf("the first line at the new base 0x%08h is line 1, at burst %0d", move_base, burst));
+    end else if (move_answer_cycle >= 0 && address_raised > move_answer_cycle) begin
+      bench_fail($sformatf("burst address 0x%08h raised at cycle %0d, after the write of RING_BASE 0x%08h was answered at cycle %0d",
+                           address, address_raised, move_base, move_answer_cycle));
+    end else begin
+      old_after_move++;
+    end
+  endfunction
+
+  function automatic logic [31:0] placed_address(longint burst, logic [31:0] case_address);
+    for (int i = placements.size() - 1; i >= 0; i--) begin
+      if (burst >= placements[i].first_burst) begin
+        return placements[i].base
+               + 32'(256 * ((burst - placements[i].first_burst + placements[i].first_index) % placements[i].size));
+      end
+    end
+    return case_address;
+  endfunction
 
   function automatic bit case_complete();
     return beat_index == beat_count && done_index == done_count && bursts_answered == bursts_formed
@@ -228,18 +289,19 @@ module scoreboard #(
     // compare with the case
     if (comparing) begin
       automatic logic [191:0] seen = {16'h0, address, strobe, data};
+      automatic logic [191:0] due = beat_index < beat_count ? expected_beats[beat_index] : FILLER;
+      due[175:144] = placed_address(burst, due[175:144]);
       if (beat_index >= beat_count) begin
         if (!(draining && strobe == 0)) begin
           bench_fail($sformatf("beat beyond the %0d of the case at cycle %0d: address 0x%08h strobe %04h data %032h",
                                beat_count, cycle, address, strobe, data));
         end
-      end else if (seen[175:0] == expected_beats[beat_index][175:0]) begin
+      end else if (seen[175:0] == due[175:0]) begin
         beat_index++;
       end else if (!(draining && strobe == 0)) begin
         bench_fail($sformatf("beat %0d (batch %0d) differs at cycle %0d: seen address 0x%08h strobe %04h data %032h, expected address 0x%08h strobe %04h data %032h",
-                             beat_index, expected_beats[beat_index][191:176], cycle, address, strobe, data,
-                             expected_beats[beat_index][175:144], expected_beats[beat_index][143:128],
-                             expected_beats[beat_index][127:0]));
+                             beat_index, due[191:176], cycle, address, strobe, data, due[175:144], due[143:128],
+                             due[127:0]));
       end
     end
 
@@ -269,7 +331,11 @@ module scoreboard #(
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(posedge clk) if (active) begin
+    if (axi_awvalid && !(previous_awvalid && !previous_awready)) address_raised = cycle;
+    previous_awvalid = axi_awvalid;
+    previous_awready = axi_awready;
     if (axi_awvalid && axi_awready) begin
+      if (move_armed) take_moved_address(axi_awaddr, bursts_formed + pending_addresses.size());
       pending_addresses.push_back(axi_awaddr);
     end
     if (axi_wvalid && axi_wready) begin
