@@ -139,7 +139,7 @@ area with taps, in um2. Figures that involve the SRAM macros are estimates.
      - 4,027 / 4,032
      - top placement density 0.9, setup repair at placement
 
-   * - 8
+   * - 7a
      - binner-base / strip
      - placement
      - +55 / +67
@@ -149,7 +149,7 @@ area with taps, in um2. Figures that involve the SRAM macros are estimates.
      - scan_out budget of 94 ps in func; partitions as in run 7, figure for figure
 
 The top's utilization counts the partitions as macros and has no target. Runs 1 to 7 are on the
-commits from ``0d79b24`` (run 2) to ``d910492`` (run 7) and ``14d8cc8`` (run 8, from an empty build
+commits from ``0d79b24`` (run 2) to ``d910492`` (run 7) and ``14d8cc8`` (run 7a, from an empty build
 folder, which repeated run 7's partition figures exactly); run 1 is on the first RTL of the bin
 partition. The record of these runs is runs/placement.rst.
 
