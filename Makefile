@@ -127,8 +127,12 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# clock tree, routing and the final layout of the partitions
+# clock tree, routing and the final layout of every level
 ROUTE_STAGES := cts grt route final
+
+# partitions' final layouts, which a top streams in under its own
+partition_gds = $(if $(filter binner,$(call level,$1)),$(BUILD_DIR)/bin_partition/final.gds $(BUILD_DIR)/setup_partition-$(call variant,$1)/final.gds)
+partition_lefs = $(if $(filter binner,$(call level,$1)),$(filter %.lef,$(call top_abstracts,$1)))
 
 # $(call route_rules,DESIGN)
 define route_rules
@@ -149,7 +153,7 @@ $(BUILD_DIR)/$1/9_route.odb $(BUILD_DIR)/$1/9_route.def &: $(BUILD_DIR)/$1/9_rou
 	$$(call pnr_stage,detail_route,$1)
 
 $(BUILD_DIR)/$1/10_final.hash: $(BUILD_DIR)/$1/9_route.odb flow/finish.tcl scripts/clock_tree_report.tcl \
-    scripts/stage_hold.tcl scripts/merge_gds.py $(COMMON) $(MACRO_GDS) FORCE
+    scripts/stage_hold.tcl scripts/merge_gds.py $(COMMON) $(MACRO_GDS) $(call partition_gds,$1) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/10_final.odb $(BUILD_DIR)/$1/final.def $(BUILD_DIR)/$1/final.gds &: $(BUILD_DIR)/$1/10_final.hash
 	$$(call pnr_stage,finish,$1)
@@ -161,12 +165,12 @@ $1-route: $(BUILD_DIR)/$1/9_route.odb
 $1-final: $(BUILD_DIR)/$1/final.gds
 endef
 
-$(foreach design,$(PARTITIONS),$(eval $(call route_rules,$(design))))
-.PHONY: $(foreach stage,$(ROUTE_STAGES),$(addsuffix -$(stage),$(PARTITIONS)))
+$(foreach design,$(DESIGNS),$(eval $(call route_rules,$(design))))
+.PHONY: $(foreach stage,$(ROUTE_STAGES),$(addsuffix -$(stage),$(DESIGNS)))
 
 # GDS of a routed level: the cells' and macros' layouts streamed in under the DEF, with KLayout
 merge_gds = cd $(BUILD_DIR)/$1 && QT_QPA_PLATFORM=offscreen klayout -zz \
 	-rd def=final.def -rd out=final.gds -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(wildcard macros/*.lef))" \
-	-rd gds="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(MACRO_GDS))" \
+	-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(wildcard macros/*.lef) $(call partition_lefs,$1))" \
+	-rd gds="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(MACRO_GDS) $(call partition_gds,$1))" \
 	-r $(abspath scripts/merge_gds.py) > merge_gds.log 2>&1 || { tail -20 merge_gds.log; exit 1; }

@@ -8,10 +8,14 @@ check_macros
 
 # a buffer at every port that meets logic directly, scan_en among them, which placement leaves
 # alone under its case analysis
+set clock_ports {clk}
+if {$level eq "binner"} {
+  lappend clock_ports ring_clk
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
   }
   set iterms [$net getITerms]
@@ -23,6 +27,22 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "$port_buffers ports buffered"
+
+# partitions off the tree
+# Their clock pins read as macro clock pins, so the memory step below would put them back on the
+# root net, where the port's driver takes some 90 fF of wire to all five and the slew reaches 760 ps.
+# They are taken off here, ahead of the memories, and each is hung on a buffer of its own once the
+# register tree stands.
+set partition_clock_pins {}
+if {$level eq "binner"} {
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] in [dict keys $abstract_dirs]} {
+      set iterm [$inst findITerm clk]
+      lappend partition_clock_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
 
 # memory clock pins off the tree
 # The tree builder puts macro clock pins on a tree of their own, clocked well ahead of the registers.
@@ -62,6 +82,72 @@ dict for {iterm net} $memory_clock_pins {
 set ::clock_tree_built 1
 read_constraints $constraints_file
 estimate_parasitics -placement
+
+# partitions back on the tree
+# Each partition's clock pin goes behind a buffer beside it, fed from the tree net whose arrival
+# plus the partition's own insertion delay (max_clock_tree_path at SS in its timing view) comes
+# closest to the mean arrival at the top's registers.
+if {$level eq "binner"} {
+  set register_arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![[[$block findInst [get_name [get_property $pin instance]]] getMaster] isBlock]} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+
+  set tree_drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_clk [$inst getName]] && ![string match *_ring_clk [$inst getName]]} {
+      lappend tree_drivers $inst
+    }
+  }
+
+  set buffer_master [[ord::get_db] findMaster $clock_buffer]
+  set buffer_delay 40.0
+  set index 0
+  dict for {iterm net} $partition_clock_pins {
+    set inst [$iterm getInst]
+    set partition [[$inst getMaster] getName]
+    set channel [open [dict get $abstract_dirs $partition]/${partition}_ss.lib]
+    set view [read $channel]
+    close $channel
+    regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $view -> insertion
+    set target [expr {$register_mean - $insertion - $buffer_delay}]
+
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    foreach driver $tree_drivers {
+      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+      lassign [$driver getLocation] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      # 0.5 ps a micron stands for the wire to the partition's pin
+      set cost [expr {abs($arrival + 0.5 * $distance - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $driver
+        set best_cost $cost
+      }
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master partition_clock_buffer_$index]
+    set buffer_net [odb::dbNet_create $block partition_clock_net_$index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/clk fed from %s, register mean %.1f ps, target %.1f ps" \
+      [$inst getName] [$best getName] $register_mean $target]
+    incr index
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_tree $report_dir/7_clock_tree_built.rpt
 
 # timing repair, setup at ss and hold at ff

@@ -19,6 +19,20 @@ set congestion_report $report_dir/8_congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
 
+# the top stops on overflow ahead of repair, which on such estimates took 13 minutes and only added buffers
+if {$level eq "binner" && [file exists $congestion_report]} {
+  set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $congestion_report]]]
+  if {$overflow > 0} {
+    estimate_parasitics -global_routing
+    report_stage 8_grt
+    report_hold 8_grt
+    set report [open $report_dir/8_grt.rpt a]
+    puts $report "overflow_gcells $overflow"
+    close $report
+    error "global route leaves $overflow overflowing gcells, see $congestion_report"
+  }
+}
+
 # ASAP7 has no antenna rules, so there is nothing to repair
 
 # setup and hold on routed estimates

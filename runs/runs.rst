@@ -159,7 +159,9 @@ route and on extracted wires after detailed routing. Hold is the worst slack at 
 uncertainty, and the repairs aim 10 ps past it. Overflow counts gcells over capacity after global
 route, and DRC the detailed router's own violations. Area is the standard-cell area with taps,
 before fill. The records are runs/macro-pin-access.rst, runs/setup-clock-gate.rst,
-runs/layer-adjustment.rst and runs/bin-partition-signoff.rst.
+runs/layer-adjustment.rst and runs/bin-partition-signoff.rst. Runs 14 and 15 take the tops into the
+clock tree and global route (runs/top-clock-tree.rst). Their overflow counts are capped at 10,000
+markers a direction by the congestion report.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +318,47 @@ runs/layer-adjustment.rst and runs/bin-partition-signoff.rst.
      - 0
      - 2,495
      - as run 13 of the bin partition
+
+   * - 14
+     - binner-base
+     - clock tree
+     - -23
+     - -0.071
+     - +1
+     -
+     -
+     - 4,668
+     - partitions hung on buffers of their own after the register tree
+   * - 14
+     - binner-base
+     - global route
+     - -1,212
+     - -1,202
+     - -154
+     - 20,000
+     -
+     - 7,337
+     - first top global route, signals on M2 to M7 (stopped on overflow)
+   * - 15
+     - binner-base / strip
+     - clock tree
+     - -23 / -97
+     - -0.071 / -1.94
+     - +1 / +1
+     -
+     -
+     - 4,668 / 4,824
+     - run 14's tree on both revisions
+   * - 15
+     - binner-base / strip
+     - global route
+     - -557 / -576
+     - -131 / -203
+     - -121 / -320
+     - 11,436 / 12,586
+     -
+     - 4,668 / 4,824
+     - stop on overflow ahead of repair (figures unrepaired)
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst).
