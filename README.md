@@ -49,7 +49,12 @@ level and both revisions with timing met at SS.
 Also closed: clock trees, global and detailed routing and GDS of both partitions, with every
 layout, timing and deck check of the sign-off passing on the routed bin partition in partial runs.
 
-Open: the top's clock tree, routing and GDS, hand-off views, a whole `signoff run` that passes at
+The top's clock tree is built against the partitions' insertion delay (WNS -23 ps base, -97 ps
+strip after the tree), but its global route overflows: 17% of the base die and 27% of the strip
+die are over capacity, because the top's horizontal wiring does not fit its 8 to 10 um channels
+and south strip (runs/top-clock-tree.rst).
+
+Open: that overflow, the top's detailed route and GDS, hand-off views, a whole `signoff run` that passes at
 any level (the one whole run, on an earlier routed bin partition, failed on five checks that the
 later fixes cleared in partial runs), the partitions' utilization after routing (hold buffers take
 the bin partition from 56.2% to 59.3%), flat timing across the hierarchy, static IR of the setup
@@ -72,7 +77,7 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make views-check` | the committed SRAM views against a fresh run of their generator |
 | `python3 model/make_cases.py --check` | the committed test cases against a fresh run of the model |
 
-On commit `14d8cc8`, `make ci` passed its 16 steps in 12 minutes from an empty build folder.
+On commit `a364614`, `make ci` passed its 16 steps in 11 minutes from an empty build folder.
 `build/` holds everything that is built and is never committed.
 
 | Folder | Holds |
