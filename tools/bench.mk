@@ -55,3 +55,42 @@ bench-poppy: $(BENCH_DEPENDS)
 	    > $(BENCH_DIR)/poppy/$(run).log 2>&1; \
 	  $(call bench_verdict,$(run),$(BENCH_DIR)/poppy/$(run).log);) \
 	exit $$failed
+
+# four-state run of the top from unknown registers and memories, with both resets at their minimum length:
+# from time 0 (power_up), and after a few cycles out of reset (after_run). The AXI master's drain state has
+# no reset by design and must reach its end from any value, so in power_up its registers start from random
+# two-state values; from unknown ones it stays unknown for good in a four-state run.
+FOUR_STATE_DIR := $(BENCH_DIR)/four_state
+FOUR_STATE_RUNS := power_up after_run
+FOUR_STATE_BAD := tests/cases/four_state_binner_bad.patch
+four_state = SIMULATE="timeout $(BENCH_SECONDS) $(PIN) $(SIM) sim --top four_state_check_tb --timescale 1ns/1ps --threads 4 --build-threads 4 \
+	$(if $(filter after_run,$(2)),+after_run) \
+	$(if $(filter power_up,$(2)),--two-state=random:7 --two-state-module top_axi_master)" \
+	scripts/four_state_check $(3) $(FOUR_STATE_DIR)/$(1) > $(FOUR_STATE_DIR)/$(1).log 2>&1
+
+.PHONY: four-state four-state-bad
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@failed=0; \
+	$(foreach run,$(FOUR_STATE_RUNS), \
+	  if $(call four_state,$(run),$(run)); then \
+	    printf '%-14s pass  %s\n' $(run) "$$(grep -m1 'cycles judged' $(FOUR_STATE_DIR)/$(run).log)"; \
+	  else \
+	    printf '%-14s FAIL\n' $(run); failed=1; \
+	    grep -E '^unknown: |FOUR-STATE FAIL|^FATAL|error' $(FOUR_STATE_DIR)/$(run).log | head -20 | sed 's/^/    /'; \
+	  fi;) \
+	exit $$failed
+
+# the same run on RTL whose axi_awvalid register has lost its reset must fail, and on that output
+four-state-bad:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@if $(call four_state,bad,after_run,--patch $(FOUR_STATE_BAD)); then \
+	  echo "the four-state check passed RTL without the reset of axi_awvalid"; exit 1; \
+	elif grep -q '^unknown: axi_awvalid ' $(FOUR_STATE_DIR)/bad.log; then \
+	  echo "the four-state check rejected RTL without the reset of axi_awvalid:"; \
+	  grep -E '^unknown: |FOUR-STATE FAIL' $(FOUR_STATE_DIR)/bad.log | sed 's/^/    /'; \
+	else \
+	  echo "the four-state check failed on RTL without the reset of axi_awvalid, but not on axi_awvalid:"; \
+	  tail -20 $(FOUR_STATE_DIR)/bad.log | sed 's/^/    /'; exit 1; \
+	fi

@@ -36,6 +36,11 @@ if {$level eq "binner"} {
     }
 }
 
+# the top's cells are named after their modules, which its placement groups by
+if {$level eq "binner"} {
+    set_keep_hierarchy -all -across
+}
+
 # sources, one module a file
 read_rtl -top $level -library_dir rtl rtl/binner_pkg.sv rtl/$level.sv
 
@@ -62,7 +67,7 @@ report_results > $result_dir/synth_results.txt
 report_cell_usage -flat > $result_dir/synth_cells.txt
 report_checks -path_count 5 > $result_dir/synth_paths.txt
 report_estimate > $result_dir/synth_estimate.txt
-write_netlist $result_dir/1_synth.v
+write_netlist -flat -paths $result_dir/1_synth.v
 
 # threshold mix
 set channel [open $result_dir/1_synth.v]

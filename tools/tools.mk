@@ -50,19 +50,52 @@ pnr_stage = env LEVEL=$(call level_of,$(2)) VARIANT=$(call variant_of,$(2)) DESI
 	$(PIN) $(PNR) -exit -no_splash flow/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }
 
 # functional models of the cells, for netlist simulation
-build/cell_models.v: $(SLOW_LIBS)
+CELL_MODELS ?= build/cell_models.v
+$(CELL_MODELS): $(SLOW_LIBS)
 	mkdir -p $(@D)
-	$(SYNTH) models $(SLOW_LIBS:%=--lib %) -o $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	$(PIN) $(SYNTH) models $(SLOW_LIBS:%=--lib %) -o $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-# scan shift through every chain of a stitched netlist
-build/%/scan_flush.log: build/%/5_stitch.v build/cell_models.v scripts/scan_flush scripts/scan_flush_tb.sv
-	SIMULATE="$(PIN) $(SIM) sim --top scan_flush_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" CELL_MODELS=build/cell_models.v \
-		scripts/scan_flush $(call level_of,$*) build/$* > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
-	mv $@.tmp $@
-	@tail -6 $@
+# scan shift through every chain: $(call scan_flush,DESIGN,NETLIST,OUTPUT,PARTITION_NETLISTS,OPTIONS)
+SCAN_FLUSH_FILES := $(CELL_MODELS) scripts/scan_flush scripts/scan_flush_tb.sv
+scan_flush = SIMULATE="$(PIN) $(SIM) sim --top scan_flush_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
+	CELL_MODELS=$(CELL_MODELS) scripts/scan_flush $(5) build/$(1) $(2) build/$(1)/$(3) $(4) > $@.tmp 2>&1 \
+	|| { tail -30 $@.tmp; exit 1; }; mv $@.tmp $@; grep -E '^(chain|shifted|[0-9]+ passed|flush)' $@
+
+# a level's own chains, partitions below it being empty shells
+build/%/scan_flush.log: build/%/5_stitch.v $(SCAN_FLUSH_FILES)
+	$(call scan_flush,$*,$<,scan_flush)
+
+# final.v is written beside 10_final.odb but is no make target, so the rules wait for the database and name
+# the netlist in the recipe
+build/%/scan_flush_final.log: build/%/10_final.odb $(SCAN_FLUSH_FILES)
+	$(call scan_flush,$*,build/$*/final.v,scan_flush_final)
+
+# all 23 pin pairs of the top, with the partitions' netlists read in under it
+build/binner-%/scan_flush_hierarchy.log: build/binner-%/5_stitch.v build/bin_partition/5_stitch.v \
+    build/setup_partition-%/5_stitch.v $(SCAN_FLUSH_FILES)
+	$(call scan_flush,binner-$*,$<,scan_flush_hierarchy,$(wordlist 2,3,$^))
+
+build/binner-%/scan_flush_hierarchy_final.log: build/binner-%/10_final.odb build/bin_partition/10_final.odb \
+    build/setup_partition-%/10_final.odb $(SCAN_FLUSH_FILES)
+	$(call scan_flush,binner-$*,build/binner-$*/final.v,scan_flush_hierarchy_final,$(patsubst %/10_final.odb,%/final.v,$(wordlist 2,3,$^)))
+
+# the same flush on a copy with one chain cut, which must fail
+SCAN_BREAK_binner := 21
+build/%/scan_flush_broken.log: build/%/scan_flush.log
+	$(call scan_flush,$*,build/$*/5_stitch.v,scan_flush_broken,,--break $(or $(SCAN_BREAK_$(call level_of,$*)),1))
+
+# every chain of every level, on the stitched and the final netlists
+.PHONY: scan-flush
+scan-flush: $(SYNTH_DESIGNS:%=scan-flush-%) $(addprefix scan-flush-final-,$(SYNTH_DESIGNS)) \
+	$(addprefix scan-flush-hierarchy-,binner-base binner-strip) $(addprefix scan-flush-hierarchy-final-,binner-base binner-strip)
 
 scan-flush-%: build/%/scan_flush.log ;
-.PRECIOUS: build/%/scan_flush.log
+scan-flush-final-%: build/%/scan_flush_final.log ;
+scan-flush-hierarchy-%: build/%/scan_flush_hierarchy.log ;
+scan-flush-hierarchy-final-%: build/%/scan_flush_hierarchy_final.log ;
+scan-flush-broken-%: build/%/scan_flush_broken.log ;
+.PRECIOUS: build/%/scan_flush.log build/%/scan_flush_final.log build/binner-%/scan_flush_hierarchy.log \
+	build/binner-%/scan_flush_hierarchy_final.log
 
 # equivalence of the stitched netlist with the RTL, with scan held off and the scan outputs made inner wires.
 # only exit 0 passes
