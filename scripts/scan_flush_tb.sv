@@ -69,9 +69,10 @@ module scan_flush_tb;
           failed++;
         end
       end
+      $display("shifted %0d cycles", CYCLES);
       $display("%0d passed, %0d failed", passed, failed);
       if (failed > 0) begin
-        $error("scan flush failed on %0d chains", failed);
+        $error("%0d of %0d chains failed", failed, CHAINS);
       end
     end
     $finish;
