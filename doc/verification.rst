@@ -396,6 +396,51 @@ The mutation check keeps these as survivors because its proofs do not finish on 
 size, and it sets aside changes at a memory's pins only for macros that carry the pin names of a
 kit's memory.
 
+Coverage
+--------
+
+The sign-off's coverage check runs the testbench on each level's RTL with line and branch coverage, and
+CI runs it on every level. On the RTL of this revision it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - binner
+     - 99.5% (1,029 of 1,034)
+     - 99.6% (457 of 459)
+   * - setup_partition
+     - 100% (196 of 196)
+     - 100% (96 of 96)
+   * - bin_partition
+     - 98.5% (337 of 342)
+     - 98.5% (132 of 134)
+
+The branches that no run reaches are in ``bin_bank_queue`` (the arm that takes a second entry in one
+cycle, lines 66 to 72). With ``BINS_PER_CYCLE`` at 4 the tester's crossbar never sends a bank two
+writes in one cycle, so the arm cannot be reached from the ports.
+
+Four-state run
+--------------
+
+``scripts/four_state_check`` runs the top's RTL in the four-state simulator from unknown registers
+and memories, holds ``rst_n`` low for 300 ``clk`` cycles and ``ring_rst_n`` for 8 ``ring_clk``
+cycles, then idles for 400 cycles and sends a little traffic: register reads and a CONTROL write
+over the ring, two packets for other nodes, six triangles in three batches, and the AXI responses
+and credits. Every output is judged at every falling edge after its domain's reset ends. The burst
+address, the beat (``axi_wdata``, ``axi_wstrb``, ``axi_wlast``) and ``ring_out_data`` are judged
+only while their valid is high, since the interface document defines them only then.
+
+It runs twice: with both resets low from time 0 (power-up), and after a few cycles out of reset.
+The AXI master's drain timer and burst count have no reset by design, since the master drains
+through a core reset and takes it after at most 256 cycles from any state. From an unknown start
+they stay unknown in a four-state run, so in the power-up run the master's registers start from
+random two-state values, and every other register starts unknown. The testbench's ``reset_min``
+run covers random start states of the whole design in two-state simulation. The check was seen to
+fail on RTL whose ``axi_awvalid`` register had lost its reset.
+
 Not checked
 -----------
 
