@@ -1,7 +1,10 @@
 THREADS ?= 4
 BUILD_DIR := build
 ABSTRACT_FROM ?= 9_route
-export THREADS
+# DIRTY_ROUTE=1 lets the top's global and detailed route go on past overflow and router violations,
+# for a first pass whose misses are to be counted; its stages hash apart from clean ones
+DIRTY_ROUTE ?= 0
+export THREADS DIRTY_ROUTE
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -37,7 +40,8 @@ tops: $(TOPS)
 # (or the command that runs it) changes, so touching a file does not redo a stage.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) threads $(THREADS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(PNR) threads $(THREADS)$(if $(and $(filter 1,$(DIRTY_ROUTE)),$(findstring binner,$@)), dirty route)'; \
+	  sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -163,10 +167,15 @@ $1-cts: $(BUILD_DIR)/$1/7_cts.odb
 $1-grt: $(BUILD_DIR)/$1/8_grt.odb
 $1-route: $(BUILD_DIR)/$1/9_route.odb
 $1-final: $(BUILD_DIR)/$1/final.gds
+
+# utilization, SLVT share, channels and clock-path slew of the final layout
+$1-targets: $(BUILD_DIR)/$1/final.def
+	python3 scripts/check_targets.py --level $(call level,$1) --variant $(call variant,$1) \
+	  $(addprefix --lef ,$(call partition_lefs,$1)) $(BUILD_DIR)/$1/final.def
 endef
 
 $(foreach design,$(DESIGNS),$(eval $(call route_rules,$(design))))
-.PHONY: $(foreach stage,$(ROUTE_STAGES),$(addsuffix -$(stage),$(DESIGNS)))
+.PHONY: $(foreach stage,$(ROUTE_STAGES) targets,$(addsuffix -$(stage),$(DESIGNS)))
 
 # GDS of a routed level: the cells' and macros' layouts streamed in under the DEF, with KLayout
 merge_gds = cd $(BUILD_DIR)/$1 && QT_QPA_PLATFORM=offscreen klayout -zz \

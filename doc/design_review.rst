@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work from the requirements alone, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second reading of the plan
-added S1 to S5. Each row gives the failing case, the fix that the plan and the specification now
-carry, and the test or run that covers it. A cover marked planned has not run yet.
+added S1 to S5, and the top's first global route added L1 and L2, which changed the floorplan.
+Each row gives the failing case, the fix that the plan and the specification now carry, and the
+test or run that covers it. A cover marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +131,27 @@ carry, and the test or run that covers it. A cover marked planned has not run ye
      - The held read data and status are never reset and change only while the request is high
        and before the acknowledge. A read completed before the reset may return its value.
      - bench run ``reset_min`` (a core reset in every cycle of a register transfer)
+
+   * - L1
+     - Over a partition the top had only M7, which is vertical, so the 263-bit packet to the east
+       column, the records, the staging data and the AXI wiring all ran east to west in channels
+       of 8 to 10 um. The top's first global route left 17% of the base die and 27% of the strip
+       die over capacity.
+     - high
+     - Open. The fix of L2, the staging macros east of C2, a middle channel west of C2 without
+       rows, and the top's logic held west or east of the south strip by module bring it to 7%.
+       With the partitions' M6 open to the top the route closes, but the bin partition then
+       fails detailed routing at its banks' pin edges, and the top's logic is 3.4 times the
+       planned area.
+     - runs/top-routability.rst
+   * - L2
+     - The setup partition abutted the west edge, so no triangle port could stand at its pins,
+       and the pin placer moved all 130 into the south strip's west end, from where the nets
+       had no way into the partition.
+     - high
+     - A 1.08 um gap without rows west of the setup partition, with each triangle port at the
+       height of its pin.
+     - floorplan check (every ``tri_*`` port faces its pin)
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.

@@ -202,8 +202,8 @@ placement runs in runs/runs.rst (run 7).
    * - die
      -
      -
-     - 337.554 x 172.53 um (1.96:1)
-     - 330.75 x 172.53 um (1.92:1)
+     - 338.634 x 172.53 um (1.96:1)
+     - 331.83 x 172.53 um (1.92:1)
      -
 
 The bin partition needs (3,987 + 2,175) / 0.56 = 11,004 um2 of core. At 286 rows (77.22 um) that
@@ -215,24 +215,31 @@ so 567 sites (30.618 um).
 ::
 
    north: clk, ring_clk, resets, scan (over C1)
-   +-------+----+-------------+----+-------------+
-   |       |    |   u_bin0    |    |   u_bin1    |
-   |u_setup| C1 +-------------+ C2 +-------------+  east: cp_*, ring_in_*,
-   |       |    |   middle channel (both columns)|  ring_out_* (south end)
-   |       |    +-------------+    +-------------+
-   |       |    |   u_bin2    |    |   u_bin3    |
-   +-------+----+-------------+----+-------------+
-   | south strip (10 um): merge, header, packer, staging, AXI, ring node |
-   +---------------------------------------------------------------------+
-   south: axi_* (all at x < 300 um)         west: tri_* on u_setup's edge
+   +-+-------+----+-------------+----+-------------+
+   | |       |    |   u_bin0    |    |   u_bin1    |
+   |g|u_setup| C1 +-------------+ C2 +-------------+  east: cp_*, ring_in_*,
+   |a|       |    |   middle channel (both columns)|  ring_out_* (south end)
+   |p|       |    +-------------+    +-------------+
+   | |       |    |   u_bin2    |    |   u_bin3    |
+   +-+-------+----+-------------+----+-------------+
+   | header | south strip (10 um): packer, AXI master | staging | merge, ring  |
+   +-----------------------------------------------------------------------------+
+   south: axi_* (x = 154 to 202 um)       west: tri_* facing u_setup's pins
 
-The die's width is 623 (setup) + 185 (C1) + 2,629 + 185 (C2) + 2,629 = 6,251 sites, or
-337.554 um, and its height 37 (south strip) + 286 + 30 (middle channel) + 286 = 639 rows, or
+The die's width is 20 (west gap) + 623 (setup) + 185 (C1) + 2,629 + 185 (C2) + 2,629 = 6,271
+sites, or 338.634 um, and its height 37 (south strip) + 286 + 30 (middle channel) + 286 = 639 rows, or
 172.53 um. Every gap of the top is within the 10 um channel limit: C1 and C2 are 9.99 um, the
-middle channel 8.10 um and the south strip 9.99 um, which holds the 6.75 um staging macros with
-3.24 um of rows above their pins.
+middle channel 8.10 um and the south strip 9.99 um, which holds the 6.75 um staging macros east
+of C2 (x = 204.7 to 286.7 um) with 3.24 um of rows above their pins. The 1.08 um gap west of the
+setup partition has no rows. It holds the wires from the triangle ports to the setup partition's pins, which face
+them at the same heights, because a port cannot be placed on an edge that a block covers.
 
 Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
+The middle channel west of C2 has no rows and carries only the packet to ``u_bin1`` and ``u_bin3``.
+The top's header logic and the broadcast are placed west, in C1 and the south strip under the setup
+partition and the west end of ``u_bin2``, and the rest of the top's logic east of them, so that only
+the header's ID beats cross the south strip. The staging macros stand east of C2, beside the
+record merge, and the AXI ports just west of them (x = 154 to 202 um), under the AXI master.
 The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
 reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records leave each bin partition
 on its south edge, and the north row's records cross the middle channel and the south row on M7.
@@ -243,15 +250,16 @@ both revisions overlaps.
 
 Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M6. The top routes
 signals on M1 to M7 and its grid on M8 and M9. Over a partition the top has only M7, which is
-vertical, so every horizontal top net runs in a channel or the south strip. All four bin
-partitions are placed R0.
+vertical, so every horizontal top net runs in a channel or the south strip. This does not route
+yet: the top's global route leaves 7% of the die over capacity (runs/top-routability.rst). All
+four bin partitions are placed R0.
 
 Strip revision
 --------------
 
 The second stepping cedes an east strip to the neighbouring tile buffer. The east edge moves in
-over the full height by 2% of the base width, rounded up to the 0.054 um site grid: 2% of 6,251
-sites is 125.02, so the cut is 126 sites (6.804 um) and the strip die is 330.75 um wide. The setup
+over the full height by 2% of the base width, rounded up to the 0.054 um site grid: 2% of 6,271
+sites is 125.42, so the cut is 126 sites (6.804 um) and the strip die is 331.83 um wide. The setup
 partition narrows by 56 sites (3.024 um, 51.0% to 55.9% utilization), C1 and C2 narrow by 35 sites
 each to 150 sites (8.10 um), the bin partitions move west with their layout unchanged, and the
 south strip loses its east 6.804 um. West, south and north pins keep their coordinates and east

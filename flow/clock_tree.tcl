@@ -154,7 +154,8 @@ report_clock_tree $report_dir/7_clock_tree_built.rpt
 # Hold is padded 10 ps past zero, because the memories' views are typical scaled and
 # flat timing at the top read hold inside a block some 5 ps worse than the block alone.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+# setup repair keeps the port buffers, which it took off tri_valid of the setup partition
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
 # scan_en is held at 0 by the functional constraints, which hides its tree from slew and hold

@@ -19,6 +19,7 @@ write_verilog $design_dir/final.v
 # final timing on extracted wires
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $design_dir/final.spef
 report_stage 10_final
 report_hold 10_final
 report_clock_tree $report_dir/10_clock_tree.rpt

@@ -32,6 +32,32 @@ proc on_m4_tracks {y} {
   ord::dbu_to_microns [expr {[ord::microns_to_dbu $y] / $step * $step}]
 }
 
+# drops the sites of every row between y0 and y1 that lie between x0 and x1
+proc cut_row_spans {y0 y1 x0 x1} {
+  set block [ord::get_db_block]
+  set low [ord::microns_to_dbu $x0]
+  set high [ord::microns_to_dbu $x1]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [ord::microns_to_dbu $y0] || [$box yMax] > [ord::microns_to_dbu $y1]} continue
+    if {[$box xMax] <= $low || [$box xMin] >= $high} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    set pieces [list [list [$box xMin] $low] [list $high [$box xMax]]]
+    odb::dbRow_destroy $row
+    foreach piece $pieces {
+      lassign $piece from to
+      set count [expr {($to - $from) / $width}]
+      if {$count > 0} {
+        odb::dbRow_create $block ${name}_$from $site $from $y $orient HORIZONTAL $count $width
+      }
+    }
+  }
+}
+
 proc instances_of {master} {
   lmap inst [macro_instances] {
     if {[[$inst getMaster] getName] ne $master} continue
@@ -44,6 +70,7 @@ set bin_outline {141.966 77.22}
 set setup_widths {base 33.642 strip 30.618}
 set c1_widths {base 9.99 strip 8.1}
 set south_strip_height 9.99
+set west_gap 1.08
 set middle_channel_height 8.1
 set setup_rows [expr {2 * [rows [lindex $bin_outline 1]] + [rows $middle_channel_height]}]
 switch $level {
@@ -62,11 +89,12 @@ switch $level {
     set bin_rows [rows $bin_height]
 
     # the base die is the sum of its columns; the strip cuts 2% of it, rounded up to whole sites
-    set base_sites [expr {[sites [dict get $setup_widths base]] + 2 * [sites [dict get $c1_widths base]] + 2 * $bin_sites}]
+    set base_sites [expr {[sites $west_gap] + [sites [dict get $setup_widths base]] + 2 * [sites [dict get $c1_widths base]] + 2 * $bin_sites}]
     set strip_cut [expr {int(ceil(0.02 * $base_sites))}]
     set core_sites [dict get [list base $base_sites strip [expr {$base_sites - $strip_cut}]] $variant]
     set channel_c1 [expr {[sites [dict get $c1_widths $variant]] * $site_width}]
-    set channel_c2 [expr {($core_sites - [sites $setup_width] - 2 * $bin_sites) * $site_width - $channel_c1}]
+    set setup_x [expr {[sites $west_gap] * $site_width}]
+    set channel_c2 [expr {($core_sites - [sites $west_gap] - [sites $setup_width] - 2 * $bin_sites) * $site_width - $channel_c1}]
 
     set core_rows [expr {[rows $south_strip_height] + 2 * $bin_rows + [rows $middle_channel_height]}]
     set south_strip [expr {[rows $south_strip_height] * $row_height}]
@@ -129,11 +157,12 @@ switch $level {
     if {[llength $setup] != 1 || [llength $bins] != 4} {
       error "expected one setup and four bin partitions"
     }
+    # the setup partition stands off the west edge, so that the triangle ports can face its pins
     place_macro -macro_name [[lindex $setup 0] getName] -orientation R0 -exact \
-      -location [list 0.0 $south_strip]
+      -location [list $setup_x $south_strip]
 
     # u_bin0 and u_bin1 north of the middle channel, u_bin2 and u_bin3 south of it
-    set column_x [list [expr {$setup_width + $channel_c1}]]
+    set column_x [list [expr {$setup_x + $setup_width + $channel_c1}]]
     lappend column_x [expr {[lindex $column_x 0] + $bin_width + $channel_c2}]
     set row_y [list [expr {$south_strip + $bin_height + $middle_channel}] $south_strip]
     foreach bin $bins index {0 1 2 3} {
@@ -141,14 +170,21 @@ switch $level {
         -location [list [lindex $column_x [expr {$index % 2}]] [lindex $row_y [expr {$index / 2}]]]
     }
 
-    # staging memories at the foot of the south strip, pins up, under u_bin2
+    # staging memories in the south strip east of C2, pins up
     set staging [instances_of sram_1r1w_64x64_wide]
     lassign [master_size sram_1r1w_64x64_wide] staging_width staging_height
-    set staging_x [expr {[sites 60.0] * $site_width}]
+    set staging_x [expr {[sites [expr {[lindex $column_x 1] + 8.0}]] * $site_width}]
     foreach macro $staging {
       place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $staging_x 0.0]
       set staging_x [expr {$staging_x + [sites [expr {$staging_width + 2.0}]] * $site_width}]
     }
+    # no rows in the gap west of the setup partition, which holds wires only, nor in the middle
+    # channel west of C2, which the packet to u_bin1 and u_bin3 fills
+    set middle_y0 [expr {$south_strip + $bin_height}]
+    set middle_x0 [expr {$setup_x + $setup_width + $channel_c1}]
+    cut_row_spans $south_strip $die_height 0.0 $setup_x
+    cut_row_spans $middle_y0 [expr {$middle_y0 + $middle_channel}] $middle_x0 [expr {$middle_x0 + $bin_width}]
+
     puts [format "channels: C1 %.3f um, C2 %.3f um, middle %.3f um, south strip %.3f um" \
       $channel_c1 $channel_c2 $middle_channel $south_strip]
   }
@@ -160,6 +196,7 @@ foreach macro [macro_instances] {
 # rows, end caps and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
 global_connect
 
 # pins
@@ -260,9 +297,9 @@ switch $level {
       place_pin -pin_name $name -layer M4 -location [list 0.0 $y] -force_to_die_boundary
     }
 
-    # AXI on the south edge east of the staging memories, all below x = 300 um
-    set staging_end [ord::dbu_to_microns [[[lindex [instances_of sram_1r1w_64x64_wide] end] getBBox] xMax]]
-    place_on_edge [ports axi_aw* axi_w* axi_b*] bottom M5 [expr {$staging_end + 4.0}] 290.0
+    # AXI on the south edge just west of the staging memories, under the master
+    set staging_start [ord::dbu_to_microns [[[lindex [instances_of sram_1r1w_64x64_wide] 0] getBBox] xMin]]
+    place_on_edge [ports axi_aw* axi_w* axi_b*] bottom M5 [expr {$staging_start - 50.0}] [expr {$staging_start - 3.0}]
 
     # east edge within the south strip, the ring below the sideband; the strip keeps these heights
     place_on_edge [ports ring_in_*] right M4 0.4 5.2
@@ -270,8 +307,8 @@ switch $level {
     place_on_edge [ports cp_*] right M4 6.9 [expr {$south_strip - 0.4}]
 
     # clocks, resets and scan on the north edge where C1 of both revisions overlaps
-    set north_from [expr {[sites [dict get $setup_widths base]] * $site_width + 0.4}]
-    set north_to [expr {([sites [dict get $setup_widths strip]] + [sites [dict get $c1_widths strip]]) * $site_width - 0.4}]
+    set north_from [expr {([sites $west_gap] + [sites [dict get $setup_widths base]]) * $site_width + 0.4}]
+    set north_to [expr {([sites $west_gap] + [sites [dict get $setup_widths strip]] + [sites [dict get $c1_widths strip]]) * $site_width - 0.4}]
     place_on_edge [ports clk ring_clk rst_n ring_rst_n scan_en scan_in*] top M5 $north_from $north_to
     place_on_edge [ports scan_out*] top M7 $north_from $north_to
   }

@@ -8,7 +8,60 @@ check_macros
 # The top's logic is packed tighter, since spread evenly along the channels its header, merge and packer
 # ran their paths across the die
 set density [dict get {bin_partition 0.62 setup_partition 0.62 binner 0.9} $level]
-global_placement -timing_driven -density $density
+
+# The top's header and broadcast are held west, in C1 and the south strip below the setup partition and
+# u_bin2's west end, and the rest of its logic east of them, so that only the ID beats cross the south
+# strip. Synthesis names every cell after its module. A cell of no region would need rows outside all of
+# them, so every movable cell joins one.
+if {$level eq "binner"} {
+  proc inst_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  lassign [inst_box u_setup] setup_x0 setup_y0 setup_x1 setup_y1
+  lassign [inst_box u_bin0] bin0_x0 bin0_y0 bin0_x1 bin0_y1
+  lassign [inst_box u_bin1] bin1_x0 bin1_y0 bin1_x1 bin1_y1
+  lassign [inst_box u_bin2] bin2_x0 bin2_y0 bin2_x1 bin2_y1
+  set die [[ord::get_db_block] getDieArea]
+  set west_x1 [expr {$bin2_x0 + [ord::microns_to_dbu 15.0]}]
+
+  set boxes [dict create \
+    west [list [list $setup_x1 $setup_y0 $bin0_x0 [$die yMax]] [list 0 0 $west_x1 $setup_y0]] \
+    east [list [list $west_x1 0 [$die xMax] $bin2_y0] [list $bin2_x1 $bin2_y0 $bin1_x0 [$die yMax]] \
+      [list $bin1_x0 $bin2_y1 [$die xMax] $bin1_y0]]]
+  set groups {}
+  dict for {name list} $boxes {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    foreach box $list {
+      odb::dbBox_create $region {*}$box
+    }
+    dict set groups $name [odb::dbGroup_create $region $name]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set module ""
+    regexp {^\\?(u_[a-z_]+)[.\[]} [$inst getName] -> module
+    set part [expr {$module in {u_header u_broadcast} ? "west" : "east"}]
+    [dict get $groups $part] addInst $inst
+  }
+  dict for {name group} $groups {
+    puts "region $name: [llength [$group getInsts]] cells"
+  }
+
+  # timing-driven placement adds port buffers, which belong to no region
+  global_placement -density $density
+
+  # the regions only guide global placement, so that repair and clock buffers may go anywhere later
+  foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+  }
+} else {
+  global_placement -timing_driven -density $density
+}
 check_supplies floorplan
 
 estimate_parasitics -placement

@@ -20,7 +20,8 @@ file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # the top stops on overflow ahead of repair, which on such estimates took 13 minutes and only added buffers
-if {$level eq "binner" && [file exists $congestion_report]} {
+set dirty_route [expr {[info exists ::env(DIRTY_ROUTE)] && $::env(DIRTY_ROUTE) eq "1"}]
+if {$level eq "binner" && [file exists $congestion_report] && !$dirty_route} {
   set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $congestion_report]]]
   if {$overflow > 0} {
     estimate_parasitics -global_routing
@@ -39,7 +40,7 @@ if {$level eq "binner" && [file exists $congestion_report]} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
 # scan_en tree with its case lifted
@@ -68,7 +69,7 @@ if {[file exists $congestion_report]} {
 set report [open $report_dir/8_grt.rpt a]
 puts $report "overflow_gcells $overflow"
 close $report
-if {$overflow > 0} {
+if {$overflow > 0 && !($level eq "binner" && $dirty_route)} {
   error "global route leaves $overflow overflowing gcells, see $congestion_report"
 }
 

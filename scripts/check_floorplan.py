@@ -16,12 +16,13 @@ TARGETS = {
     ("bin_partition", "base"): dict(outline=(141.966, 77.22), utilization=56.0, keepout=(2.16, 1.08), chains=4),
     ("setup_partition", "base"): dict(outline=(33.642, 162.54), utilization=51.0, keepout=(2.16, 1.08), chains=4),
     ("setup_partition", "strip"): dict(outline=(30.618, 162.54), utilization=56.0, keepout=(2.16, 1.08), chains=4),
-    ("binner", "base"): dict(outline=(337.554, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
-    ("binner", "strip"): dict(outline=(330.75, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
+    ("binner", "base"): dict(outline=(338.634, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
+    ("binner", "strip"): dict(outline=(331.83, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
 }
 OUTLINE_TOLERANCE = 0.15
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_LIMIT = 10.0
+PIN_FACING_TOLERANCE = 0.048
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # (port pattern, edge); partition pins stay on M4 and M5
@@ -36,17 +37,18 @@ PIN_LAYERS = {"bin_partition": {"M4", "M5"}, "setup_partition": {"M4", "M5"}, "b
 TOP_SIGNAL_LAYER = {"bin_partition": "M6", "setup_partition": "M6", "binner": "M7"}
 TOP_SUPPLY_LAYER = {"bin_partition": "M6", "setup_partition": "M6", "binner": "M9"}
 PASS_THROUGH = ("BUF", "INV", "HB", "DLL", "DHL")
+FILL = ("FILLER", "DECAP")
 
 
 class Report:
-    """Misses listed in signoff/pending as check_floorplan.DESIGN.ITEM are printed but do not fail."""
+    """Misses listed in signoff/pending as SCRIPT.DESIGN.ITEM are printed but do not fail."""
 
-    def __init__(self, design):
+    def __init__(self, design, script="check_floorplan", use_pending=True):
         self.misses = 0
-        self.prefix = f"check_floorplan.{design}."
+        self.prefix = f"{script}.{design}."
         self.pending = set()
         pending_file = os.path.join(PROJECT_DIR, "signoff", "pending")
-        if os.path.exists(pending_file):
+        if use_pending and os.path.exists(pending_file):
             with open(pending_file) as rows:
                 self.pending = {row.split()[0] for row in rows if row.strip() and not row.startswith("#")}
 
@@ -62,6 +64,10 @@ class Report:
         else:
             print("MISS  " + text)
             self.misses += 1
+
+
+# centre of the first shape of each LEF pin, by (macro, pin)
+PIN_SHAPES = {}
 
 
 def read_lef_sizes(paths):
@@ -83,6 +89,9 @@ def read_lef_sizes(paths):
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
                     pins[name][pin] = words[1]
+                elif name and pin and words[0] == "RECT" and (name, pin) not in PIN_SHAPES:
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    PIN_SHAPES[(name, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
                 elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return sizes, pins
@@ -95,7 +104,12 @@ def def_statements(text, section):
     return [statement.split() for statement in re.split(r";\s*\n", match.group(1)) if statement.strip().startswith("-")]
 
 
-def read_def(path):
+def kit_lefs(extra):
+    lefs = sorted(glob.glob(os.path.join(PLATFORM_DIR, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    return lefs + sorted(glob.glob(os.path.join(PROJECT_DIR, "macros", "*.lef"))) + list(extra)
+
+
+def read_def(path, with_nets=True):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -121,7 +135,7 @@ def read_def(path):
                 pin["place"] = (float(words[index + 2]) / units, float(words[index + 3]) / units)
         pins[words[1]] = pin
     nets = {}
-    for words in def_statements(text, "NETS"):
+    for words in def_statements(text, "NETS") if with_nets else []:
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
         nets[words[1]] = [(owner, pin) for owner, pin in connections if not owner.lstrip("-").isdigit()]
     special_layers = set(re.findall(r"^\s*(?:\+\s*ROUTED|NEW)\s+(M\d)\b", text.split("SPECIALNETS", 1)[1], re.M)) \
@@ -135,6 +149,44 @@ def box(design, sizes, name):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def macro_names(design, lef_pins):
+    return [name for name, (master, _) in design["components"].items()
+            if master in lef_pins and not re.match(r".*_ASAP7_75t_", master)]
+
+
+def area_figures(design, sizes, macros):
+    """Standard cell and macro area in um2, fill and decaps left out, and the core, which is the die."""
+    cells = blocks = 0.0
+    for name, (master, _) in design["components"].items():
+        if master.startswith(FILL):
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if name in macros:
+            blocks += area
+        else:
+            cells += area
+    left, bottom, right, top = design["die"]
+    return cells, blocks, (right - left) * (top - bottom)
+
+
+def top_channels(design, sizes, macros):
+    """Gaps between the top's partitions in um, or None without one setup and four bin partitions."""
+    partitions = {name: box(design, sizes, name) for name in macros
+                  if design["components"][name][0] in ("bin_partition", "setup_partition")}
+    setup = [b for name, b in partitions.items() if design["components"][name][0] == "setup_partition"]
+    bins = sorted((b for name, b in partitions.items() if design["components"][name][0] == "bin_partition"),
+                  key=lambda b: (b[0], b[1]))
+    if len(setup) != 1 or len(bins) != 4:
+        return None
+    west, east = bins[:2], bins[2:]
+    return {
+        "C1": west[0][0] - setup[0][2],
+        "C2": east[0][0] - west[0][2],
+        "middle": max(b[1] for b in bins) - min(b[3] for b in bins),
+        "south strip": min(b[1] for b in partitions.values()) - design["die"][1],
+    }
 
 
 def pin_edge(design, pin):
@@ -228,9 +280,7 @@ def main():
 
     variant = "base" if arguments.level == "bin_partition" else arguments.variant
     target = TARGETS[(arguments.level, variant)]
-    lefs = sorted(glob.glob(os.path.join(PLATFORM_DIR, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += sorted(glob.glob(os.path.join(PROJECT_DIR, "macros", "*.lef"))) + arguments.lef
-    sizes, lef_pins = read_lef_sizes(lefs)
+    sizes, lef_pins = read_lef_sizes(kit_lefs(arguments.lef))
     design = read_def(arguments.def_file)
     design_name = arguments.level if arguments.level == "bin_partition" else f"{arguments.level}-{arguments.variant}"
     report = Report(design_name)
@@ -250,14 +300,13 @@ def main():
         return 1
     unplaced = [name for name, (_, place) in design["components"].items() if place is None]
     report.check(not unplaced, f"{len(unplaced)} unplaced instances", "placed")
-    macros = [name for name, (master, _) in design["components"].items()
-              if master in lef_pins and not re.match(r".*_ASAP7_75t_", master)]
+    macros = macro_names(design, lef_pins)
     turned = [name for name in macros if design["components"][name][1][2] != "N"]
     report.check(bool(macros) and not turned, f"{len(macros)} macros, all R0" + (f", not {turned}" if turned else ""), "orientation")
 
-    # utilization: cells, taps and macros over the core, which is the die
-    area = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values())
-    utilization = 100.0 * area / (width * height)
+    # utilization: cells, taps and macros over the core
+    cells, blocks, core = area_figures(design, sizes, macros)
+    utilization = 100.0 * (cells + blocks) / core
     if target["utilization"] is None:
         report.check(True, f"utilization {utilization:.1f}% (no target at this level)", "utilization")
     else:
@@ -287,6 +336,23 @@ def main():
         wrong = [name for name in matched if pin_edge(design, signal_pins[name]) != edge]
         report.check(bool(matched) and not wrong, f"{len(matched)} pins {pattern} on the {edge} edge"
                      + (f", not {wrong[:4]}" if wrong else ""), "sides")
+
+    # the triangle ports face the setup partition's own pins, one M4 track off at most
+    if arguments.level == "binner":
+        setup = [name for name, (master, place) in design["components"].items() if master == "setup_partition"]
+        facing = []
+        if len(setup) == 1 and design["components"][setup[0]][1]:
+            origin_x, origin_y, orient = design["components"][setup[0]][1]
+            for name in [name for name in signal_pins if name.startswith("tri_")]:
+                shape = PIN_SHAPES.get(("setup_partition", name))
+                port = signal_pins[name]["place"]
+                if shape is None or port is None or orient != "N":
+                    continue
+                if abs(origin_y + shape[1] - port[1]) <= PIN_FACING_TOLERANCE and origin_x - port[0] <= 2.0:
+                    facing.append(name)
+        count = len([name for name in signal_pins if name.startswith("tri_")])
+        report.check(count > 0 and len(facing) == count,
+                     f"{len(facing)} of {count} tri_* ports face the setup partition's pins", "sides")
     wrong_layer = sorted(name for name, pin in signal_pins.items() if pin["layer"] not in PIN_LAYERS[arguments.level])
     report.check(not wrong_layer, f"signal pins on {', '.join(sorted(PIN_LAYERS[arguments.level]))}"
                  + (f", not {wrong_layer[:4]}" if wrong_layer else ""), "pin_layers")
@@ -314,20 +380,9 @@ def main():
 
     # top channels
     if arguments.level == "binner":
-        partitions = {name: box(design, sizes, name) for name in macros
-                      if design["components"][name][0] in ("bin_partition", "setup_partition")}
-        setup = [b for name, b in partitions.items() if design["components"][name][0] == "setup_partition"]
-        bins = sorted((b for name, b in partitions.items() if design["components"][name][0] == "bin_partition"),
-                      key=lambda b: (b[0], b[1]))
-        report.check(len(setup) == 1 and len(bins) == 4, "one setup and four bin partitions", "channels")
-        if len(setup) == 1 and len(bins) == 4:
-            west, east = bins[:2], bins[2:]
-            channels = {
-                "C1": west[0][0] - setup[0][2],
-                "C2": east[0][0] - west[0][2],
-                "middle": max(b[1] for b in bins) - min(b[3] for b in bins),
-                "south strip": min(b[1] for b in list(partitions.values())) - bottom,
-            }
+        channels = top_channels(design, sizes, macros)
+        report.check(channels is not None, "one setup and four bin partitions", "channels")
+        if channels:
             for name, gap in channels.items():
                 report.check(0.0 < gap <= CHANNEL_LIMIT + 1e-6, f"channel {name} {gap:.3f} um, at most {CHANNEL_LIMIT}", "channels")
 
