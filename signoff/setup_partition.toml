@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["tri_data[125]", "tri_data[126]", "tri_data[127]"]
+reason = "bits 127 to 125 of the triangle word are reserved and ignored (binner interface, triangle format)"

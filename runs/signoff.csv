@@ -1,0 +1,27 @@
+name,figure,value
+bin_partition,bench_triangles_per_kcycle,1000
+bin_partition,cell_area_um2,4271.58
+bin_partition,core_area_um2,10962.6
+bin_partition,die_area_um2,10962.6
+bin_partition,excepted_endpoints,0
+bin_partition,exceptions,1
+bin_partition,hold_slack_ns,0.009173
+bin_partition,period_ns,0.943
+bin_partition,power_mw,14.0042
+bin_partition,setup_slack_ns,0.016263
+bin_partition,synth_cells,24636
+bin_partition,timed_endpoints,27043
+bin_partition,wire_length_um,148027
+setup_partition-base,bench_triangles_per_kcycle,1000
+setup_partition-base,cell_area_um2,2435.98
+setup_partition-base,core_area_um2,5468.17
+setup_partition-base,die_area_um2,5468.17
+setup_partition-base,excepted_endpoints,0
+setup_partition-base,exceptions,1
+setup_partition-base,hold_slack_ns,0.009977
+setup_partition-base,period_ns,0.943
+setup_partition-base,power_mw,10.729
+setup_partition-base,setup_slack_ns,0.004876
+setup_partition-base,synth_cells,13138
+setup_partition-base,timed_endpoints,14833
+setup_partition-base,wire_length_um,87344
