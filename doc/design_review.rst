@@ -149,7 +149,7 @@ test or run that covers it. A cover marked planned has not run yet.
        and the pin placer moved all 130 into the south strip's west end, from where the nets
        had no way into the partition.
      - high
-     - A 1.08 um gap without rows west of the setup partition, with each triangle port at the
+     - A 1.296 um gap without rows west of the setup partition, with each triangle port at the
        height of its pin.
      - floorplan check (every ``tri_*`` port faces its pin)
 

@@ -224,14 +224,37 @@ so 567 sites (30.618 um).
    +-+-------+----+-------------+----+-------------+
    | header | south strip (10 um): packer, AXI master | staging | merge, ring  |
    +-----------------------------------------------------------------------------+
-   south: axi_* (x = 154 to 202 um)       west: tri_* facing u_setup's pins
+   south: axi_* (x = 154 to 201 um)       west: tri_* facing u_setup's pins
 
 The die's width is 20 (west gap) + 623 (setup) + 185 (C1) + 2,629 + 185 (C2) + 2,629 = 6,271
-sites, or 338.634 um, and its height 37 (south strip) + 286 + 30 (middle channel) + 286 = 639 rows, or
-172.53 um. Every gap of the top is within the 10 um channel limit: C1 and C2 are 9.99 um, the
-middle channel 8.10 um and the south strip 9.99 um, which holds the 6.75 um staging macros east
-of C2 (x = 204.7 to 286.7 um) with 3.24 um of rows above their pins. The 1.08 um gap west of the
-setup partition has no rows. It holds the wires from the triangle ports to the setup partition's pins, which face
+sites, or 338.634 um, and its height 37 (south strip) + 286 + 30 (middle channel) + 286 = 639 rows,
+or 172.53 um. A block keeps its pins on the 48 nm step of the M4 and M5 tracks from its origin, so
+each block's origin is rounded to that step in y and to 432 nm (the step that is also on the site
+grid) in x, each down from the channel before it, so that no channel grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Origin, base (um)
+     - Origin, strip (um)
+   * - ``u_setup``
+     - 1.296, 9.984
+     - 1.296, 9.984
+   * - ``u_bin0``, ``u_bin2``
+     - 44.928, 95.28 and 9.984
+     - 39.744, 95.28 and 9.984
+   * - ``u_bin1``, ``u_bin3``
+     - 196.56, 95.28 and 9.984
+     - 189.648, 95.28 and 9.984
+   * - staging macros
+     - 204.336 and 246.24, 0
+     - the same
+
+Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (7.83 and
+7.938 um in the strip), the middle channel 8.076 um and the south strip 9.984 um, which holds the
+6.75 um staging macros east of C2 with 3.24 um of rows above their pins. The 1.296 um gap west of
+the setup partition has no rows. It holds the wires from the triangle ports to the setup partition's pins, which face
 them at the same heights, because a port cannot be placed on an edge that a block covers.
 
 Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
@@ -239,7 +262,7 @@ The middle channel west of C2 has no rows and carries only the packet to ``u_bin
 The top's header logic and the broadcast are placed west, in C1 and the south strip under the setup
 partition and the west end of ``u_bin2``, and the rest of the top's logic east of them, so that only
 the header's ID beats cross the south strip. The staging macros stand east of C2, beside the
-record merge, and the AXI ports just west of them (x = 154 to 202 um), under the AXI master.
+record merge, and the AXI ports just west of them (x = 154 to 201 um), under the AXI master.
 The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
 reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records leave each bin partition
 on its south edge, and the north row's records cross the middle channel and the south row on M7.

@@ -25,5 +25,8 @@ if {[info exists stage] && $stage >= 9} {
 }
 write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
 
-# the top routes only M7 over a partition, so every partition layer is blocked whole
+# The top routes only M7 over a partition, so every partition layer is blocked whole. A blockage over
+# the pins left the top's router no access point to any of them (DRT-0073, 1,945 pins), so it is
+# opened at each signal pin, as deep as the pin, and closed again between the pins.
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+exec python3 $project_dir/scripts/open_pin_access.py $abstract_dir/$level.lef

@@ -58,6 +58,13 @@ proc cut_row_spans {y0 y1 x0 x1} {
   }
 }
 
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 proc instances_of {master} {
   lmap inst [macro_instances] {
     if {[[$inst getMaster] getName] ne $master} continue
@@ -157,26 +164,46 @@ switch $level {
     if {[llength $setup] != 1 || [llength $bins] != 4} {
       error "expected one setup and four bin partitions"
     }
+    # Blocks keep their pins on the M4 and M5 track step (48 nm) from their origin, so each block's
+    # origin lies on that step too, or the top's router finds no access point to any of their pins
+    # (DRT-0073). In x it also lies on the site grid, which makes a step of 432 nm. Each origin is
+    # rounded down from the channel before it, so no channel grows.
+    set track_dbu [expr {[lindex [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX] 1] \
+      - [lindex [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX] 0]}]
+    set site_dbu [ord::microns_to_dbu $site_width]
+    set step_x [ord::dbu_to_microns [expr {$site_dbu * $track_dbu / [gcd $site_dbu $track_dbu]}]]
+    set step_y [ord::dbu_to_microns $track_dbu]
+    proc round_down {value step} {
+      expr {floor($value / $step + 1e-6) * $step}
+    }
+
     # the setup partition stands off the west edge, so that the triangle ports can face its pins
-    place_macro -macro_name [[lindex $setup 0] getName] -orientation R0 -exact \
-      -location [list $setup_x $south_strip]
+    set setup_x [expr {ceil($setup_x / $step_x - 1e-6) * $step_x}]
+    set south_row [round_down $south_strip $step_y]
+    place_macro -macro_name [[lindex $setup 0] getName] -orientation R0 -exact -location [list $setup_x $south_row]
 
     # u_bin0 and u_bin1 north of the middle channel, u_bin2 and u_bin3 south of it
-    set column_x [list [expr {$setup_x + $setup_width + $channel_c1}]]
-    lappend column_x [expr {[lindex $column_x 0] + $bin_width + $channel_c2}]
-    set row_y [list [expr {$south_strip + $bin_height + $middle_channel}] $south_strip]
+    set column_x [list [round_down [expr {$setup_x + $setup_width + $channel_c1}] $step_x]]
+    lappend column_x [round_down [expr {[lindex $column_x 0] + $bin_width + $channel_c2}] $step_x]
+    set row_y [list [round_down [expr {$south_row + $bin_height + $middle_channel}] $step_y] $south_row]
     foreach bin $bins index {0 1 2 3} {
       place_macro -macro_name [$bin getName] -orientation R0 -exact \
         -location [list [lindex $column_x [expr {$index % 2}]] [lindex $row_y [expr {$index / 2}]]]
     }
+    set channel_c1 [expr {[lindex $column_x 0] - $setup_x - $setup_width}]
+    set channel_c2 [expr {[lindex $column_x 1] - [lindex $column_x 0] - $bin_width}]
+    set middle_channel [expr {[lindex $row_y 0] - $south_row - $bin_height}]
+    set south_strip $south_row
 
-    # staging memories in the south strip east of C2, pins up
+    # staging memories in the south strip 8 um east of the base revision's C2, pins up; the strip
+    # revision keeps them there, and so keeps the AXI ports beside them
     set staging [instances_of sram_1r1w_64x64_wide]
     lassign [master_size sram_1r1w_64x64_wide] staging_width staging_height
-    set staging_x [expr {[sites [expr {[lindex $column_x 1] + 8.0}]] * $site_width}]
+    set base_c2_end [expr {$west_gap + [dict get $setup_widths base] + 2 * [dict get $c1_widths base] + $bin_width}]
+    set staging_x [round_down [expr {$base_c2_end + 8.0}] $step_x]
     foreach macro $staging {
       place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $staging_x 0.0]
-      set staging_x [expr {$staging_x + [sites [expr {$staging_width + 2.0}]] * $site_width}]
+      set staging_x [round_down [expr {$staging_x + $staging_width + 2.0}] $step_x]
     }
     # no rows in the gap west of the setup partition, which holds wires only, nor in the middle
     # channel west of C2, which the packet to u_bin1 and u_bin3 fills

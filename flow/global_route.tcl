@@ -19,9 +19,10 @@ set congestion_report $report_dir/8_congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
 
-# the top stops on overflow ahead of repair, which on such estimates took 13 minutes and only added buffers
+# The top stops on overflow ahead of repair, which on such estimates took 13 to 23 minutes, added
+# 20,000 buffers and ended 2.4 ns short. A dirty route goes on from the unrepaired one.
 set dirty_route [expr {[info exists ::env(DIRTY_ROUTE)] && $::env(DIRTY_ROUTE) eq "1"}]
-if {$level eq "binner" && [file exists $congestion_report] && !$dirty_route} {
+if {$level eq "binner" && [file exists $congestion_report]} {
   set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $congestion_report]]]
   if {$overflow > 0} {
     estimate_parasitics -global_routing
@@ -30,7 +31,13 @@ if {$level eq "binner" && [file exists $congestion_report] && !$dirty_route} {
     set report [open $report_dir/8_grt.rpt a]
     puts $report "overflow_gcells $overflow"
     close $report
-    error "global route leaves $overflow overflowing gcells, see $congestion_report"
+    if {!$dirty_route} {
+      error "global route leaves $overflow overflowing gcells, see $congestion_report"
+    }
+    report_checks -path_delay max -group_path_count 5 -format full_clock -fields {slew capacitance fanout} \
+      > $report_dir/8_setup_paths.rpt
+    write_db $design_dir/8_grt.odb
+    exit
   }
 }
 

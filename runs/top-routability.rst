@@ -18,8 +18,8 @@ The pin placer moved every ``tri_*`` port to the south strip's west end instead:
    Pin was snapped to a routing track, to the manufacturing grid or moved away from blocked region.
 
 From there 130 nets had to climb C1 to pins that no layer below M7 can reach across the partition.
-The setup partition now stands 1.08 um (20 sites) off the west edge, in a gap without rows, and each
-port sits at the height of its pin. The floorplan check now holds every ``tri_*`` port to within
+The setup partition now stands 1.296 um off the west edge (20 sites, rounded up to the track step
+below), in a gap without rows, and each port sits at the height of its pin. The floorplan check now holds every ``tri_*`` port to within
 one M4 track of its pin, and fails the old layout (``0 of 130 tri_* ports face the setup
 partition's pins``). The die grows to 338.634 um (strip 331.83 um).
 

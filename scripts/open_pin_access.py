@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Open a partition abstract's blockage at its signal pins, so that the top's router can reach them."""
+
+import re
+import sys
+
+# space kept between a pin and the blockage beside it, along the edge (um)
+SPACING = 0.036
+
+
+def pins_by_layer(lef):
+    """Signal pin rectangles by layer, from the PIN sections."""
+    found = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", lef, re.S | re.M):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^\n]*\n)+)", body):
+            for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", rects):
+                found.setdefault(layer, []).append(tuple(float(value) for value in rect))
+    return found
+
+
+def edge_of(rect, width, height):
+    x0, y0, x1, y1 = rect
+    distances = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+    edge = min(distances, key=distances.get)
+    if distances[edge] > 1e-3:
+        raise ValueError(f"pin {rect} is not on the boundary")
+    return edge
+
+
+def open_layer(rects, pins, width, height):
+    """The blockage of one layer less a band along each edge with pins, closed again between the pins."""
+    x0, y0, x1, y1 = rects[0]
+    inner = [x0, y0, x1, y1]
+    spans = {"west": [], "east": [], "south": [], "north": []}
+    for pin in pins:
+        edge = edge_of(pin, width, height)
+        if edge == "west":
+            inner[0] = max(inner[0], pin[2])
+        elif edge == "east":
+            inner[2] = min(inner[2], pin[0])
+        elif edge == "south":
+            inner[1] = max(inner[1], pin[3])
+        else:
+            inner[3] = min(inner[3], pin[1])
+        if edge in ("west", "east"):
+            spans[edge].append((pin[1] - SPACING, pin[3] + SPACING))
+        else:
+            spans[edge].append((pin[0] - SPACING, pin[2] + SPACING))
+    blocks = [tuple(inner)]
+    for edge, taken in spans.items():
+        if not taken:
+            continue
+        low, high = (inner[1], inner[3]) if edge in ("west", "east") else (inner[0], inner[2])
+        start = low
+        for begin, end in sorted(taken) + [(high, high)]:
+            if begin > start:
+                if edge == "west":
+                    blocks.append((x0, start, inner[0], begin))
+                elif edge == "east":
+                    blocks.append((inner[2], start, x1, begin))
+                elif edge == "south":
+                    blocks.append((start, y0, begin, inner[1]))
+                else:
+                    blocks.append((start, inner[3], begin, y1))
+            start = max(start, end)
+    return blocks
+
+
+def main():
+    path = sys.argv[1]
+    with open(path) as handle:
+        lef = handle.read()
+    width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", lef).groups())
+    start = lef.rindex("\n  OBS\n")
+    end = lef.index("\n  END\n", start)
+    obstructions = lef[start:end]
+    pins = pins_by_layer(lef)
+    opened = 0
+    for layer, layer_pins in pins.items():
+        match = re.search(r"\n    LAYER %s ;\n((?:     RECT [^\n]*\n)+)" % re.escape(layer), obstructions + "\n")
+        if not match:
+            continue
+        rects = [tuple(float(value) for value in rect)
+                 for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(1))]
+        if len(rects) != 1:
+            raise SystemExit(f"{path}: {layer} has {len(rects)} blockages, one over the whole block expected")
+        blocks = open_layer(rects, layer_pins, width, height)
+        text = "".join(f"     RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;\n" for x0, y0, x1, y1 in blocks)
+        obstructions = obstructions.replace(match.group(0), f"\n    LAYER {layer} ;\n{text}")
+        opened += len(layer_pins)
+    if not opened:
+        raise SystemExit(f"{path}: no signal pin lies under a blockage")
+    with open(path, "w") as handle:
+        handle.write(lef[:start] + obstructions + lef[end:])
+    print(f"{path}: blockage opened at {opened} pin shapes")
+
+
+if __name__ == "__main__":
+    main()
