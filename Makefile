@@ -183,3 +183,52 @@ merge_gds = cd $(BUILD_DIR)/$1 && QT_QPA_PLATFORM=offscreen klayout -zz \
 	-rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(wildcard macros/*.lef) $(call partition_lefs,$1))" \
 	-rd gds="$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(MACRO_GDS) $(call partition_gds,$1))" \
 	-r $(abspath scripts/merge_gds.py) > merge_gds.log 2>&1 || { tail -20 merge_gds.log; exit 1; }
+
+# hand-off views of each level: GDS, LEF and Liberty per corner, netlist, SPEF and constraints
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+.PHONY: handoff $(addprefix handoff-,$(DESIGNS))
+handoff: $(addprefix handoff-,$(DESIGNS))
+$(addprefix handoff-,$(DESIGNS)): handoff-%: $(BUILD_DIR)/%/final.gds
+	$(MAKE) $*-abstract ABSTRACT_FROM=10_final
+	mkdir -p $(HANDOFF_DIR)/$*
+	cp $(BUILD_DIR)/$*/final.gds $(HANDOFF_DIR)/$*/$(call level,$*).gds
+	cp $(BUILD_DIR)/$*/final.v $(HANDOFF_DIR)/$*/$(call level,$*).v
+	cp $(BUILD_DIR)/$*/final.spef $(HANDOFF_DIR)/$*/$(call level,$*).spef
+	cp $(call abstract_views,$*) $(HANDOFF_DIR)/$*/
+	cp constraints/$(call level,$*).sdc $(HANDOFF_DIR)/$*/
+
+# every level's sign-off, one whole run at a time, then the project's own checks of the final layouts
+SIGNOFF_CORES ?= 8
+SIGNOFF_LEVELS := bin_partition setup_partition-base binner-base
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for design in $(SIGNOFF_LEVELS); do \
+	  level=$${design%%-*}; variant=$${design#*-}; \
+	  options=$$([ "$$variant" != "$$design" ] && echo "-D variant=$$variant"); \
+	  $(PIN) signoff run signoff/$$level.toml $$options --out $(BUILD_DIR)/signoff/$$design -j $(SIGNOFF_CORES) \
+	    > $(BUILD_DIR)/signoff/$$design.log 2>&1 || failed=1; \
+	  tail -1 $(BUILD_DIR)/signoff/$$design.log; \
+	  $(MAKE) -s $$design-targets || failed=1; \
+	done; \
+	$(MAKE) scan-flush || failed=1; \
+	exit $$failed
+
+# flat timing of a top on every level's final netlist and SPEF, one session for each mode and corner.
+# It reads the final layouts as they stand and fails where one is missing, so that it never starts
+# a layout run of its own
+FLAT_TIMING_RUNS := func_ss func_ff shift_ss shift_ff
+
+# $(call flat_timing_rules,DESIGN,MODE_CORNER)
+define flat_timing_rules
+$(BUILD_DIR)/$1/flat_timing/$2.rpt: scripts/flat_timing.tcl constraints/binner.sdc FORCE
+	mkdir -p $$(@D)
+	DESIGN=$1 SIGNOFF_MODE=$(word 1,$(subst _, ,$2)) CORNER=$(word 2,$(subst _, ,$2)) \
+	  $(PIN) sta -no_init -exit scripts/flat_timing.tcl > $$(@D)/$2.log 2>&1 || { tail -20 $$(@D)/$2.log; exit 1; }
+	@grep -E '^(flat timing of|setup |hold )' $$@
+
+flat-timing-$1: $(BUILD_DIR)/$1/flat_timing/$2.rpt
+endef
+
+$(foreach design,$(TOPS),$(foreach run,$(FLAT_TIMING_RUNS),$(eval $(call flat_timing_rules,$(design),$(run)))))
+.PHONY: $(addprefix flat-timing-,$(TOPS))
