@@ -114,3 +114,36 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the resets still pass their synchronizers, whose flops are in the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.u_core_access.acknowledge"]
+reason = "the register handshake's request into the core and acknowledge back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset"]
+reason = "the core's reset state passes a two-stage synchronizer into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_address", "u_ring_node.held_data", "u_ring_node.held_write"]
+to = ["u_ring_node.u_core_access.reg_address", "u_ring_node.u_core_access.reg_write_data", "u_ring_node.u_core_access.reg_write"]
+reason = "held in the ring domain from before the request rises until the acknowledge is seen, and loaded in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_access.acknowledge_status", "u_ring_node.u_core_access.acknowledge_data"]
+to = ["u_ring_node.held_data", "u_ring_node.response_status"]
+reason = "held in the core domain from before the acknowledge rises until the request is seen low, and loaded in the ring domain on the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awburst[0]", "axi_awburst[1]", "axi_awlen[0]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize[0]", "axi_awsize[1]", "axi_awsize[2]"]
+reason = "every burst is 16 beats of 16 bytes, incrementing (binner interface, AXI write master), so AWLEN, AWSIZE and AWBURST are fixed"
