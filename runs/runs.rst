@@ -360,5 +360,78 @@ markers a direction by the congestion report.
      - 4,668 / 4,824
      - stop on overflow ahead of repair (figures unrepaired)
 
+   * - 16
+     - binner-base
+     - global route
+     -
+     -
+     -
+     - 7%
+     -
+     - 3,939
+     - exploratory global routes of the placed top, 17% to 7% of the die over capacity
+       (runs/top-routability.rst; the column gives the share of the die)
+   * - 17
+     - bin_partition
+     - final
+     - +14
+     - 0
+     - +9
+     - 0
+     - 0
+     - 4,322
+     - setup repair after the tree keeps port buffers
+   * - 17
+     - setup_partition-base / strip
+     - final
+     - +2 / +16
+     - 0 / 0
+     - +10 / +10
+     - 0 / 0
+     - 0 / 0
+     - 2,486 / 2,506
+     - as run 17 of the bin partition; the buffer on ``tri_valid`` stays
+   * - 18
+     - binner-base
+     - clock tree
+     - -449
+     - -37.1
+     - +1
+     -
+     -
+     - 4,846
+     - triangle gap, blocks on the track step, placement by module (16g)
+   * - 18
+     - binner-base
+     - global route
+     - -776
+     - -350
+     - -280
+     - 16,696 (34%)
+     -
+     - 4,846
+     - unrepaired (``DIRTY_ROUTE=1``)
+   * - 18
+     - binner-base
+     - final
+     - -364
+     - -39.6
+     - -92
+     -
+     - 190,238
+     - 4,846
+     - detailed route with its violations, to GDS; first whole sign-off (runs/top-first-pass.rst)
+   * - 19
+     - binner-strip
+     - global route
+     - -896
+     - -534
+     - -352
+     - 20,000 (40%)
+     -
+     - 5,066
+     - stopped on overflow; strip pins equal the base's
+
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
-checks (runs/bin-partition-signoff.rst).
+checks (runs/bin-partition-signoff.rst). Run 17's bin partition and setup partition (base) pass a
+whole sign-off (``SIGNOFF PASS``), recorded in runs/signoff.csv.
