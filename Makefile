@@ -189,7 +189,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 .PHONY: handoff $(addprefix handoff-,$(DESIGNS))
 handoff: $(addprefix handoff-,$(DESIGNS))
 $(addprefix handoff-,$(DESIGNS)): handoff-%: $(BUILD_DIR)/%/final.gds
-	$(MAKE) $*-abstract ABSTRACT_FROM=10_final
+	$(MAKE) $*-abstract
 	mkdir -p $(HANDOFF_DIR)/$*
 	cp $(BUILD_DIR)/$*/final.gds $(HANDOFF_DIR)/$*/$(call level,$*).gds
 	cp $(BUILD_DIR)/$*/final.v $(HANDOFF_DIR)/$*/$(call level,$*).v

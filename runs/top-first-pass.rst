@@ -62,7 +62,8 @@ four classes.
      - 166 shorts and 1,849 opens, traced to the cells' pins
      - routing
    * - drc
-     - see below
+     - 19 of 22 items fail on 123 of the die's 612 windows, all spacing and width rules of M2 to
+       M7 (``M4.S.2`` 2,241 markers, ``M5.S.2`` 1,464, ``M6.S.2`` 710 and 16 more rules)
      - routing
    * - parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners, power, ir
      - did not run: the extraction of the broken layout wrote a net with no connections

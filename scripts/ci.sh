@@ -50,16 +50,34 @@ step sram_views make views-check
 
 # function on the RTL, for each level
 for level in binner setup_partition bin_partition; do
-  step "signoff_$level" taskset -c "$CPUS" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+  step "signoff_$level" taskset -c "$CPUS" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
     --out "build/signoff/ci-$level" -j "$SIGNOFF_CORES"
 done
+
+# four-state run of the top, and the same on RTL that lacks one reset, which must fail on that output
+step four_state make four-state
+step four_state_bad make four-state-bad
 
 # the bin partition through global placement and scan stitching, its equivalence with the RTL, and the floorplan check
 step flow_bin_partition make ci-flow
 step equiv_bin_partition make equiv-bin_partition
 step scan_flush_bin_partition make scan-flush-bin_partition
+step_fails scan_flush_bad make scan-flush-broken-bin_partition
 step_fails floorplan_check_bad python3 scripts/check_floorplan.py --level bin_partition --variant base \
   tests/cases/floorplan_bin_partition_bad.def
+
+# the targets that sign-off does not measure, on a clean case and on one bad input each
+step targets_clean_case python3 scripts/check_targets.py --no-pending --level bin_partition tests/cases/targets_bin_partition.def
+step_fails targets_utilization_bad python3 scripts/check_targets.py --no-pending --level bin_partition \
+  tests/cases/targets_utilization_bad.def
+step_fails targets_slvt_bad python3 scripts/check_targets.py --no-pending --level bin_partition tests/cases/targets_slvt_bad.def
+step_fails targets_channel_bad python3 scripts/check_targets.py --no-pending --level binner \
+  --lef tests/cases/targets_partitions.lef tests/cases/targets_channel_bad.def
+step_fails targets_clock_slew_bad python3 scripts/check_targets.py --no-pending --level bin_partition \
+  --sdc tests/cases/targets_clock_slew_bad.sdc --clock-slews tests/cases/targets_clock_slews.rpt \
+  tests/cases/targets_bin_partition.def
+step_fails targets_slew_unmeasured python3 scripts/check_targets.py --no-pending --level bin_partition \
+  --sdc tests/cases/targets_clock_slew_bad.sdc tests/cases/targets_bin_partition.def
 
 # constraints and taps of every level before routing
 step early_bin_partition taskset -c "$CPUS" signoff run signoff/bin_partition.toml \
