@@ -4,7 +4,7 @@ ABSTRACT_FROM ?= 9_route
 # DIRTY_ROUTE=1 lets the top's global and detailed route go on past overflow and router violations,
 # for a first pass whose misses are to be counted; its stages hash apart from clean ones
 DIRTY_ROUTE ?= 0
-export THREADS DIRTY_ROUTE
+export THREADS DIRTY_ROUTE FLOW_HOME
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -27,7 +27,7 @@ STAGES := floorplan pdn scan gpl stitch place abstract picture check
 level = $(call level_of,$1)
 variant = $(call variant_of,$1)
 
-COMMON := flow/common.tcl
+COMMON := flow/common.tcl flow/read_constraints.tcl
 LAYOUT_VIEWS := $(sort $(wildcard macros/*.lef macros/*.lib))
 
 .PHONY: all partitions tops ci-flow FORCE $(DESIGNS) $(foreach stage,$(STAGES),$(addsuffix -$(stage),$(DESIGNS)))

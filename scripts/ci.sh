@@ -62,7 +62,9 @@ step four_state_bad make four-state-bad
 step flow_bin_partition make ci-flow
 step equiv_bin_partition make equiv-bin_partition
 step scan_flush_bin_partition make scan-flush-bin_partition
-step_fails scan_flush_bad make scan-flush-broken-bin_partition
+# the flush of a copy with one chain cut must fail on that chain, not on anything else
+step scan_flush_bad bash -c '! make scan-flush-broken-bin_partition > build/ci/scan_flush_broken.out 2>&1 &&
+  grep -q "1 of 4 chains failed" build/ci/scan_flush_broken.out'
 step_fails floorplan_check_bad python3 scripts/check_floorplan.py --level bin_partition --variant base \
   tests/cases/floorplan_bin_partition_bad.def
 
