@@ -4,10 +4,12 @@ ABSTRACT_FROM ?= 9_route
 # DIRTY_ROUTE=1 lets the top's global and detailed route go on past overflow and router violations,
 # for a first pass whose misses are to be counted; its stages hash apart from clean ones
 DIRTY_ROUTE ?= 0
-export THREADS DIRTY_ROUTE FLOW_HOME
+export THREADS DIRTY_ROUTE
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+# the kit's path, which the layout stages read, is set in the tools include
+export FLOW_HOME
 include tools/bench.mk
 include macros/views.mk
 
