@@ -8,87 +8,94 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 
 ![A bin partition after placement: tester to the west, banks at the north and south edges, coders and record merge to the east](runs/bin_partition-placed.png)
 
-The design is **not signed off**. Every level is synthesized and placed at 0.943 ns with its
-timing met at the slow corner, and both partitions are routed to GDS with setup met at SS and hold
-at FF. The top's clock tree and routing, and a passing sign-off run at any level, are open.
+The design is **not signed off**. The bin partition and the base revision of the setup partition
+pass a whole run of the sign-off (`SIGNOFF PASS`). The top does not route: after its clock tree, 34%
+of the die asks for more tracks than the channels hold, and its first pass to GDS, with the router's
+violations left in, fails the routing, LVS and DRC checks, so its timing could not be signed off.
 
 ## Targets and results
 
-Figures are from commit `14d8cc8` (placement, testbench,
-constraints) and `02ce040` (routed partitions), on the runs named in the last column;
-runs/runs.rst holds the table of every run.
+Figures are from commit `c2cc7d8`, on the runs named in the last column; runs/runs.rst holds the
+table of every run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | placed WNS: bin partition +33 ps, setup +34 ps (base) and +18 ps (strip), top +55 ps (base) and +67 ps (strip) | placement, runs/placement.rst |
-| Setup at SS and hold at FF after routing | met | bin partition +14 / +11 ps, setup +15 / +10 ps (base) and +16 / +10 ps (strip); top not routed | runs 13, runs/bin-partition-signoff.rst |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +16 ps, setup partition +5 ps; top -364 ps (unrepaired, 34% overflow) | 17, 18 |
+| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +10 ps; top -92 ps | 17, 18 |
 | Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | bench `workload` |
-| Bin partition utilization | 56% | 56.2% placed, 59.3% routed (hold buffers) | placement, run 13 |
-| Setup partition utilization | 51% base, 56% strip | 51.0% and 55.9% placed, 55.5% and 61.1% routed | placement, run 13 |
-| Top channels | at most 10 um | C1, C2 9.99 um (8.10 in the strip), middle 8.10 um, south strip 9.99 um | floorplan check |
-| Outline | about 2:1 | 337.554 x 172.53 um (1.96:1), strip 330.75 x 172.53 um | floorplan |
-| Strip pins | west, south, north identical, east in order | identical, east in order | floorplan check of the strip top |
-| SLVT share | at most 25% per level | bin 10.5%, setup 10.2%, top 4.7% (placed) | placement |
-| Cells | bin 24,000 x 4, setup 20,000, top 10,000 | 24,636 x 4, 13,138, 16,119 (synthesis) | synthesis |
-| Scan | 23 chains, full scan | 4 + 4 + 3 chains per level stitched, flush passes | scan flush |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin partition 0.31% at 14.0 mW (sign-off ir check, run 13); setup and top not run | runs/bin-partition-signoff.rst |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | held by the floorplan check on the placed design | floorplan check |
+| Bin partition utilization | 56% | 56.2% placed, 59.3% routed (clock and hold buffers) | 17, `make bin_partition-targets` |
+| Setup partition utilization | 51% base, 56% strip | 50.9% and 56.0% placed, 55.4% and 61.3% routed | 17 |
+| Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um (strip C1 7.83, C2 7.938 um) | floorplan check |
+| Outline | about 2:1 | 338.634 x 172.53 um (1.96:1), strip 331.83 x 172.53 um (1.92:1) | floorplan |
+| Strip pins | west, south and north identical, east in order | identical, east in order | floorplan check, run 19 |
+| SLVT share | at most 25% per level | bin 12.0%, setup 7.6% (strip 8.7%), top 11.3% (final layouts) | `make DESIGN-targets` |
+| Cells | bin 24,000 x 4, setup 20,000, top 10,000 | 24,636 x 4, 13,138, 15,988 (synthesis) | synthesis |
+| Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | `make scan-flush` |
+| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin and setup partitions pass the sign-off's IR check; top not run | 17, 18 |
+| Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | CI |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | held by the floorplan check | floorplan check |
 
 SRAM figures rest on the project's own views, which are scaled from the PDK's typical-only
 abstract, so every timing and power figure that involves a macro is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and its cases, the RTL of every level,
-the testbench (11 runs passing in Verilator and in the four-state simulator), mutants on every
-level (top 29 of 30 and 20 of 20 in control logic, bin partition 30 and 19, setup partition 29 and
-19, against bars of 26 and 14), constraints of both modes that pass `signoff --early` on every
-level, synthesis, floorplan, power grid, scan insertion and stitching, and placement of every
-level and both revisions with timing met at SS.
+Closed: the specification (doc/), the reference model and its cases, the RTL of every level, the
+testbench (11 runs in Verilator and in the four-state simulator, 99.5% of the top's lines covered),
+mutants on every level, constraints of both modes, synthesis, floorplan, power grid, scan, placement
+of every level and both revisions, and the partitions to GDS: the bin partition and the setup
+partition's base revision pass a whole sign-off (runs/runs.rst, run 17). Own checks: utilization,
+SLVT share, channel widths and clock-path slew of each final layout (`make DESIGN-targets`), a
+four-state run of the top after reset, a scan flush of every chain on every level and of all 23
+pin pairs through the hierarchy, and flat timing of a top over every level's netlist and SPEF; each
+is seen to fail on a bad input.
 
-Also closed: clock trees, global and detailed routing and GDS of both partitions, with every
-layout, timing and deck check of the sign-off passing on the routed bin partition in partial runs.
+Open:
 
-The top's clock tree is built against the partitions' insertion delay (WNS -23 ps base, -97 ps
-strip after the tree), but its global route overflows: 17% of the base die and 27% of the strip
-die are over capacity, because the top's horizontal wiring does not fit its 8 to 10 um channels
-and south strip (runs/top-clock-tree.rst).
-
-Open: that overflow, the top's detailed route and GDS, hand-off views, a whole `signoff run` that passes at
-any level (the one whole run, on an earlier routed bin partition, failed on five checks that the
-later fixes cleared in partial runs), the partitions' utilization after routing (hold buffers take
-the bin partition from 56.2% to 59.3%), flat timing across the hierarchy, static IR of the setup
-partition and the top, coverage (joins CI at RTL freeze), global route of the strip revision's
-top, and RTL freeze. Nine mutants survived the first
-draw across the three levels; five are caught by tests added since, and doc/verification.rst works
-through why the other four cannot show at the ports.
+- **Top routing.** Over a partition the top has only M7, and its own logic (3,900 um2 at placement
+  against the plan's 1,300) does not fit the 8 to 10 um channels: 7% of the die over capacity at
+  placement and 34% after the clock tree (40% in the strip revision). runs/top-routability.rst
+  records what was tried; the two changes that remain (moving the header's ID slots into the setup
+  partition, or bin partitions that leave M6 free near their edges) are architecture changes and
+  need review. Until then the top's timing, power, IR, DRC and LVS are open, and its first pass
+  (runs/top-first-pass.rst) only counts the misses.
+- The setup partition's strip revision passes 26 checks of a whole sign-off and fails gate-level
+  simulation on the case below; the strip top stops at global route.
+- Routed utilization is over target in both partitions, listed in signoff/pending.
+- The gate-level run of `short_batches` from random start 3 fails after a ring move on the top's
+  final netlist and with the strip setup partition's final netlist under the top, where the RTL
+  and the synthesized netlists pass (runs/top-first-pass.rst).
+- RTL freeze is not declared, since routing the top may move logic between levels.
 
 ## Using the repository
 
 The test command is `make ci` (what `.ci/run` calls). It needs the installed `signoff` command,
 which is the project's sign-off, the team's synthesis, layout, simulation and equivalence tools
-(see tools/README.rst), OpenROAD for pictures, Verilator, KLayout's Python module and Python 3.
+(see tools/README.rst), OpenROAD and OpenSTA, Verilator, KLayout's Python module and Python 3.
 
 | Command | Does |
 |---|---|
-| `make ci` | lock, model tests, SRAM view check, testbench and mutants on every level, bin partition flow and equivalence, early sign-off of every level |
-| `make bench`, `make bench-poppy` | the testbench runs in Verilator and in the four-state simulator |
-| `make DESIGN` | synthesis through placement, picture and floorplan check of `bin_partition`, `setup_partition-base`, `setup_partition-strip`, `binner-base` or `binner-strip` |
-| `make views-check` | the committed SRAM views against a fresh run of their generator |
-| `python3 model/make_cases.py --check` | the committed test cases against a fresh run of the model |
+| `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level, four-state run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
+| `make bench`, `make bench-poppy`, `make four-state` | the testbench runs in Verilator and in the four-state simulator, and the four-state run of the top |
+| `make DESIGN`, `make DESIGN-final` | synthesis through placement, picture and floorplan check, or through routing to GDS, of `bin_partition`, `setup_partition-base`, `setup_partition-strip`, `binner-base` or `binner-strip` |
+| `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base` | the own checks of a final layout, every scan flush, and flat timing of a top |
+| `make signoff` | the whole sign-off of each level, one at a time, then the own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level in `build/handoff/` |
+| `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past its overflow and router violations |
 
-On commit `a364614`, `make ci` passed its 16 steps in 11 minutes from an empty build folder.
+On commit `42b6826`, `make ci` passed its 25 steps in 13 minutes from a clean checkout with an empty
+environment, on 8 cores.
 `build/` holds everything that is built and is never committed.
 
 | Folder | Holds |
 |---|---|
 | doc/ | specification, interface, microarchitecture, design review, verification, model, integration notes |
 | rtl/ | SystemVerilog, one module per file |
-| tb/, tests/cases/ | testbench and the model's generated cases |
+| tb/, tests/cases/ | testbench, the model's generated cases and the own checks' bad inputs |
 | model/ | reference model, its unit tests and the case generator |
 | macros/ | SRAM view generator and its views |
 | constraints/ | SDC of every level, both modes |
 | flow/, scripts/ | layout stages and the project's own checks |
-| signoff/, designs/ | sign-off configurations, locked limits, design descriptions |
+| signoff/, designs/ | sign-off configurations, locked limits, pending items, design descriptions |
 | tools/ | everything that names the team's tools |
-| runs/ | run table, run records, pictures and report excerpts |
+| runs/ | run table, run records, pictures, sign-off figures |
