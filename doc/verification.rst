@@ -36,7 +36,7 @@ Testbench
        later and in order, and exactly one response to each request that the node took.
    * - ``scoreboard``
      - Pairs beats with their burst address, compares every beat and every batch-done with the
-       case, follows the ring to a new base written in traffic, and parses the written words
+       case, follows the ring to a new base or size written in traffic, and parses the written words
        against the batch layout.
    * - ``protocol_checker``
      - Assertions on the AXI, triangle and sideband ports, the credit count and the core reset.

@@ -584,7 +584,9 @@ module binner_tb;
     foreach (bases[i]) begin
       automatic longint armed_cycle;
       if (i == 1) begin
+        board.arm_move(base_value, 96);
         write_register(RING_SIZE, 96);
+        board.move_answered();
         size_value = 96;
       end
       ring_clocks(1);

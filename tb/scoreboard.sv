@@ -56,11 +56,27 @@ module scoreboard #(
   } placement_t;
 
   placement_t   placements [$];
+
+  // Writes of RING_BASE and RING_SIZE sent in traffic and not yet taken up. Ring 0 is the placement in force, or
+  // the case's own ring (size 0) when there is none. Each line state is a count of the master's line index that
+  // fits the bursts seen since the first of these writes.
+  typedef struct {
+    logic [31:0] base;
+    int          size;
+    longint      armed_cycle;
+    longint      answer_cycle;
+  } ring_write_t;
+
+  typedef struct {
+    int     ring;
+    longint line;
+  } line_state_t;
+
+  ring_write_t  ring_writes [$];
+  line_state_t  line_states [$];
+  logic [31:0]  judged_addresses [longint];
+  longint       first_judged_burst = 0;
   bit           move_armed = 1'b0;
-  logic [31:0]  move_base = '0;
-  int           move_size = 0;
-  longint       move_answer_cycle = -1;
-  int           old_after_move = 0;
   longint       address_raised = 0;
   logic         previous_awvalid = 1'b0;
   logic         previous_awready = 1'b0;
@@ -123,44 +139,98 @@ module scoreboard #(
     bursts_answered = 0;
     burst_batch.delete();
     placements.delete();
+    ring_writes.delete();
+    line_states.delete();
+    judged_addresses.delete();
     move_armed = 1'b0;
     lines_of_batch.delete();
     answers_of_batch.delete();
     error_of_batch.delete();
   endtask
 
-  // A write of RING_BASE restarts the line index. A burst address raised before the write reaches the core and
-  // taken after it keeps its old address and takes no line of the new ring, so the first line at the new base is
-  // line 0.
+  // ring moves in traffic
   function automatic void arm_move(logic [31:0] base, int size);
+    automatic longint next_burst = bursts_formed + pending_addresses.size();
+    if (!move_armed) begin
+      automatic int last = placements.size() - 1;
+      ring_writes.delete();
+      line_states.delete();
+      if (last < 0) begin
+        ring_writes.push_back('{32'd0, 0, 0, 0});
+        line_states.push_back('{0, next_burst});
+      end else begin
+        ring_writes.push_back('{placements[last].base, placements[last].size, 0, 0});
+        line_states.push_back('{0, next_burst - placements[last].first_burst + placements[last].first_index});
+      end
+      first_judged_burst = next_burst;
+    end
+    ring_writes.push_back('{base, size, cycle, -1});
     move_armed = 1'b1;
-    move_base = base;
-    move_size = size;
-    move_answer_cycle = -1;
-    old_after_move = 0;
   endfunction
 
   function automatic void move_answered();
-    move_answer_cycle = cycle;
+    ring_writes[ring_writes.size() - 1].answer_cycle = cycle;
   endfunction
 
+  function automatic logic [31:0] line_address(int ring, longint line);
+    if (ring_writes[ring].size > 0) return ring_writes[ring].base + 32'(256 * (line % ring_writes[ring].size));
+    if (line * BEATS_PER_LINE < beat_count) return expected_beats[line * BEATS_PER_LINE][175:144];
+    return '1;
+  endfunction
+
+  // An address raised after a write was answered was raised after that write took effect.
+  function automatic bit raised_after_write(int first);
+    for (int k = first; k < ring_writes.size(); k++) begin
+      if (ring_writes[k].answer_cycle >= 0 && address_raised > ring_writes[k].answer_cycle) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every accepted write of RING_BASE or RING_SIZE restarts the line index at 0. An address presented before a
+  // write took effect keeps its line of the old ring, and one presented after it is line 0 of the latest write in
+  // effect. Old and new rings can share an address, so every count that fits the bursts is kept until one is left.
   function automatic void take_moved_address(logic [31:0] address, longint burst);
-    if (address == move_base) begin
-      placements.push_back('{burst, 0, move_base, move_size});
+    automatic line_state_t next_states [$];
+    automatic string allowed = "";
+    foreach (line_states[i]) begin
+      automatic int ring = line_states[i].ring;
+      automatic longint line = line_states[i].line;
+      automatic line_state_t candidates [$];
+      if (!raised_after_write(ring + 1)) candidates.push_back('{ring, line});
+      for (int later = ring + 1; later < ring_writes.size(); later++) begin
+        if (address_raised > ring_writes[later].armed_cycle && !raised_after_write(later + 1)) begin
+          candidates.push_back('{later, 0});
+        end
+      end
+      foreach (candidates[c]) begin
+        automatic logic [31:0] due = line_address(candidates[c].ring, candidates[c].line);
+        automatic bit known = 1'b0;
+        allowed = {allowed, $sformatf(" 0x%08h (ring %0d line %0d)", due, candidates[c].ring, candidates[c].line)};
+        foreach (next_states[n]) begin
+          if (next_states[n].ring == candidates[c].ring && next_states[n].line == candidates[c].line + 1) known = 1'b1;
+        end
+        if (due == address && !known) next_states.push_back('{candidates[c].ring, candidates[c].line + 1});
+      end
+    end
+    if (next_states.size() == 0) begin
+      bench_fail($sformatf("burst %0d at 0x%08h, raised at cycle %0d, fits no ring placement, allowed:%s", burst,
+                           address, address_raised, allowed));
+    end
+    line_states = next_states;
+    judged_addresses[burst] = address;
+
+    if (line_states.size() == 1 && line_states[0].ring == ring_writes.size() - 1) begin
+      automatic ring_write_t taken = ring_writes[ring_writes.size() - 1];
+      automatic longint new_lines = line_states[0].line;
+      placements.push_back('{burst + 1, int'(new_lines), taken.base, taken.size});
       move_armed = 1'b0;
-      $display("ring moved to 0x%08h at burst %0d, after %0d bursts at the old place", move_base, burst,
-               old_after_move);
-    end else if (address == move_base + 32'd256) begin
-      bench_fail($sformatf("the first line at the new base 0x%08h is line 1, at burst %0d", move_base, burst));
-    end else if (move_answer_cycle >= 0 && address_raised > move_answer_cycle) begin
-      bench_fail($sformatf("burst address 0x%08h raised at cycle %0d, after the write of RING_BASE 0x%08h was answered at cycle %0d",
-                           address, address_raised, move_base, move_answer_cycle));
-    end else begin
-      old_after_move++;
+      $display("ring moved to 0x%08h at burst %0d, after %0d bursts at the old place", taken.base,
+               burst + 1 - new_lines, burst + 1 - first_judged_burst - new_lines);
     end
   endfunction
 
   function automatic logic [31:0] placed_address(longint burst, logic [31:0] case_address);
+    if (judged_addresses.exists(burst)) return judged_addresses[burst];
     for (int i = placements.size() - 1; i >= 0; i--) begin
       if (burst >= placements[i].first_burst) begin
         return placements[i].base
