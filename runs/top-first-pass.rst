@@ -10,9 +10,12 @@ Clock tree and routing
 ----------------------
 
 The tree put the top's 6,729 ``clk`` registers at 588 to 668 ps (80 ps of skew) and its 136
-``ring_clk`` registers at 325 to 332 ps. It added 940 um2 of cells (3,903 to 4,846 um2), and the
-global route after it left 34% of the die over capacity, where the same placement without the tree
-had read 7%. The detailed router gave up after its first pass::
+``ring_clk`` registers at 325 to 332 ps. The stage added 940 um2 of cells (3,903 to 4,846 um2), of
+which the clock buffers are 94 um2 (615 cells) and the repair buffers 828 um2 (3,669 to 11,772
+cells, most of them for hold), and the global route after it left 34% of the die over capacity,
+where the same placement without the tree had read 7%. The hold buffers at the top, and the skew
+and the partitions' clock pins that call for them, are therefore the first thing to look at after
+the floorplan. The detailed router gave up after its first pass::
 
    [WARNING DRT-9910] 190238 violations are left after 0 rounds; this layout does not close.
 
@@ -81,7 +84,10 @@ four classes.
      - ``short_batches`` from random start 3 on the final netlist: after a ring move the first
        burst came at line 0 of the new ring where the testbench expected line 2. The RTL and the
        synthesized netlist pass the same start.
-     - open, not yet diagnosed
+     - testbench, since mended: the burst address rose 15 cycles after a RING_SIZE write took
+       effect, so it was line 0 of the resized ring as the interface document states, and the
+       scoreboard knew only of RING_BASE writes. With the mended scoreboard the final netlist
+       passes gatesim (22 of 22).
    * - record
      - no row, as for any failing run
      -
@@ -164,5 +170,10 @@ ports along.
 Not run
 -------
 
-The strip revision's detailed route, the top's hand-off views and the top's scan flush on its final
-netlist are not run. The scan flush through the whole hierarchy ran on the stitched netlists.
+The strip revision's detailed route and the top's hand-off views are not run. The scan flush of
+all 23 pin pairs on the top's final netlist, with the partitions' final netlists under it, passed
+(``23 passed, 0 failed``, 3,493 cycles, 74 s).
+
+A probe of ``top_axi_master`` alone found that a burst can still be issued in the cycle of a ring
+restart: the address then presented is the old ring's line, not marked stale, and takes line 0 and
+a credit of the new ring, against the interface document. No bench run aims at that cycle.
