@@ -25,3 +25,16 @@ setup_partition-base,setup_slack_ns,0.004876
 setup_partition-base,synth_cells,13138
 setup_partition-base,timed_endpoints,14833
 setup_partition-base,wire_length_um,87344
+setup_partition-strip,bench_triangles_per_kcycle,1000
+setup_partition-strip,cell_area_um2,2455.77
+setup_partition-strip,core_area_um2,4976.65
+setup_partition-strip,die_area_um2,4976.65
+setup_partition-strip,excepted_endpoints,0
+setup_partition-strip,exceptions,1
+setup_partition-strip,hold_slack_ns,0.009908
+setup_partition-strip,period_ns,0.943
+setup_partition-strip,power_mw,10.891
+setup_partition-strip,setup_slack_ns,0.008227
+setup_partition-strip,synth_cells,13138
+setup_partition-strip,timed_endpoints,14833
+setup_partition-strip,wire_length_um,89712.3
