@@ -94,3 +94,29 @@ four-state-bad:
 	  echo "the four-state check failed on RTL without the reset of axi_awvalid, but not on axi_awvalid:"; \
 	  tail -20 $(FOUR_STATE_DIR)/bad.log | sed 's/^/    /'; exit 1; \
 	fi
+
+# AXI master alone, ring restart sweep
+# AXI_RESTART_RTL can point the run at a patched copy of the master's sources.
+AXI_RESTART_DIR := $(BENCH_DIR)/axi_restart
+AXI_RESTART_RTL ?= rtl
+AXI_RESTART_SOURCES := $(addprefix $(AXI_RESTART_RTL)/,binner_pkg.sv clock_gate.sv top_axi_master.sv) \
+  tb/cells/icg_model.v tb/axi_master_restart_tb.sv
+
+.PHONY: axi-restart
+
+$(AXI_RESTART_DIR)/restart: $(AXI_RESTART_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PIN) verilator $(filter-out --top-module binner_tb,$(VERILATOR_FLAGS)) --top-module axi_master_restart_tb \
+	  --Mdir $(@D) -o restart $(AXI_RESTART_SOURCES) > $(@D)/build.log 2>&1 || { grep -m5 '%Error' $(@D)/build.log; exit 1; }
+
+# passes only on an exit status of 0 with AXI RESTART PASS as the last line of its own
+axi-restart: $(AXI_RESTART_DIR)/restart
+	@timeout $(BENCH_SECONDS) $(PIN) $< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) > $(AXI_RESTART_DIR)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || grep -qE 'FAIL|%Error|%Fatal' $(AXI_RESTART_DIR)/run.log || \
+	   [ "$$(grep -vE '^- |^\s*$$' $(AXI_RESTART_DIR)/run.log | tail -1)" != "AXI RESTART PASS" ]; then \
+	  grep -E 'FAIL|%Error|%Fatal' $(AXI_RESTART_DIR)/run.log | head -20; \
+	  echo "axi-restart FAIL, exit status $$status, log $(AXI_RESTART_DIR)/run.log"; exit 1; \
+	fi; \
+	echo "axi-restart pass"
