@@ -341,10 +341,6 @@ testbench is answered with a test that makes it change a port.
        runs, in all 16 coders.
    * - ``bin_record_coder``: a run that starts at position 40 is coded as starting at 41
      - ``directed_cw``, the same masks.
-   * - ``ring_core_access``: the core repeats a register access every other cycle while the ring
-       side still holds its request
-     - ``short_batches``: a repeated write of RING_BASE restarts the line index a second time
-       after a line was taken, so two lines go to one place of the new ring.
    * - ``top_header``: the end flag of one ID slot is lost unless the scan finds it at once
      - ``short_batches``: 80 one-triangle batches while the record path is held, so every slot
        from 64 round to 15 holds a batch end that must wait.
@@ -353,8 +349,8 @@ testbench is answered with a test that makes it change a port.
      - ``directed_cw`` and ``random``: edges that miss or hit a bin corner by every power of two
        of E up to 65,535.
 
-Three survivors change no port in any input sequence that the interface document allows, and a
-fourth changes only timing that the document leaves open.
+Three survivors change no port in any input sequence that the interface document allows, and two
+change only timing that the document leaves open.
 
 ``top_merge`` takes the second word of a raw record when the record queue of its own partition
 shows a head. A mutant that looks at the queue of the neighbouring partition instead (the queue
@@ -391,6 +387,17 @@ still carry a packet every cycle and every word and report is unchanged. Only th
 ``tri_ready`` falls behind a full queue moves, and the interface document does not fix it. The
 tall boxes of ``directed_cw`` fill that queue, so a count that let a packet through at 0 would be
 caught.
+
+``ring_core_access`` starts a register access only while its acknowledge is low. A mutant that
+ignores the acknowledge repeats the access every other cycle for as long as the ring side holds its
+request, which is several core cycles behind the acknowledge's synchronizer. Reads have no side
+effect, and CONTROL takes the same value again. A repeated write of RING_BASE or RING_SIZE restarts
+the ring again every other cycle, and the AXI master issues no burst in a restart cycle or the
+cycle after it, so no line is taken between the restarts. The free-line count is set to
+``RING_SIZE`` at each of them, so a credit that comes back in between overflows it in both designs.
+The first line of the new ring is therefore line 0 either way, and only the cycle at which it is
+issued moves. The testbench caught this mutant while the master could still issue a burst in a
+restart cycle, a defect that ``axi_master_restart_tb`` found and that is mended.
 
 The mutation check keeps these as survivors because its proofs do not finish on a design of this
 size, and it sets aside changes at a memory's pins only for macros that carry the pin names of a
@@ -440,6 +447,18 @@ they stay unknown in a four-state run, so in the power-up run the master's regis
 random two-state values, and every other register starts unknown. The testbench's ``reset_min``
 run covers random start states of the whole design in two-state simulation. The check was seen to
 fail on RTL whose ``axi_awvalid`` register had lost its reset.
+
+AXI master restart
+------------------
+
+``axi_master_restart_tb`` drives ``top_axi_master`` alone and restarts the ring on a new base in
+each cycle from three before to three after a line becomes ready with ``axi_awvalid`` low, once
+with ``axi_awready`` high and once with it held low across the restart. At each address handshake
+it checks that an address raised before the restart is the old ring's next line and takes no line
+of the new ring, and that every later address is the new ring's next line from line 0.
+``make axi-restart`` runs it in CI. It found that a burst could still be issued in the restart
+cycle itself, with the old ring's address taking line 0 of the new ring; the master now issues
+no burst in that cycle.
 
 Not checked
 -----------

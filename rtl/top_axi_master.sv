@@ -99,7 +99,7 @@ module top_axi_master
   logic [23:0] line_base;
   logic address_settle;
 
-  assign issue = !reset && !axi_awvalid && !address_taken && !address_settle && line_address != line_write
+  assign issue = !reset && !ring_restart && !axi_awvalid && !address_taken && !address_settle && line_address != line_write
                  && outstanding != 4'(MAX_BURSTS) && credit_available;
 
   always_ff @(posedge clk) begin

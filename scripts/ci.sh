@@ -58,6 +58,9 @@ done
 step four_state make four-state
 step four_state_bad make four-state-bad
 
+# the AXI master alone, restarted on a new ring in each cycle around a line becoming ready
+step axi_restart make axi-restart
+
 # the bin partition through global placement and scan stitching, its equivalence with the RTL, and the floorplan check
 step flow_bin_partition make ci-flow
 step equiv_bin_partition make equiv-bin_partition
