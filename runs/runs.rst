@@ -433,5 +433,6 @@ markers a direction by the congestion report.
      - stopped on overflow; strip pins equal the base's
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
-checks (runs/bin-partition-signoff.rst). Run 17's bin partition and setup partition (base) pass a
-whole sign-off (``SIGNOFF PASS``), recorded in runs/signoff.csv.
+checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
+partition pass a whole sign-off (``SIGNOFF PASS``), recorded in runs/signoff.csv; the strip
+revision's first run failed only gate-level simulation, on a testbench fault mended since.
