@@ -31,7 +31,7 @@ define bench_verdict
 	fi
 endef
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 $(BENCH_DIR)/verilator/bench: $(BENCH_DEPENDS)
 	rm -rf $(@D)
@@ -46,7 +46,7 @@ bench: $(BENCH_DIR)/verilator/bench
 	  $(call bench_verdict,$(run),$(BENCH_DIR)/verilator/$(run).log);) \
 	exit $$failed
 
-bench-poppy: $(BENCH_DEPENDS)
+bench-four-state: $(BENCH_DEPENDS)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; \
 	$(foreach run,$(BENCH_RUNS), \
