@@ -63,7 +63,7 @@ Running
 
 ``tools/bench.mk`` holds the simulator command lines. ``make bench`` builds the testbench in
 Verilator as the sign-off does (``--binary --timing``, from the project's root) and runs every
-run with ``+period_ns=0.943`` appended. ``make bench-poppy`` runs the same list in the
+run with ``+period_ns=0.943`` appended. ``make bench-four-state`` runs the same list in the
 four-state simulator. Logs are written to ``build/bench/``.
 
 The runs for the sign-off configuration are these plusargs entries:

@@ -75,7 +75,7 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | Command | Does |
 |---|---|
 | `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level, four-state run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
-| `make bench`, `make bench-poppy`, `make four-state`, `make axi-restart` | the testbench runs in Verilator and in the four-state simulator, the four-state run of the top, and the AXI master's restart test |
+| `make bench`, `make bench-four-state`, `make four-state`, `make axi-restart` | the testbench runs in Verilator and in the four-state simulator, the four-state run of the top, and the AXI master's restart test |
 | `make DESIGN`, `make DESIGN-final` | synthesis through placement, picture and floorplan check, or through routing to GDS, of `bin_partition`, `setup_partition-base`, `setup_partition-strip`, `binner-base` or `binner-strip` |
 | `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base` | the own checks of a final layout, every scan flush, and flat timing of a top |
 | `make signoff` | the whole sign-off of each level, one at a time, then the own checks |
