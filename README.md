@@ -82,7 +82,7 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level in `build/handoff/` |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past its overflow and router violations |
 
-On commit `7b19970`, `make ci` passed its 26 steps in 14 minutes from a clean checkout with an empty
+On commit `6c8463e`, `make ci` passed its 26 steps in 15 minutes from a clean checkout with an empty
 environment, on 8 cores.
 `build/` holds everything that is built and is never committed.
 
