@@ -13,9 +13,13 @@ The tree put the top's 6,729 ``clk`` registers at 588 to 668 ps (80 ps of skew) 
 ``ring_clk`` registers at 325 to 332 ps. The stage added 940 um2 of cells (3,903 to 4,846 um2), of
 which the clock buffers are 94 um2 (615 cells) and the repair buffers 828 um2 (3,669 to 11,772
 cells, most of them for hold), and the global route after it left 34% of the die over capacity,
-where the same placement without the tree had read 7%. The hold buffers at the top, and the skew
-and the partitions' clock pins that call for them, are therefore the first thing to look at after
-the floorplan. The detailed router gave up after its first pass::
+where the same placement without the tree had read 7%. The tree stage's database holds 6,533 hold
+buffers, most of them in chains of about five; the chains end at the ring node (332 pins), at the
+broadcast registers that take the setup partition's packet (276), at the record queues that take the
+bin partitions' records (254), at the AXI master (127) and at the staging macros' pins (150). The
+boundary registers are clocked some 300 ps after the partitions' own registers, so the hold
+buffers at the top, and the balance of the partitions' clock pins that calls for them, are the
+first thing to look at after the floorplan. The detailed router gave up after its first pass::
 
    [WARNING DRT-9910] 190238 violations are left after 0 rounds; this layout does not close.
 
