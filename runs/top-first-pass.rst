@@ -17,7 +17,7 @@ where the same placement without the tree had read 7%. The tree stage's database
 buffers, most of them in chains of about five; the chains end at the ring node (332 pins), at the
 broadcast registers that take the setup partition's packet (276), at the record queues that take the
 bin partitions' records (254), at the AXI master (127) and at the staging macros' pins (150). The
-boundary registers are clocked some 300 ps after the partitions' own registers, so the hold
+boundary registers are clocked 100 ps or more after the partitions' own registers, so the hold
 buffers at the top, and the balance of the partitions' clock pins that calls for them, are the
 first thing to look at after the floorplan. The detailed router gave up after its first pass::
 
