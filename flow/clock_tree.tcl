@@ -22,6 +22,17 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
+  # a port that meets only partition pins keeps its wire straight to them: the triangle ports have no
+  # rows beside them, and their buffers went round the setup partition
+  set partition_pins 0
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr partition_pins
+    }
+  }
+  if {$level eq "binner" && $partition_pins == [llength $iterms]} {
+    continue
+  }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
     -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
   incr port_buffers
@@ -84,18 +95,75 @@ read_constraints $constraints_file
 estimate_parasitics -placement
 
 # partitions back on the tree
-# Each partition's clock pin goes behind a buffer beside it, fed from the tree net whose arrival
-# plus the partition's own insertion delay (max_clock_tree_path at SS in its timing view) comes
-# closest to the mean arrival at the top's registers.
-if {$level eq "binner"} {
-  set register_arrivals {}
+# Each partition's clock pin is fed by a buffer of its own beside a tree buffer or the clock port, so the
+# tree takes only a short stub and the top's registers keep their arrival. The source is the latest one
+# that reaches the pin by the mean arrival at the top's registers less the partition's insertion delay
+# (max_clock_tree_path at SS in its view), and repeaters carry the feed to the pin. Feeding the
+# partitions from beside their pins had loaded the tree's first levels with their wires and moved the
+# top's registers 80 ps later than the target.
+proc register_mean {} {
+  set arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {![[[$block findInst [get_name [get_property $pin instance]]] getMaster] isBlock]} {
-      lappend register_arrivals [get_property $pin arrival_max_rise]
+    set inst [[ord::get_db_block] findInst [get_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
-  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
 
+proc place_clock_buffer {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# a feed buffer beside the source, then a repeater every 100 um toward the pin
+set feed_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+proc build_feed {iterm source_net x y pin_x pin_y index} {
+  set cells [list [place_clock_buffer partition_clock_buffer_$index $::feed_buffer $source_net $x $y]]
+  set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  set repeaters [expr {$span / [ord::microns_to_dbu 100.0]}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    lappend cells [place_clock_buffer partition_clock_repeater_${index}_$step $::feed_buffer \
+      [[[lindex $cells end] findITerm Y] getNet] [expr {$x + $share * ($pin_x - $x)}] [expr {$y + $share * ($pin_y - $y)}]]
+  }
+  $iterm disconnect
+  $iterm connect [[[lindex $cells end] findITerm Y] getNet]
+  return $cells
+}
+
+# worst hold slack at the fast corner on the paths out of a partition and on those into it
+proc boundary_hold {name} {
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set slacks {}
+  foreach option [list [list -through $outputs] [list -to $inputs]] {
+    set path [find_timing_paths -path_delay min -corner ff {*}$option]
+    lappend slacks [get_property $path slack]
+  }
+  return $slacks
+}
+
+proc remove_feed {iterm cells} {
+  $iterm disconnect
+  foreach cell [lreverse $cells] {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+if {$level eq "binner"} {
+  set target_mean [register_mean]
   set tree_drivers {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_*_clk [$inst getName]] && ![string match *_ring_clk [$inst getName]]} {
@@ -103,50 +171,82 @@ if {$level eq "binner"} {
     }
   }
 
-  set buffer_master [[ord::get_db] findMaster $clock_buffer]
-  set buffer_delay 40.0
+  # the clock port's own net may feed a partition too, from beside the port
+  set clock_net [[$block findBTerm clk] getNet]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set sources [list [list $clock_net [$port_box xMin] [$port_box yMin] 0.0 clk]]
+  foreach driver $tree_drivers {
+    lassign [$driver getLocation] x y
+    lappend sources [list [[$driver findITerm Y] getNet] $x $y \
+      [get_property [get_pins [$driver getName]/Y] arrival_max_rise] [$driver getName]]
+  }
+  set sources [lsort -real -decreasing -index 3 $sources]
+
   set index 0
   dict for {iterm net} $partition_clock_pins {
     set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/clk]
     set partition [[$inst getMaster] getName]
     set channel [open [dict get $abstract_dirs $partition]/${partition}_ss.lib]
     set view [read $channel]
     close $channel
     regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $view -> insertion
-    set target [expr {$register_mean - $insertion - $buffer_delay}]
-
+    set target [expr {$target_mean - $insertion}]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_cost 0
-    foreach driver $tree_drivers {
-      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-      lassign [$driver getLocation] x y
-      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-      # 0.5 ps a micron stands for the wire to the partition's pin
-      set cost [expr {abs($arrival + 0.5 * $distance - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $driver
-        set best_cost $cost
+
+    # the latest source whose feed reaches the pin no later than 10 ps past the target, else the one that
+    # reaches it first
+    set fed ""
+    set first ""
+    foreach source $sources {
+      lassign $source source_net x y arrival name
+      if {$arrival + 20.0 > $target} continue
+      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y $index]
+      estimate_parasitics -placement
+      set reached [get_property $pin arrival_max_rise]
+      if {$reached <= $target + 10.0} {
+        set fed $name
+        break
       }
+      if {$first eq "" || $reached < [lindex $first 1]} {
+        set first [list $source $reached]
+      }
+      remove_feed $iterm $feed
+    }
+    if {$fed eq ""} {
+      lassign [lindex $first 0] source_net x y arrival fed
+      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y $index]
+      estimate_parasitics -placement
     }
 
-    set buffer [odb::dbInst_create $block $buffer_master partition_clock_buffer_$index]
-    set buffer_net [odb::dbNet_create $block partition_clock_net_$index]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s/clk fed from %s, register mean %.1f ps, target %.1f ps" \
-      [$inst getName] [$best getName] $register_mean $target]
+    # Delay buffers at the pin until hold at the fast corner is as short on the paths out of the partition
+    # as on those into it. A partition's boundary registers sit early in its own tree (the view's
+    # min_clock_tree_path), so balancing its latest register alone leaves the paths out of it short.
+    set delays 0
+    while {$delays < 12} {
+      lassign [boundary_hold [$inst getName]] out_slack in_slack
+      if {$out_slack >= $in_slack - 15.0} break
+      incr delays
+      set last [lindex $feed end]
+      $iterm disconnect
+      lappend feed [place_clock_buffer partition_clock_delay_${index}_$delays $delay_buffer \
+        [[$last findITerm Y] getNet] $pin_x $pin_y]
+      $iterm connect [[[lindex $feed end] findITerm Y] getNet]
+      estimate_parasitics -placement
+    }
+    lassign [boundary_hold [$inst getName]] out_slack in_slack
+    puts [format "%s hold at ff: %.1f ps out, %.1f ps in" [$inst getName] $out_slack $in_slack]
+
+    puts [format "%s/clk fed from %s through %d cells, %d of them delay buffers: %.1f ps, target %.1f ps" \
+      [$inst getName] $fed [llength $feed] $delays [get_property $pin arrival_max_rise] $target]
     incr index
   }
   global_connect
   detailed_placement
   estimate_parasitics -placement
+  puts [format "register mean %.1f ps before the partitions were fed, %.1f ps after" $target_mean [register_mean]]
 }
 report_clock_tree $report_dir/7_clock_tree_built.rpt
 
@@ -156,6 +256,11 @@ report_clock_tree $report_dir/7_clock_tree_built.rpt
 repair_design -slew_margin 20 -cap_margin 20
 # setup repair keeps the port buffers, which it took off tri_valid of the setup partition
 repair_timing -setup -skip_buffer_removal
+# The top's hold repair may use delay cells, which the platform's pattern bars with the other weak
+# cells. Its ring domain holds 150 ps of uncertainty, and buffers took five cells an endpoint there.
+if {$level eq "binner"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+}
 repair_timing -hold -hold_margin 10
 
 # scan_en is held at 0 by the functional constraints, which hides its tree from slew and hold
@@ -163,6 +268,9 @@ repair_timing -hold -hold_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 10
+if {$level eq "binner"} {
+  set_dont_use [get_lib_cells HB*xp67_ASAP7*]
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/7_check_placement.rpt

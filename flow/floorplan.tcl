@@ -205,11 +205,10 @@ switch $level {
       place_macro -macro_name [$macro getName] -orientation R0 -exact -location [list $staging_x 0.0]
       set staging_x [round_down [expr {$staging_x + $staging_width + 2.0}] $step_x]
     }
-    # no rows in the gap west of the setup partition, which holds wires only, nor in the middle
-    # channel west of C2, which the packet to u_bin1 and u_bin3 fills
+    # no rows in the middle channel west of C2, which the packet to u_bin1 and u_bin3 fills. The gap
+    # west of the setup partition keeps its rows for the triangle ports' hold cells.
     set middle_y0 [expr {$south_strip + $bin_height}]
     set middle_x0 [expr {$setup_x + $setup_width + $channel_c1}]
-    cut_row_spans $south_strip $die_height 0.0 $setup_x
     cut_row_spans $middle_y0 [expr {$middle_y0 + $middle_channel}] $middle_x0 [expr {$middle_x0 + $bin_width}]
 
     puts [format "channels: C1 %.3f um, C2 %.3f um, middle %.3f um, south strip %.3f um" \
