@@ -29,4 +29,13 @@ write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/
 # the pins left the top's router no access point to any of them (DRT-0073, 1,945 pins), so it is
 # opened at each signal pin, as deep as the pin, and closed again between the pins.
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
-exec python3 $project_dir/scripts/open_pin_access.py $abstract_dir/$level.lef
+set pin_access [list python3 $project_dir/scripts/open_pin_access.py $abstract_dir/$level.lef]
+
+# the bin partition's M6 blockage covers only its banks, and the top routes over the rest between the
+# partition's M6 straps, which the supply pins show
+if {$level eq "bin_partition"} {
+  foreach box [bank_m6_boxes] {
+    lappend pin_access --keep M6:[join [lmap value $box {ord::dbu_to_microns $value}] ,]
+  }
+}
+exec {*}$pin_access

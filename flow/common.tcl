@@ -120,6 +120,22 @@ proc macro_instances {} {
   return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
+# Where the bin partition routes signals on M6: over its banks and beside their pin edges. The rest of
+# its M6, less the straps, is the top's.
+proc bank_m6_boxes {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set margin_x [ord::microns_to_dbu 3.0]
+  set margin_y [ord::microns_to_dbu 1.0]
+  set boxes {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {max([$die yMin], [$box yMin] - $margin_y)}] \
+      [expr {[$box xMax] + $margin_x}] [expr {min([$die yMax], [$box yMax] + $margin_y)}]]
+  }
+  return $boxes
+}
+
 # every endpoint must be timed
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report

@@ -85,4 +85,43 @@ if {$level ne "binner"} {
 pdngen
 check_supplies floorplan
 
+# The bin partition routes signals on M6 only over its banks and beside their pin edges, where the
+# banks' pins need it, and leaves the rest of M6, less its own straps, to the top. Routed on M2 to M5
+# alone it stopped at 2,294 violations at the banks' pin edges.
+if {$level eq "bin_partition"} {
+  set m6 [[$block getTech] findLayer M6]
+  set die [$block getDieArea]
+  set kept [bank_m6_boxes]
+
+  # the die cut into columns at the kept boxes' edges, and each column into rows at theirs
+  set xs [list [$die xMin] [$die xMax]]
+  foreach box $kept {
+    lappend xs [lindex $box 0] [lindex $box 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    set ys [list [$die yMin] [$die yMax]]
+    foreach box $kept {
+      lassign $box left bottom right top
+      if {$left <= $x0 && $right >= $x1} {
+        lappend ys $bottom $top
+      }
+    }
+    set ys [lsort -integer -unique $ys]
+    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+      set inside 0
+      foreach box $kept {
+        lassign $box left bottom right top
+        if {$left <= $x0 && $right >= $x1 && $bottom <= $y0 && $top >= $y1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        odb::dbObstruction_create $block $m6 $x0 $y0 $x1 $y1
+      }
+    }
+  }
+  puts "[llength [$block getObstructions]] M6 blockages outside the banks"
+}
+
 write_db $design_dir/3_pdn.odb

@@ -68,8 +68,20 @@ def open_layer(rects, pins, width, height):
     return blocks
 
 
+def kept_boxes(arguments):
+    """Boxes given as --keep LAYER:x0,y0,x1,y1, by layer."""
+    kept = {}
+    for index, argument in enumerate(arguments):
+        if argument != "--keep":
+            continue
+        layer, box = arguments[index + 1].split(":")
+        kept.setdefault(layer, []).append(tuple(float(value) for value in box.split(",")))
+    return kept
+
+
 def main():
     path = sys.argv[1]
+    kept = kept_boxes(sys.argv[2:])
     with open(path) as handle:
         lef = handle.read()
     width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", lef).groups())
@@ -92,9 +104,25 @@ def main():
         opened += len(layer_pins)
     if not opened:
         raise SystemExit(f"{path}: no signal pin lies under a blockage")
+
+    # a layer whose blockage shrinks to the given boxes
+    for layer, boxes in kept.items():
+        match = re.search(r"\n    LAYER %s ;\n((?:     RECT [^\n]*\n)+)" % re.escape(layer), obstructions + "\n")
+        if not match:
+            raise SystemExit(f"{path}: no blockage on {layer} to shrink")
+        for x0, y0, x1, y1 in boxes:
+            if x0 >= x1 or y0 >= y1 or x1 < 0 or y1 < 0 or x0 > width or y0 > height:
+                raise SystemExit(f"{path}: box {x0} {y0} {x1} {y1} on {layer} lies outside the block")
+        text = "".join(f"     RECT  {max(x0, 0.0):.3f} {max(y0, 0.0):.3f} {min(x1, width):.3f} {min(y1, height):.3f} ;\n"
+                       for x0, y0, x1, y1 in boxes)
+        shrunk = (obstructions + "\n").replace(match.group(0), f"\n    LAYER {layer} ;\n{text}", 1)[:-1]
+        if shrunk == obstructions:
+            raise SystemExit(f"{path}: the blockage on {layer} was left as it was")
+        obstructions = shrunk
     with open(path, "w") as handle:
         handle.write(lef[:start] + obstructions + lef[end:])
-    print(f"{path}: blockage opened at {opened} pin shapes")
+    print(f"{path}: blockage opened at {opened} pin shapes"
+          + "".join(f", {layer} blocked in {len(boxes)} boxes only" for layer, boxes in kept.items()))
 
 
 if __name__ == "__main__":
