@@ -31,10 +31,10 @@ write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 set pin_access [list python3 $project_dir/scripts/open_pin_access.py $abstract_dir/$level.lef]
 
-# the bin partition's M6 blockage covers only its banks, and the top routes over the rest between the
+# a partition's M6 blockage covers only its memories, and the top routes over the rest between the
 # partition's M6 straps, which the supply pins show
-if {$level eq "bin_partition"} {
-  foreach box [bank_m6_boxes] {
+if {$level ne "binner"} {
+  foreach box [memory_m6_boxes] {
     lappend pin_access --keep M6:[join [lmap value $box {ord::dbu_to_microns $value}] ,]
   }
 }

@@ -127,13 +127,13 @@ proc place_clock_buffer {name master_name input_net x y} {
 # a feed buffer beside the source, then a repeater every 100 um toward the pin
 set feed_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-proc build_feed {iterm source_net x y pin_x pin_y index} {
-  set cells [list [place_clock_buffer partition_clock_buffer_$index $::feed_buffer $source_net $x $y]]
+proc build_feed {iterm source_net x y pin_x pin_y name} {
+  set cells [list [place_clock_buffer ${name}_buffer $::feed_buffer $source_net $x $y]]
   set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
   set repeaters [expr {$span / [ord::microns_to_dbu 100.0]}]
   for {set step 1} {$step <= $repeaters} {incr step} {
     set share [expr {double($step) / ($repeaters + 1)}]
-    lappend cells [place_clock_buffer partition_clock_repeater_${index}_$step $::feed_buffer \
+    lappend cells [place_clock_buffer ${name}_repeater_$step $::feed_buffer \
       [[[lindex $cells end] findITerm Y] getNet] [expr {$x + $share * ($pin_x - $x)}] [expr {$y + $share * ($pin_y - $y)}]]
   }
   $iterm disconnect
@@ -203,7 +203,7 @@ if {$level eq "binner"} {
     foreach source $sources {
       lassign $source source_net x y arrival name
       if {$arrival + 20.0 > $target} continue
-      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y $index]
+      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y partition_clock_$index]
       estimate_parasitics -placement
       set reached [get_property $pin arrival_max_rise]
       if {$reached <= $target + 10.0} {
@@ -217,7 +217,7 @@ if {$level eq "binner"} {
     }
     if {$fed eq ""} {
       lassign [lindex $first 0] source_net x y arrival fed
-      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y $index]
+      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y partition_clock_$index]
       estimate_parasitics -placement
     }
 
@@ -243,6 +243,63 @@ if {$level eq "binner"} {
       [$inst getName] $fed [llength $feed] $delays [get_property $pin arrival_max_rise] $target]
     incr index
   }
+
+  # Staging memories' gates. A memory's gate hung on the tree's leaves, so the memory was clocked some
+  # 80 ps after the registers that write it, and each of its inputs took about 130 ps of hold cells at
+  # FF on top of the memory's own 60 ps. Each gate is fed like a partition, from the latest source that
+  # brings the memory's clock pin 60 ps ahead of the register mean at SS.
+  set gates {}
+  dict for {memory_pin net} $memory_clock_pins {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set gates [[$iterm getInst] getName] $memory_pin
+      }
+    }
+  }
+  set index 0
+  dict for {gate_name memory_pin} $gates {
+    set gate [$block findInst $gate_name]
+    set clock_iterm [$gate findITerm CLK]
+    set memory_name [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]
+    set offset [expr {[get_property [get_pins $memory_name] arrival_max_rise] - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
+    set target [expr {$target_mean - 60.0 - $offset}]
+    lassign [$gate getLocation] pin_x pin_y
+    set fed ""
+    set first ""
+    foreach source $sources {
+      lassign $source source_net x y arrival name
+      if {$arrival + 20.0 > $target} continue
+      set feed [build_feed $clock_iterm $source_net $x $y $pin_x $pin_y memory_clock_$index]
+      estimate_parasitics -placement
+      set reached [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+      if {$reached <= $target + 10.0} {
+        set fed $name
+        break
+      }
+      if {$first eq "" || $reached < [lindex $first 1]} {
+        set first [list $source $reached]
+      }
+      remove_feed $clock_iterm $feed
+    }
+    if {$fed eq ""} {
+      lassign [lindex $first 0] source_net x y arrival fed
+      set feed [build_feed $clock_iterm $source_net $x $y $pin_x $pin_y memory_clock_$index]
+      estimate_parasitics -placement
+    }
+    set delays 0
+    while {[get_property [get_pins $gate_name/CLK] arrival_max_rise] < $target - 10.0 && $delays < 12} {
+      incr delays
+      set last [lindex $feed end]
+      $clock_iterm disconnect
+      lappend feed [place_clock_buffer memory_clock_${index}_delay_$delays $delay_buffer [[$last findITerm Y] getNet] $pin_x $pin_y]
+      $clock_iterm connect [[[lindex $feed end] findITerm Y] getNet]
+      estimate_parasitics -placement
+    }
+    puts [format "%s fed from %s through %d cells: %s at %.1f ps, target %.1f ps" $gate_name $fed [llength $feed] \
+      $memory_name [get_property [get_pins $memory_name] arrival_max_rise] [expr {$target + $offset}]]
+    incr index
+  }
+
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -120,9 +120,9 @@ proc macro_instances {} {
   return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
-# Where the bin partition routes signals on M6: over its banks and beside their pin edges. The rest of
-# its M6, less the straps, is the top's.
-proc bank_m6_boxes {} {
+# Where a partition routes signals on M6: over its memories and beside their pin edges. The rest of its
+# M6, less the straps, is the top's.
+proc memory_m6_boxes {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set margin_x [ord::microns_to_dbu 3.0]

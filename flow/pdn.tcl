@@ -85,13 +85,13 @@ if {$level ne "binner"} {
 pdngen
 check_supplies floorplan
 
-# The bin partition routes signals on M6 only over its banks and beside their pin edges, where the
-# banks' pins need it, and leaves the rest of M6, less its own straps, to the top. Routed on M2 to M5
-# alone it stopped at 2,294 violations at the banks' pin edges.
-if {$level eq "bin_partition"} {
+# A partition routes signals on M6 only over its memories and beside their pin edges, where their pins
+# need it, and leaves the rest of M6, less its own straps, to the top. The bin partition routed on M2
+# to M5 alone stopped at 2,294 violations at its banks' pin edges.
+if {$level ne "binner"} {
   set m6 [[$block getTech] findLayer M6]
   set die [$block getDieArea]
-  set kept [bank_m6_boxes]
+  set kept [memory_m6_boxes]
 
   # the die cut into columns at the kept boxes' edges, and each column into rows at theirs
   set xs [list [$die xMin] [$die xMax]]
@@ -121,7 +121,7 @@ if {$level eq "bin_partition"} {
       }
     }
   }
-  puts "[llength [$block getObstructions]] M6 blockages outside the banks"
+  puts "[llength [$block getObstructions]] M6 blockages outside the memories"
 }
 
 write_db $design_dir/3_pdn.odb
