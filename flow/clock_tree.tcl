@@ -6,38 +6,43 @@ set constraints_file $design_dir/1_synth.sdc
 
 check_macros
 
-# a buffer at every port that meets logic directly, scan_en among them, which placement leaves
-# alone under its case analysis
+# A buffer at every port that meets logic or a partition pin directly, scan_en among them, which
+# placement leaves alone under its case analysis. Ports that meet only partition pins get theirs after
+# hold repair, and only where hold repair has put no cell: buffered first, the triangle inputs filled
+# the rows of the gap west of the setup partition with buffers and hold cells, and the top's global
+# route after the tree went from 394 overflowing gcells to 3,458.
 set clock_ports {clk}
 if {$level eq "binner"} {
   lappend clock_ports ring_clk
 }
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  # a port that meets only partition pins keeps its wire straight to them: the triangle ports have no
-  # rows beside them, and their buffers went round the setup partition
-  set partition_pins 0
-  foreach iterm $iterms {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr partition_pins
+proc buffer_ports {partition_nets} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $::clock_ports} {
+      continue
     }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set partition_pins 0
+    foreach iterm $iterms {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr partition_pins
+      }
+    }
+    if {!$partition_nets && $::level eq "binner" && $partition_pins == [llength $iterms]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -buffer_name port_buffer_$::port_buffers -net_name port_net_$::port_buffers
+    incr ::port_buffers
   }
-  if {$level eq "binner" && $partition_pins == [llength $iterms]} {
-    continue
-  }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-  incr port_buffers
+  puts "$::port_buffers ports buffered"
 }
-puts "$port_buffers ports buffered"
+buffer_ports 0
 
 # partitions off the tree
 # Their clock pins read as macro clock pins, so the memory step below would put them back on the
@@ -246,8 +251,11 @@ if {$level eq "binner"} {
 
   # Staging memories' gates. A memory's gate hung on the tree's leaves, so the memory was clocked some
   # 80 ps after the registers that write it, and each of its inputs took about 130 ps of hold cells at
-  # FF on top of the memory's own 60 ps. Each gate is fed like a partition, from the latest source that
-  # brings the memory's clock pin 60 ps ahead of the register mean at SS.
+  # FF on top of the memory's own 60 ps, in the rows above the memories' pins. Each gate drives its
+  # memories through a buffer of their own, which keeps the gate's lead over them short, and is fed
+  # like a partition, from the latest source that brings the memories' clock pins 60 ps ahead of the
+  # register mean at SS. The gate's enable pays for that lead: without the buffer the gate stood 220 ps
+  # ahead and its enable missed by 101 ps.
   set gates {}
   dict for {memory_pin net} $memory_clock_pins {
     foreach iterm [$net getITerms] {
@@ -259,6 +267,25 @@ if {$level eq "binner"} {
   set index 0
   dict for {gate_name memory_pin} $gates {
     set gate [$block findInst $gate_name]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set memory_pins [lmap iterm [$gate_net getITerms] {
+      expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+    }]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $memory_pins {
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set driver [place_clock_buffer memory_clock_${index}_driver $feed_buffer $gate_net \
+      [expr {$sum_x / [llength $memory_pins]}] [expr {$sum_y / [llength $memory_pins]}]]
+    foreach iterm $memory_pins {
+      $iterm disconnect
+      $iterm connect [[$driver findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+
     set clock_iterm [$gate findITerm CLK]
     set memory_name [[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]
     set offset [expr {[get_property [get_pins $memory_name] arrival_max_rise] - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
@@ -329,6 +356,7 @@ if {$level eq "binner"} {
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 set_case_analysis 0 [get_ports scan_en]
+buffer_ports 1
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/7_check_placement.rpt
 check_macros
