@@ -356,7 +356,9 @@ if {$level eq "binner"} {
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 set_case_analysis 0 [get_ports scan_en]
-buffer_ports 1
+if {$level eq "binner"} {
+  buffer_ports 1
+}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/7_check_placement.rpt
 check_macros

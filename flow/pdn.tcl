@@ -56,7 +56,8 @@ if {$level ne "binner"} {
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
+  # M8 every 10.8 um, so that no M7 strap runs far to it: at 21.6 um the channels' rails dropped 1.9%
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
   add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
   add_pdn_connect -grid core -layers {M1 M7}
   add_pdn_connect -grid core -layers {M7 M8}
