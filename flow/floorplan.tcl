@@ -213,7 +213,8 @@ switch $level {
     cut_row_spans $middle_y0 [expr {$middle_y0 + $middle_channel}] $middle_x0 [expr {$middle_x0 + $bin_width}]
     # no cells in the bottom row under the AXI ports: their M5 pins stand on the die's edge, where that
     # row's rail takes its vias, and the rail there dropped 62 mV (8.9%) without them
-    cut_row_spans 0.0 $row_height [round_down [expr {$staging_first - 51.0}] $step_x] $staging_first
+    cut_row_spans 0.0 $row_height [round_down [expr {$staging_first - 101.0}] $step_x] \
+      [round_down [expr {$staging_first - 52.0}] $step_x]
 
     puts [format "channels: C1 %.3f um, C2 %.3f um, middle %.3f um, south strip %.3f um" \
       $channel_c1 $channel_c2 $middle_channel $south_strip]
@@ -327,9 +328,10 @@ switch $level {
       place_pin -pin_name $name -layer M4 -location [list 0.0 $y] -force_to_die_boundary
     }
 
-    # AXI on the south edge just west of the staging memories, under the master
+    # AXI on the south edge 53 um west of the staging memories, under the master. Right beside them,
+    # the master, the memories' pins and C2's mouth met in the same gcells
     set staging_start [ord::dbu_to_microns [[[lindex [instances_of sram_1r1w_64x64_wide] 0] getBBox] xMin]]
-    place_on_edge [ports axi_aw* axi_w* axi_b*] bottom M5 [expr {$staging_start - 50.0}] [expr {$staging_start - 3.0}]
+    place_on_edge [ports axi_aw* axi_w* axi_b*] bottom M5 [expr {$staging_start - 100.0}] [expr {$staging_start - 53.0}]
 
     # east edge within the south strip, the ring below the sideband; the strip keeps these heights
     place_on_edge [ports ring_in_*] right M4 0.4 5.2
