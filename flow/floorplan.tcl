@@ -211,10 +211,15 @@ switch $level {
     set middle_y0 [expr {$south_strip + $bin_height}]
     set middle_x0 [expr {$setup_x + $setup_width + $channel_c1}]
     cut_row_spans $middle_y0 [expr {$middle_y0 + $middle_channel}] $middle_x0 [expr {$middle_x0 + $bin_width}]
-    # no cells in the bottom row under the AXI ports: their M5 pins stand on the die's edge, where that
-    # row's rail takes its vias, and the rail there dropped 62 mV (8.9%) without them
+    # No cells in the bottom row under the AXI ports, nor in the top row under the clock, reset and scan
+    # ports: their M5 pins stand on the die's edge, where those rows' rails take their vias. The bottom
+    # rail there dropped 62 mV (8.9%) without them, and the top one 10.7 mV (1.5%).
     cut_row_spans 0.0 $row_height [round_down [expr {$staging_first - 101.0}] $step_x] \
       [round_down [expr {$staging_first - 52.0}] $step_x]
+    set north_from [expr {([sites $west_gap] + [sites [dict get $setup_widths base]]) * $site_width + 0.4}]
+    set north_to [expr {([sites $west_gap] + [sites [dict get $setup_widths strip]] + [sites [dict get $c1_widths strip]]) * $site_width - 0.4}]
+    cut_row_spans [expr {$die_height - $row_height}] $die_height [round_down [expr {$north_from - 1.0}] $step_x] \
+      [expr {ceil(($north_to + 1.0) / $step_x) * $step_x}]
 
     puts [format "channels: C1 %.3f um, C2 %.3f um, middle %.3f um, south strip %.3f um" \
       $channel_c1 $channel_c2 $middle_channel $south_strip]
@@ -339,8 +344,6 @@ switch $level {
     place_on_edge [ports cp_*] right M4 6.9 [expr {$south_strip - 0.4}]
 
     # clocks, resets and scan on the north edge where C1 of both revisions overlaps
-    set north_from [expr {([sites $west_gap] + [sites [dict get $setup_widths base]]) * $site_width + 0.4}]
-    set north_to [expr {([sites $west_gap] + [sites [dict get $setup_widths strip]] + [sites [dict get $c1_widths strip]]) * $site_width - 0.4}]
     place_on_edge [ports clk ring_clk rst_n ring_rst_n scan_en scan_in*] top M5 $north_from $north_to
     place_on_edge [ports scan_out*] top M7 $north_from $north_to
   }
