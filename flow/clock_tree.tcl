@@ -167,6 +167,40 @@ proc remove_feed {iterm cells} {
   }
 }
 
+# The latest source whose feed reaches the pin no later than 10 ps past the target, else the one that
+# reaches it first. Returns the source's name and the feed's cells.
+proc feed_from_sources {iterm pin target sources pin_x pin_y name} {
+  set first ""
+  foreach source $sources {
+    lassign $source source_net x y arrival source_name
+    if {$arrival + 20.0 > $target} continue
+    set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y $name]
+    estimate_parasitics -placement
+    set reached [get_property $pin arrival_max_rise]
+    if {$reached <= $target + 10.0} {
+      return [list $source_name $feed]
+    }
+    if {$first eq "" || $reached < [lindex $first 1]} {
+      set first [list $source $reached]
+    }
+    remove_feed $iterm $feed
+  }
+  lassign [lindex $first 0] source_net x y arrival source_name
+  set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y $name]
+  estimate_parasitics -placement
+  return [list $source_name $feed]
+}
+
+# one more delay buffer between the feed and the pin
+proc add_delay_buffer {iterm feed x y name} {
+  set last [lindex $feed end]
+  $iterm disconnect
+  lappend feed [place_clock_buffer $name $::delay_buffer [[$last findITerm Y] getNet] $x $y]
+  $iterm connect [[[lindex $feed end] findITerm Y] getNet]
+  estimate_parasitics -placement
+  return $feed
+}
+
 if {$level eq "binner"} {
   set target_mean [register_mean]
   set tree_drivers {}
@@ -201,30 +235,7 @@ if {$level eq "binner"} {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    # the latest source whose feed reaches the pin no later than 10 ps past the target, else the one that
-    # reaches it first
-    set fed ""
-    set first ""
-    foreach source $sources {
-      lassign $source source_net x y arrival name
-      if {$arrival + 20.0 > $target} continue
-      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y partition_clock_$index]
-      estimate_parasitics -placement
-      set reached [get_property $pin arrival_max_rise]
-      if {$reached <= $target + 10.0} {
-        set fed $name
-        break
-      }
-      if {$first eq "" || $reached < [lindex $first 1]} {
-        set first [list $source $reached]
-      }
-      remove_feed $iterm $feed
-    }
-    if {$fed eq ""} {
-      lassign [lindex $first 0] source_net x y arrival fed
-      set feed [build_feed $iterm $source_net $x $y $pin_x $pin_y partition_clock_$index]
-      estimate_parasitics -placement
-    }
+    lassign [feed_from_sources $iterm $pin $target $sources $pin_x $pin_y partition_clock_$index] fed feed
 
     # Delay buffers at the pin until hold at the fast corner is as short on the paths out of the partition
     # as on those into it. A partition's boundary registers sit early in its own tree (the view's
@@ -234,12 +245,7 @@ if {$level eq "binner"} {
       lassign [boundary_hold [$inst getName]] out_slack in_slack
       if {$out_slack >= $in_slack - 15.0} break
       incr delays
-      set last [lindex $feed end]
-      $iterm disconnect
-      lappend feed [place_clock_buffer partition_clock_delay_${index}_$delays $delay_buffer \
-        [[$last findITerm Y] getNet] $pin_x $pin_y]
-      $iterm connect [[[lindex $feed end] findITerm Y] getNet]
-      estimate_parasitics -placement
+      set feed [add_delay_buffer $iterm $feed $pin_x $pin_y partition_clock_delay_${index}_$delays]
     }
     lassign [boundary_hold [$inst getName]] out_slack in_slack
     puts [format "%s hold at ff: %.1f ps out, %.1f ps in" [$inst getName] $out_slack $in_slack]
@@ -291,36 +297,12 @@ if {$level eq "binner"} {
     set offset [expr {[get_property [get_pins $memory_name] arrival_max_rise] - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
     set target [expr {$target_mean - 60.0 - $offset}]
     lassign [$gate getLocation] pin_x pin_y
-    set fed ""
-    set first ""
-    foreach source $sources {
-      lassign $source source_net x y arrival name
-      if {$arrival + 20.0 > $target} continue
-      set feed [build_feed $clock_iterm $source_net $x $y $pin_x $pin_y memory_clock_$index]
-      estimate_parasitics -placement
-      set reached [get_property [get_pins $gate_name/CLK] arrival_max_rise]
-      if {$reached <= $target + 10.0} {
-        set fed $name
-        break
-      }
-      if {$first eq "" || $reached < [lindex $first 1]} {
-        set first [list $source $reached]
-      }
-      remove_feed $clock_iterm $feed
-    }
-    if {$fed eq ""} {
-      lassign [lindex $first 0] source_net x y arrival fed
-      set feed [build_feed $clock_iterm $source_net $x $y $pin_x $pin_y memory_clock_$index]
-      estimate_parasitics -placement
-    }
+    lassign [feed_from_sources $clock_iterm [get_pins $gate_name/CLK] $target $sources $pin_x $pin_y \
+      memory_clock_$index] fed feed
     set delays 0
     while {[get_property [get_pins $gate_name/CLK] arrival_max_rise] < $target - 10.0 && $delays < 12} {
       incr delays
-      set last [lindex $feed end]
-      $clock_iterm disconnect
-      lappend feed [place_clock_buffer memory_clock_${index}_delay_$delays $delay_buffer [[$last findITerm Y] getNet] $pin_x $pin_y]
-      $clock_iterm connect [[[lindex $feed end] findITerm Y] getNet]
-      estimate_parasitics -placement
+      set feed [add_delay_buffer $clock_iterm $feed $pin_x $pin_y memory_clock_${index}_delay_$delays]
     }
     puts [format "%s fed from %s through %d cells: %s at %.1f ps, target %.1f ps" $gate_name $fed [llength $feed] \
       $memory_name [get_property [get_pins $memory_name] arrival_max_rise] [expr {$target + $offset}]]
