@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements alone, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second reading of the plan
-added S1 to S5, and the top's first global route added L1 and L2, which changed the floorplan.
+added S1 to S5, and the top's first global routes added L1 to L3, which changed the floorplan, the
+partitions' layer plan and the top's clock tree.
 Each row gives the failing case, the fix that the plan and the specification now carry, and the
 test or run that covers it. A cover marked planned has not run yet.
 
@@ -138,20 +139,33 @@ test or run that covers it. A cover marked planned has not run yet.
        of 8 to 10 um. The top's first global route left 17% of the base die and 27% of the strip
        die over capacity.
      - high
-     - Open. The fix of L2, the staging macros east of C2, a middle channel west of C2 without
-       rows, and the top's logic held west or east of the south strip by module bring it to 7%.
-       With the partitions' M6 open to the top the route closes, but the bin partition then
-       fails detailed routing at its banks' pin edges, and the top's logic is 3.4 times the
-       planned area.
-     - runs/top-routability.rst
+     - Open. A partition routes signals on M6 only over its memories and within 3 um of their pin
+       edges, and leaves the rest of its M6, between its straps, to the top. Together with L3 the
+       top's global route after the clock tree leaves 1,228 overflowing gcells (under 1% of the
+       die) and its detailed route 3,450 violations, nearly all at the partitions' densely pinned
+       edges, where a band that the partitions keep clear for the top is still to be designed.
+     - runs/top-routability.rst, runs/top-second-pass.rst, whole sign-off of both partitions
    * - L2
      - The setup partition abutted the west edge, so no triangle port could stand at its pins,
        and the pin placer moved all 130 into the south strip's west end, from where the nets
        had no way into the partition.
      - high
-     - A 1.296 um gap without rows west of the setup partition, with each triangle port at the
-       height of its pin.
+     - A 1.296 um gap west of the setup partition, with each triangle port at the height of its
+       pin. The gap's rows hold the triangle inputs' hold cells.
      - floorplan check (every ``tri_*`` port faces its pin)
+   * - L3
+     - The partitions' clock feeds stood at their pins and loaded the top's first tree levels, so
+       the top's registers came 80 ps later than the partitions were aimed at, and a partition's
+       boundary registers sit early in its own tree. The staging macros hung on a leaf gate, 80 ps
+       after their writers. Hold repair put 6,533 cells into the channels, and port buffers on the
+       triangle inputs went round the setup partition (-787 ps).
+     - high
+     - Each partition and the staging gate get a feed of their own from beside a tree buffer. A
+       partition is aimed at the register mean less its insertion delay and then evened out by
+       hold at FF into and out of it, and the staging macros 60 ps ahead of the register mean.
+       Nets that meet only partition pins get no port buffer, the triangle gap has rows, and hold
+       repair may use delay cells.
+     - runs/top-second-pass.rst (clock tree stage +18 ps, +1 ps hold)
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.

@@ -18,7 +18,7 @@ Placement in the chip
      - ``tri_*``
      - geometry front end
    * - south
-     - ``axi_*``, x = 154 to 201 um
+     - ``axi_*``, x = 104 to 151 um
      - memory fabric
    * - east
      - ``cp_*``, then ``ring_in_*`` and ``ring_out_*`` at the south end

@@ -134,6 +134,20 @@ output delays are therefore 660 ps. 377 ps covers about 200 um of buffered M4 or
 more than the longest top route (the packet from C1 to ``u_bin1`` and ``u_bin3`` through the
 middle channel and C2, about 150 um).
 
+Clock trees
+-----------
+
+Each level builds its own tree of ``clk``, and the top also of ``ring_clk``. At the top the
+partitions' clock pins and the staging memories' gate are taken off the register tree, and each gets
+a feed of its own: a buffer beside the latest tree buffer (or the clock port) that is early enough,
+a repeater every 100 um toward the pin, and delay buffers at the pin. A partition's pin is aimed at
+the mean arrival at the top's registers less the partition's insertion delay (``max_clock_tree_path``
+at SS in its timing view). Delay buffers are then added until hold at FF on the paths out of the
+partition is within 15 ps of hold on the paths into it, because a partition's boundary registers
+sit early in its own tree (its ``min_clock_tree_path``). The staging memories' clock pins are aimed
+60 ps ahead of the register mean at SS, since their inputs need 60 ps of hold at FF. The top's hold
+repair may use the delay cells HB1 to HB4, which the platform otherwise keeps out.
+
 Memories
 --------
 
@@ -224,7 +238,7 @@ so 567 sites (30.618 um).
    +-+-------+----+-------------+----+-------------+
    | header | south strip (10 um): packer, AXI master | staging | merge, ring  |
    +-----------------------------------------------------------------------------+
-   south: axi_* (x = 154 to 201 um)       west: tri_* facing u_setup's pins
+   south: axi_* (x = 104 to 151 um)       west: tri_* facing u_setup's pins
 
 The die's width is 20 (west gap) + 623 (setup) + 185 (C1) + 2,629 + 185 (C2) + 2,629 = 6,271
 sites, or 338.634 um, and its height 37 (south strip) + 286 + 30 (middle channel) + 286 = 639 rows,
@@ -254,15 +268,18 @@ grid) in x, each down from the channel before it, so that no channel grows:
 Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (7.83 and
 7.938 um in the strip), the middle channel 8.076 um and the south strip 9.984 um, which holds the
 6.75 um staging macros east of C2 with 3.24 um of rows above their pins. The 1.296 um gap west of
-the setup partition has no rows. It holds the wires from the triangle ports to the setup partition's pins, which face
-them at the same heights, because a port cannot be placed on an edge that a block covers.
+the setup partition holds the wires from the triangle ports to the setup partition's pins, which face
+them at the same heights, because a port cannot be placed on an edge that a block covers. Its rows
+take the hold cells of those inputs.
 
 Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
 The middle channel west of C2 has no rows and carries only the packet to ``u_bin1`` and ``u_bin3``.
 The top's header logic and the broadcast are placed west, in C1 and the south strip under the setup
 partition and the west end of ``u_bin2``, and the rest of the top's logic east of them, so that only
 the header's ID beats cross the south strip. The staging macros stand east of C2, beside the
-record merge, and the AXI ports just west of them (x = 154 to 201 um), under the AXI master.
+record merge, and the AXI ports 53 um west of them (x = 104 to 151 um), under the AXI master. The
+bottom row under the AXI ports has no cells, because the ports' M5 pins on the die's edge keep that
+row's rail from its vias.
 The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
 reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records leave each bin partition
 on its south edge, and the north row's records cross the middle channel and the south row on M7.
@@ -271,11 +288,14 @@ edges with write pins toward the crossbar and read pins toward the coders, and t
 is at the south-east corner. The clock, reset and scan pins stand on the north edge where C1 of
 both revisions overlaps.
 
-Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M6. The top routes
-signals on M1 to M7 and its grid on M8 and M9. Over a partition the top has only M7, which is
-vertical, so every horizontal top net runs in a channel or the south strip. This does not route
-yet: the top's global route leaves 7% of the die over capacity (runs/top-routability.rst). All
-four bin partitions are placed R0.
+Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M6. A partition routes
+signals on M6 only over its memories and within 3 um of their pin edges (1 um above and below them),
+where the memories' pins need it, and its M6 straps run every 2.7 um. The top routes signals on M1
+to M7 and its grid on M8 and M9. Over a partition it has M7 and the partition's M6 between the
+straps and outside the memories' boxes, which the partitions' abstracts leave open. With M7 alone
+over the partitions, every horizontal top net had to run in a channel or the south strip, and the
+top did not route (runs/top-routability.rst, runs/top-second-pass.rst). All four bin partitions are
+placed R0.
 
 Strip revision
 --------------
@@ -292,9 +312,10 @@ pins keep their order. Both revisions come from one RTL, selected by ``variant``
 Power
 -----
 
-Partitions have M1 rails and M5 and M6 straps, with supply pins on M6. The top has an M8 and M9
-mesh that drops through M7 to the partitions' M6 straps and to its own grid in the channels and
-the strip. The static drop limit of 2.5% per rail is shared out because the drops of the levels
+Partitions have M1 and M2 rails and M5 and M6 straps, each net's every 5.4 um, with supply pins on
+M6. The top has each net's M8 straps every 10.8 um and M9 straps every 21.6 um, which drop through
+M7 straps every 5.4 um to the partitions' M6 straps and to the M1 rails of the channels and the
+strip. The static drop limit of 2.5% per rail is shared out because the drops of the levels
 add: 1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV
 and 10.5 mV. The macros draw 16 x 1.4 + 4 x 0.8 = 25.6 mW of the block's static IR load.
 

@@ -431,8 +431,102 @@ markers a direction by the congestion report.
      -
      - 5,066
      - stopped on overflow; strip pins equal the base's
+   * - 22f
+     - bin_partition
+     - final
+     - +13
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,329
+     - M6 for signals only over the banks and 3 um beside their pin edges (runs/top-second-pass.rst)
+   * - 22g
+     - setup_partition-base / strip
+     - final
+     - +3 / +5
+     - 0 / 0
+     - +11 / +9
+     - 0 / 0
+     - 0 / 0
+     - 2,489 / 2,508
+     - M6 for signals only over the FIFO and beside its pin edges
+   * - 23
+     - binner-base
+     - global route
+     - -280
+     - -13.8
+     - -30
+     - 381
+     -
+     - 4,332
+     - partitions' M6 open to the top, partition and staging clock feeds (unrepaired)
+   * - 23
+     - binner-base
+     - final
+     -
+     -
+     -
+     -
+     - 3,867
+     - 4,332
+     - first whole sign-off of a top whose extraction runs
+   * - 24
+     - binner-base
+     - final
+     - -160
+     - -7.05
+     - -11
+     - 1,361
+     - 5,674
+     - 4,375
+     - staging gate through a buffer, late port buffers, M8 every 10.8 um
+   * - 25
+     - binner-base
+     - final
+     - -160
+     - -5.42
+     - -23
+     - 1,046
+     - 3,452
+     - 4,294
+     - AXI ports 53 um west of the staging macros; the layout of the second whole sign-off
+   * - 27
+     - binner-base
+     - global route
+     - -249
+     - -15.2
+     - -54
+     - 1,228
+     -
+     - 4,265
+     - run 25 with the top row under the north ports cut (unrepaired)
+   * - 27
+     - binner-base
+     - final
+     - -170
+     - -3.50
+     - -35
+     -
+     - 3,450
+     - 4,265
+     - the layout of the third whole sign-off (runs/top-second-pass.rst)
+   * - 28
+     - binner-strip
+     - global route
+     - -331
+     - -56.5
+     - -114
+     - 4,456
+     -
+     - 4,375
+     - run 27's flow on the strip revision (unrepaired)
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
 partition pass a whole sign-off (``SIGNOFF PASS``), recorded in runs/signoff.csv; the strip
-revision's first run failed only gate-level simulation, on a testbench fault mended since.
+revision's first run failed only gate-level simulation, on a testbench fault mended since. Runs 20 to 26 are
+probes of the top's clock tree, floorplan and layer plan and of the partitions' layer plan, made on
+copies of the flow and recorded in runs/top-second-pass.rst. Runs 22f and 22g are the partitions
+with M6 kept over their memories, which pass a whole sign-off, and run 27 is the top that the third
+whole sign-off of a top judged.
