@@ -56,5 +56,9 @@ print(f"{cuts} via cuts from V1 to V5")
 if cuts == 0:
     sys.exit(1)
 
-layout.write(out)
+# without time stamps, so that the same layout gives the same file, which a top's sign-off compares with
+# the one its partitions' own runs judged
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"wrote {out}: {top.name}, {len(wanted)} cells")
