@@ -59,8 +59,7 @@ if {$level ne "binner"} {
   # M8 every 10.8 um, so that no M7 strap runs far to it: at 21.6 um the channels' rails dropped 1.9%
   add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
   add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
-  # the stack's V6 arrays under the M7 straps stood 34 nm apart, and the deck wants 45 (26,344 markers)
-  add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M1 M7}
   add_pdn_connect -grid core -layers {M7 M8}
   # default via arrays between M8 and M9 break the layout checks
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
