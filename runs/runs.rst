@@ -521,6 +521,36 @@ markers a direction by the congestion report.
      -
      - 4,375
      - run 27's flow on the strip revision (unrepaired)
+   * - 29
+     - binner-base
+     - global route
+     - -467
+     - -47.2
+     - -24
+     - 2,607
+     -
+     - 4,324
+     - run 27 with the rail stacks' V6 arrays at 78 nm; placement came out otherwise (unrepaired)
+   * - 29
+     - binner-base
+     - final
+     - -315
+     - -28.1
+     - -12
+     -
+     - 3,912
+     - 4,324
+     - the layout of the fourth whole sign-off of a top, stopped before DRC; the pitch was taken back
+   * - 30
+     - binner-strip
+     - global route
+     - -157
+     - -18.4
+     - -70
+     - 4,105
+     -
+     - 4,288
+     - run 29's flow on the strip revision (unrepaired)
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -529,4 +559,4 @@ revision's first run failed only gate-level simulation, on a testbench fault men
 probes of the top's clock tree, floorplan and layer plan and of the partitions' layer plan, made on
 copies of the flow and recorded in runs/top-second-pass.rst. Runs 22f and 22g are the partitions
 with M6 kept over their memories, which pass a whole sign-off, and run 27 is the top that the third
-whole sign-off of a top judged.
+whole sign-off of a top judged; the flow builds it again since run 29's grid change was taken back.

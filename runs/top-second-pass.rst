@@ -298,9 +298,12 @@ was not kept.
 Sign-off and flat timing of run 27
 ----------------------------------
 
-``signoff run signoff/binner.toml`` on run 27's layout ran every check. It passes lock, placement,
-grid, size, structure, design, parasitics, corners, crossings, bench, equivalence, RTL, coverage,
-macros, clocks, exceptions, constrained, SDC, gate-level simulation and power. The misses:
+``signoff run signoff/binner.toml`` on run 27's layout ran every check, twice: once as built, and
+once rebuilt by the flow of the last commit, with the partitions' GDS merged without time stamps and
+judged again by their own runs. The second run passes lock, placement, grid, size, structure,
+design, equivalence, parasitics, corners, crossings, bench, RTL, macros, exceptions, clocks,
+constrained, power, SDC, coverage, gate-level simulation, mutants and levels, and its verdict is
+``SIGNOFF FAIL`` on record alone, with the rest of the misses on the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +324,14 @@ macros, clocks, exceptions, constrained, SDC, gate-level simulation and power. T
    * - lvs
      - 54 shorts; no open, where run 18 had 1,849
    * - drc
-     - fails on the same route (run in progress when this record was written; see signoff/pending)
+     - 8 of 11 rules: V6 spacing 26,344 markers (the rail stacks' V6 arrays under the M7 straps, 34
+       nm apart against 45), V1 corner spacing 58, V4 14, V5 7 and M5 to M7 spacing 20, of the
+       route and of the staging macros' M5 straps at their pins' edge
+   * - levels
+     - failed once: the bin partition's GDS had been merged again after its own sign-off judged it,
+       with a new time stamp; passes since the merge writes none
+   * - record
+     - a failing run writes no figures, so runs/signoff.csv holds no row of the top
 
 ``make flat-timing-binner-base`` timed every level's final netlist and SPEF flat, one mode and corner
 a session. Across the levels' pins every path now meets timing, where run 18 missed by 181 ps of
@@ -358,10 +368,24 @@ setup and 79 ps of hold; the misses are the top's own.
 
 The scan flush of all 23 pin pairs on the final netlists passed (``23 passed, 0 failed``).
 
+Run 29
+------
+
+The GDS merge now writes no time stamps, so that a partition's GDS stays the one its sign-off
+judged, and both partitions' whole sign-offs were run again on their new files (``SIGNOFF PASS``).
+Run 29 gave the rail stacks' V6 arrays a 78 nm pitch against the V6 spacing markers. The stacks then
+kept fewer cuts, and the placement came out otherwise. Its whole sign-off, stopped before DRC, read
+3.8% of VDD and 2.6% of VSS dropped at a tree buffer in the south strip, setup -287 ps (290
+endpoints), hold -12 ps, 116 shorts and one open net in LVS (``u_header._00566_``, whose wire does
+not reach a flop's pin), and no slew miss. The pitch was taken back, and the flow builds run 27's
+layout again (the same 1,228 overflowing gcells and 3,450 router violations); the V6 markers stay
+open until the grid gets straps that keep the cuts.
+
 Strip revision
 --------------
 
 Run 28 took ``binner-strip`` through global route with run 27's flow: 4,456 overflowing gcells,
 216 of the congestion report's markers in C1 and 545 in C2, which the strip narrows to 7.83 and
 7.94 um, so C1 and C2 are still not free of overflow. Its pins compare equal to the base revision's
-(west, south and north identical, east in order).
+(west, south and north identical, east in order). Run 30, with run 29's flow, left 4,105
+overflowing gcells, 74 markers in C1 and 553 in C2, with the same pins.

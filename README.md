@@ -11,14 +11,15 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 The design is **not signed off**. The bin partition and both revisions of the setup partition
 pass a whole run of the sign-off (`SIGNOFF PASS`). The top now routes over the partitions on M6,
 which the partitions keep only over their memories, and reaches a GDS whose whole sign-off runs
-every check; its detailed route still leaves 3,450 violations, nearly all at the partitions' pin
-edges, so the top fails routing, LVS and DRC, and inside the top its timing misses setup by 149 ps
-and hold by 36 ps.
+every check and passes 23 of them. Its detailed route still leaves 3,450 violations, nearly all at
+the partitions' pin edges, so routing, LVS and DRC stay open, and inside the top its timing misses
+setup by 149 ps and hold by 36 ps.
 
 ## Targets and results
 
-Figures are from commit `6b3b2dd`, on the runs named in the last column; runs/runs.rst holds the
-table of every run, and runs/signoff-full.txt the check lines of the whole sign-off runs.
+Figures are from commit `51d9bfc`, whose flow builds run 27's top again, on the runs named in
+the last column; runs/runs.rst holds the table of every run, and runs/signoff-full.txt the check
+lines of the whole sign-off runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -56,6 +57,13 @@ checks: utilization, SLVT share, channel widths and clock-path slew of each fina
 every level and of all 23 pin pairs through the hierarchy, and flat timing of a top over every
 level's netlist and SPEF; each is seen to fail on a bad input.
 
+RTL freeze is declared at commit `7b19970`, the RTL of every layout here. The top's remaining
+misses are of its layout: with the partitions' M6 open to it, its global route is under 1% over
+capacity with the same logic, and its router violations lie at the partitions' pin edges. From here
+on an RTL change needs a reason from a report, a review or a failing test. The outlines are fixed
+with it: bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x
+162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
+
 Open:
 
 - **Top routing.** The top's global route after its clock tree leaves 1,228 overflowing
@@ -69,7 +77,6 @@ Open:
 - The strip top stops at global route (run 28), with 4,456 overflowing gcells; 216 of the congestion
   markers lie in C1 and 545 in C2, where design review R11 wants none.
 - Routed utilization is over target in both partitions, listed in signoff/pending.
-- RTL freeze is not declared: the top may still need logic moved between levels.
 
 ## Using the repository
 
@@ -87,8 +94,8 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level in `build/handoff/` |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past its overflow and router violations |
 
-On commit `6c8463e`, `make ci` passed its 26 steps in 15 minutes from a clean checkout with an empty
-environment, on 8 cores.
+On commit `51d9bfc`, `make ci` passed its 26 steps in 13 minutes from a clean checkout with an empty
+environment, on 7 cores.
 `build/` holds everything that is built and is never committed.
 
 | Folder | Holds |
