@@ -88,7 +88,7 @@ $(BUILD_DIR)/$1/6_place.odb $(BUILD_DIR)/$1/6_place.def &: $(BUILD_DIR)/$1/6_pla
 	$$(call pnr_stage,detail_place,$1)
 
 # timing views one corner a session, so no view takes another corner's clock-to-output
-$(BUILD_DIR)/$1/abstract.hash: $(BUILD_DIR)/$1/$(ABSTRACT_FROM).odb flow/abstract.tcl $(COMMON) FORCE
+$(BUILD_DIR)/$1/abstract.hash: $(BUILD_DIR)/$1/$(ABSTRACT_FROM).odb flow/abstract.tcl scripts/open_pin_access.py $(COMMON) FORCE
 	$$(record_inputs)
 $(call abstract_views,$1) &: $(BUILD_DIR)/$1/abstract.hash
 	CORNERS=ss SOURCE_DB=$(ABSTRACT_FROM).odb $$(call pnr_stage,abstract,$1)

@@ -29,7 +29,7 @@ write_timing_model -corner $corner -library_name ${level}_$corner $abstract_dir/
 # the pins left the top's router no access point to any of them (DRT-0073, 1,945 pins), so it is
 # opened at each signal pin, as deep as the pin, and closed again between the pins.
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
-set pin_access [list python3 $project_dir/scripts/open_pin_access.py $abstract_dir/$level.lef]
+set pin_access [list python3 $project_dir/scripts/open_pin_access.py $abstract_dir/$level.lef --tech $tech_lef]
 
 # a partition's M6 blockage covers only its memories, and the top routes over the rest between the
 # partition's M6 straps, which the supply pins show

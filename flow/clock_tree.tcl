@@ -309,6 +309,26 @@ if {$level eq "binner"} {
     incr index
   }
 
+  # The record merge's word registers take their clock 50 ps late. Their compare of the queue heads
+  # missed setup by 136 ps at SS after routing, while their paths on into the staging memories had 218
+  # ps to spare. The queue data reach them with 41 ps of hold at FF, and 120 ps had hold cells put on
+  # their inputs, which the compare shares.
+  set word_gate [$block findInst u_merge.u_word_gate.u_icg]
+  set word_clock [$word_gate findITerm CLK]
+  set word_pin [get_pins u_merge.u_word_gate.u_icg/CLK]
+  set word_target [expr {[get_property $word_pin arrival_max_rise] + 50.0}]
+  lassign [$word_gate getLocation] word_x word_y
+  set delays 0
+  while {[get_property $word_pin arrival_max_rise] < $word_target - 10.0 && $delays < 8} {
+    incr delays
+    set cell [place_clock_buffer merge_word_delay_$delays $delay_buffer [$word_clock getNet] $word_x $word_y]
+    $word_clock disconnect
+    $word_clock connect [[$cell findITerm Y] getNet]
+    estimate_parasitics -placement
+  }
+  puts [format "merge word gate clocked at %.1f ps through %d delay buffers, target %.1f ps" \
+    [get_property $word_pin arrival_max_rise] $delays $word_target]
+
   global_connect
   detailed_placement
   estimate_parasitics -placement

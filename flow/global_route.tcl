@@ -19,26 +19,24 @@ set congestion_report $report_dir/8_congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
 
-# The top stops on overflow ahead of repair, which on such estimates took 13 to 23 minutes, added
-# 20,000 buffers and ended 2.4 ns short. A dirty route goes on from the unrepaired one.
-set dirty_route [expr {[info exists ::env(DIRTY_ROUTE)] && $::env(DIRTY_ROUTE) eq "1"}]
-if {$level eq "binner" && [file exists $congestion_report]} {
-  set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $congestion_report]]]
-  if {$overflow > 0} {
-    estimate_parasitics -global_routing
-    report_stage 8_grt
-    report_hold 8_grt
-    set report [open $report_dir/8_grt.rpt a]
-    puts $report "overflow_gcells $overflow"
-    close $report
-    if {!$dirty_route} {
-      error "global route leaves $overflow overflowing gcells, see $congestion_report"
-    }
-    report_checks -path_delay max -group_path_count 5 -format full_clock -fields {slew capacitance fanout} \
-      > $report_dir/8_setup_paths.rpt
-    write_db $design_dir/8_grt.odb
-    exit
+# The top is not repaired on these estimates. Its repair here put about 1,000 hold cells into the
+# packed channels, and the router then left 23,629 violations, where the same placement unrepaired
+# routed clean. Its overflow is recorded, and the router judges it.
+if {$level eq "binner"} {
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $congestion_report]]]
   }
+  estimate_parasitics -global_routing
+  report_stage 8_grt
+  report_hold 8_grt
+  set report [open $report_dir/8_grt.rpt a]
+  puts $report "overflow_gcells $overflow"
+  close $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock -fields {slew capacitance fanout} \
+    > $report_dir/8_setup_paths.rpt
+  write_db $design_dir/8_grt.odb
+  exit
 }
 
 # ASAP7 has no antenna rules, so there is nothing to repair
@@ -76,7 +74,7 @@ if {[file exists $congestion_report]} {
 set report [open $report_dir/8_grt.rpt a]
 puts $report "overflow_gcells $overflow"
 close $report
-if {$overflow > 0 && !($level eq "binner" && $dirty_route)} {
+if {$overflow > 0} {
   error "global route leaves $overflow overflowing gcells, see $congestion_report"
 }
 

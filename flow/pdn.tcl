@@ -59,7 +59,10 @@ if {$level ne "binner"} {
   # M8 every 10.8 um, so that no M7 strap runs far to it: at 21.6 um the channels' rails dropped 1.9%
   add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
   add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
-  add_pdn_connect -grid core -layers {M1 M7}
+  # Each stack keeps its metal at minimum width. Its wide pads under every M7 strap closed tracks
+  # beside each rail, and the global route overflowed by 2,511 tracks against 889. The V6 cuts stand
+  # 78 nm apart, since the LEF allows 34 nm and the deck wants 45 (V6.S.1-2-3).
+  add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078 -min_width_layers {M2 M3 M4 M5 M6}
   add_pdn_connect -grid core -layers {M7 M8}
   # default via arrays between M8 and M9 break the layout checks
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -68,18 +71,11 @@ if {$level ne "binner"} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {bin_partition setup_partition}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-  # staging memories: M5 and M6 straps of their own up to the M7 straps above
+  # staging memories: their M4 rails straight up to the M7 straps, since straps of their own crossed
+  # the signal pins along the memories' north edges (ten shorts)
   foreach memory $memories {
     define_pdn_grid -name $memory -voltage_domains CORE -macro -cells $memory
-    add_pdn_stripe -grid $memory -layer M5 -width 0.12 -pitch 2.7 -offset 1.35
-    add_pdn_stripe -grid $memory -layer M6 -width 0.288 -pitch 2.7 -offset 1.35
-    foreach layer [supply_layers $memory] {
-      if {$layer ne "M5"} {
-        add_pdn_connect -grid $memory -layers [list $layer M5]
-      }
-    }
-    add_pdn_connect -grid $memory -layers {M5 M6}
-    add_pdn_connect -grid $memory -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $memory -layers {M4 M7} -cut_pitch 0.078 -min_width_layers {M5 M6}
   }
 }
 

@@ -68,6 +68,25 @@ def open_layer(rects, pins, width, height):
     return blocks
 
 
+def minimum_widths(path):
+    """Minimum width of each routing layer, from the technology LEF."""
+    with open(path) as handle:
+        tech = handle.read()
+    widths = {}
+    for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", tech, re.S | re.M):
+        if re.search(r"TYPE ROUTING", body):
+            widths[name] = float(re.search(r"^\s*WIDTH (\S+) ;", body, re.M).group(1))
+    if not widths:
+        raise SystemExit(f"{path}: no routing layer found")
+    return widths
+
+
+def option(arguments, name):
+    if name not in arguments:
+        raise SystemExit(f"{name} is required")
+    return arguments[arguments.index(name) + 1]
+
+
 def kept_boxes(arguments):
     """Boxes given as --keep LAYER:x0,y0,x1,y1, by layer."""
     kept = {}
@@ -119,9 +138,24 @@ def main():
         if shrunk == obstructions:
             raise SystemExit(f"{path}: the blockage on {layer} was left as it was")
         obstructions = shrunk
+    # The blockage stands for the partition's own wires, which are of minimum width, so the top keeps only
+    # minimum spacing to it. As one wide shape it asked 72 nm on M4, which no wire onto a pin could keep.
+    widths = minimum_widths(option(sys.argv[2:], "--tech"))
+    ruled = 0
+
+    def rule_width(match):
+        nonlocal ruled
+        if match.group(1) not in widths:
+            return match.group(0)
+        ruled += 1
+        return f"\n    LAYER {match.group(1)} DESIGNRULEWIDTH {widths[match.group(1)]:.3f} ;\n"
+
+    obstructions = re.sub(r"\n    LAYER (\S+) ;\n", rule_width, obstructions)
+    if not ruled:
+        raise SystemExit(f"{path}: no routing layer in the blockage")
     with open(path, "w") as handle:
         handle.write(lef[:start] + obstructions + lef[end:])
-    print(f"{path}: blockage opened at {opened} pin shapes"
+    print(f"{path}: blockage opened at {opened} pin shapes, {ruled} layers at minimum width"
           + "".join(f", {layer} blocked in {len(boxes)} boxes only" for layer, boxes in kept.items()))
 
 
