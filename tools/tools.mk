@@ -46,7 +46,7 @@ $(foreach design,$(SYNTH_DESIGNS),$(eval $(call synth_design,$(design))))
 synth: $(foreach design,$(SYNTH_DESIGNS),build/$(design)/1_synth.v build/$(design)/1_synth.sdc)
 
 # one layout stage: $(call pnr_stage,SCRIPT,DESIGN)
-pnr_stage = env LEVEL=$(call level_of,$(2)) VARIANT=$(call variant_of,$(2)) DESIGN_DIR=build/$(2) THREADS=$(THREADS) \
+pnr_stage = env LEVEL=$(call level_of,$(2)) VARIANT=$(call variant_of,$(2)) DESIGN_DIR=build/$(2) THREADS=$(THREADS) STAGE_HOOKS=tools/hooks \
 	$(PIN) $(PNR) -exit -no_splash flow/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }
 
 # functional models of the cells, for netlist simulation
