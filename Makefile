@@ -148,7 +148,8 @@ $(BUILD_DIR)/$1/7_cts.hash: $(BUILD_DIR)/$1/6_place.odb flow/clock_tree.tcl scri
 $(BUILD_DIR)/$1/7_cts.odb: $(BUILD_DIR)/$1/7_cts.hash
 	$$(call pnr_stage,clock_tree,$1)
 
-$(BUILD_DIR)/$1/8_grt.hash: $(BUILD_DIR)/$1/7_cts.odb flow/global_route.tcl scripts/stage_hold.tcl $(COMMON) FORCE
+$(BUILD_DIR)/$1/8_grt.hash: $(BUILD_DIR)/$1/7_cts.odb flow/global_route.tcl $(wildcard tools/hooks/global_route.tcl) \
+    scripts/stage_hold.tcl $(COMMON) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/8_grt.odb: $(BUILD_DIR)/$1/8_grt.hash
 	$$(call pnr_stage,global_route,$1)

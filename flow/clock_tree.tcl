@@ -339,21 +339,29 @@ report_clock_tree $report_dir/7_clock_tree_built.rpt
 # timing repair, setup at ss and hold at ff
 # Hold is padded 10 ps past zero, because the memories' views are typical scaled and
 # flat timing at the top read hold inside a block some 5 ps worse than the block alone.
+# The top gets no repair after this stage, and routing cost its merge compare 50 to 100 ps, so
+# it keeps 100 ps of setup and 30 ps of hold in hand.
+set setup_options {}
+set hold_margin 10
+if {$level eq "binner"} {
+  set setup_options {-setup_margin 100}
+  set hold_margin 30
+}
 repair_design -slew_margin 20 -cap_margin 20
 # setup repair keeps the port buffers, which it took off tri_valid of the setup partition
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal {*}$setup_options
 # The top's hold repair may use delay cells, which the platform's pattern bars with the other weak
 # cells. Its ring domain holds 150 ps of uncertainty, and buffers took five cells an endpoint there.
 if {$level eq "binner"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 
 # scan_en is held at 0 by the functional constraints, which hides its tree from slew and hold
 # repair, so both run again with the case lifted
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 if {$level eq "binner"} {
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }

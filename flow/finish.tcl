@@ -9,6 +9,22 @@ filler_placement [concat {*}[lmap flavor $threshold_flavors {
   list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }]]
 global_connect
+
+# The top's supply pins are its M9 straps too, where the chip's grid meets the block. Fed only at the
+# die's east and west edges on M8, the middle of the south strip dropped 3.9%.
+if {$level eq "binner"} {
+  set m9 [[$block getTech] findLayer M9]
+  foreach net_name {VDD VSS} {
+    set bpin [lindex [[$block findBTerm $net_name] getBPins] 0]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+          odb::dbBox_create $bpin $m9 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        }
+      }
+    }
+  }
+}
 check_placement -verbose -report_file_name $report_dir/10_check_placement.rpt
 check_supplies
 

@@ -5,6 +5,11 @@ source $project_dir/scripts/stage_hold.tcl
 
 check_macros
 
+# the layout tool's own settings for this stage, where its make include gives them
+if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)/global_route.tcl]} {
+  source $::env(STAGE_HOOKS)/global_route.tcl
+}
+
 # capacity held back for the detailed router
 # The vertical layers carry about twice the horizontal demand in the setup partition (M3 and M5 at 36%,
 # M2, M4 and M6 at 11 to 19%), and its overflow was vertical alone, so they keep more of their tracks.
@@ -19,10 +24,20 @@ set congestion_report $report_dir/8_congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
 
-# The top is not repaired on these estimates. Its repair here put about 1,000 hold cells into the
-# packed channels, and the router then left 23,629 violations, where the same placement unrepaired
-# routed clean. Its overflow is recorded, and the router judges it.
+# The top's timing is not repaired on these estimates. Its repair here put about 1,000 hold cells into
+# the packed channels, and the router then left 23,629 violations, where the same placement unrepaired
+# routed clean. Only scan_en's tree is repaired, with its case lifted: on placement estimates its
+# routed slew reached 0.56 ns at the header's clock gates. The overflow is recorded, and the router
+# judges it.
 if {$level eq "binner"} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  global_route -end_incremental
+  set_case_analysis 0 [get_ports scan_en]
+
   set overflow 0
   if {[file exists $congestion_report]} {
     set overflow [llength [regexp -all -inline -line {^violation type:} [exec cat $congestion_report]]]
