@@ -89,7 +89,9 @@ test or run that covers it. A cover marked planned has not run yet.
      - high
      - C1 and C2 are 9.99 um at base and 8.10 um in the strip; the primitive ID goes only to the
        header logic.
-     - global route of the strip revision without overflow in C1 and C2 (planned)
+     - Strip global route: no overflow in C1 and C2 with the flow of commit ``1e932fd`` (run 33);
+       with run 35's flow, whose hold cells fill the channels more, 20 gcells in C1 and 3 in C2
+       one or two tracks over (open). Both route with no violation.
    * - R12
      - Without a middle channel in the east column, ``u_bin1``'s record pins faced ``u_bin3`` and the
        heights did not add up.
@@ -139,12 +141,13 @@ test or run that covers it. A cover marked planned has not run yet.
        of 8 to 10 um. The top's first global route left 17% of the base die and 27% of the strip
        die over capacity.
      - high
-     - Open. A partition routes signals on M6 only over its memories and within 3 um of their pin
-       edges, and leaves the rest of its M6, between its straps, to the top. Together with L3 the
-       top's global route after the clock tree leaves 1,228 overflowing gcells (under 1% of the
-       die) and its detailed route 3,450 violations, nearly all at the partitions' densely pinned
-       edges, where a band that the partitions keep clear for the top is still to be designed.
-     - runs/top-routability.rst, runs/top-second-pass.rst, whole sign-off of both partitions
+     - Fixed. A partition routes signals on M6 only over its memories and within 3 um of their
+       pin edges, and leaves the rest of its M6, between its straps, to the top. Its abstract
+       gives each blocked layer its minimum width as design rule width, and the top's rail stacks
+       keep their metal at minimum width. The top routes with no router violation (run 35, 195
+       overflowing gcells at global route), and the strip revision too (runs 33 and 35).
+     - runs/top-routability.rst, runs/top-second-pass.rst, runs/top-third-pass.rst, whole
+       sign-off of the top
    * - L2
      - The setup partition abutted the west edge, so no triangle port could stand at its pins,
        and the pin placer moved all 130 into the south strip's west end, from where the nets

@@ -28,7 +28,8 @@ Placement in the chip
      - clock, reset and test distribution
 
 The block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The chip's grid connects
-to the block's M9 straps. Between the revisions only the east edge moves (6.804 um west), so the
+to the block's M9 straps, every one of which (15 of VDD, 16 of VSS) is a supply pin, and the
+block's static drop of at most 1.5% is measured from them. Between the revisions only the east edge moves (6.804 um west), so the
 west, south and north pins are identical and the east pins keep their order.
 
 Clocks and resets

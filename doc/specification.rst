@@ -148,6 +148,11 @@ sit early in its own tree (its ``min_clock_tree_path``). The staging memories' c
 60 ps ahead of the register mean at SS, since their inputs need 60 ps of hold at FF. The top's hold
 repair may use the delay cells HB1 to HB4, which the platform otherwise keeps out.
 
+The record merge's word registers take their clock 50 to 60 ps late at SS, through two delay
+buffers ahead of their clock gate. Their compare of the queue heads is the top's longest path, and
+the queue data reach them with about 40 ps of hold at FF. The top is repaired only at its clock
+tree stage, with 100 ps of setup and 30 ps of hold in hand for what routing costs.
+
 Memories
 --------
 
@@ -292,7 +297,9 @@ Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M
 signals on M6 only over its memories and within 3 um of their pin edges (1 um above and below them),
 where the memories' pins need it, and its M6 straps run every 2.7 um. The top routes signals on M1
 to M7 and its grid on M8 and M9. Over a partition it has M7 and the partition's M6 between the
-straps and outside the memories' boxes, which the partitions' abstracts leave open. With M7 alone
+straps and outside the memories' boxes, which the partitions' abstracts leave open. Each blocked
+layer of an abstract carries its minimum width as design rule width, so the top keeps minimum
+spacing from the blockage between a partition's pins. With M7 alone
 over the partitions, every horizontal top net had to run in a channel or the south strip, and the
 top did not route (runs/top-routability.rst, runs/top-second-pass.rst). All four bin partitions are
 placed R0.
@@ -315,7 +322,11 @@ Power
 Partitions have M1 and M2 rails and M5 and M6 straps, each net's every 5.4 um, with supply pins on
 M6. The top has each net's M8 straps every 10.8 um and M9 straps every 21.6 um, which drop through
 M7 straps every 5.4 um to the partitions' M6 straps and to the M1 rails of the channels and the
-strip. The static drop limit of 2.5% per rail is shared out because the drops of the levels
+strip. The stacks from the rails to the M7 straps keep their metal at minimum width, so that their
+pads take one track beside each rail, and their V6 cuts stand 78 nm apart (the deck wants 45 nm of
+space). The staging memories' M4 rails meet the M7 straps through such stacks alone, since straps of
+their own on M5 crossed the signal pins on the memories' north edges. The top's M9 straps are its supply pins,
+where the chip's grid meets the block. The static drop limit of 2.5% per rail is shared out because the drops of the levels
 add: 1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV
 and 10.5 mV. The macros draw 16 x 1.4 + 4 x 0.8 = 25.6 mW of the block's static IR load.
 

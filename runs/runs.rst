@@ -551,6 +551,186 @@ markers a direction by the congestion report.
      -
      - 4,288
      - run 29's flow on the strip revision (unrepaired)
+   * - 31a
+     - binner-base
+     - detailed route
+     - -247
+     - -10.3
+     - -25
+     - 1,298
+     - 106
+     - 4,301
+     - partitions' blockages at each layer's minimum width (probe)
+   * - 31b
+     - binner-base
+     - detailed route
+     - -203
+     - -7.1
+     - -35
+     - 1,294
+     - 182
+     - 4,358
+     - 72 nm holes at the pins in place of 31a (probe)
+   * - 31c
+     - binner-base
+     - detailed route
+     - -497
+     - -34.0
+     - -22
+     - 20,000
+     - 208,215
+     - 5,097
+     - 31a repaired after global route without crosstalk cures (probe)
+   * - 31e
+     - binner-base
+     - detailed route
+     - -403
+     - -30.4
+     - -1
+     - 5,928
+     - 23,629
+     - 4,659
+     - minimum-width rail stacks, 78 nm cuts, repair after global route (probe)
+   * - 31g
+     - binner-base
+     - detailed route
+     - -136
+     - -1.3
+     - -10
+     - 517
+     - 0
+     - 4,283
+     - 31e's placement without repair after global route (probe)
+   * - 31m
+     - binner-base
+     - detailed route
+     - +25
+     - 0
+     - -24
+     - 2,048
+     - 0
+     - 4,312
+     - run 33's placement, 100 ps of setup in hand at the tree (probe)
+   * - 31n
+     - binner-base
+     - detailed route
+     - +7
+     - 0
+     - +9
+     - 88
+     - 0
+     - 4,690
+     - 31m and 30 ps of hold in hand (probe)
+   * - 31o
+     - binner-base
+     - detailed route
+     - -15
+     - -0.02
+     - -13
+     - 843
+     - 22,544
+     - 4,744
+     - full rail stacks with V6 set to 46 nm (probe)
+   * - 31p
+     - binner-base
+     - detailed route
+     - -89
+     - -0.52
+     - +10
+     - 2,132
+     - 32
+     - 4,704
+     - staging memories' own straps cut short of their pins (probe)
+   * - 31q
+     - binner-base
+     - detailed route
+     - -138
+     - -1.42
+     - -6
+     - 1,452
+     - 32
+     - 4,703
+     - 31p with M7 straps every 2.7 um (probe)
+   * - 31r
+     - binner-base
+     - detailed route
+     - -232
+     - -6.7
+     - +4
+     - 414
+     - 0
+     - 4,722
+     - run 34's flow with M9 supply pins from the grid generator (probe)
+   * - 32
+     - binner-base
+     - detailed route
+     - -212
+     - -8.4
+     - -16
+     - 2,358
+     - 0
+     - -
+     - 31g's changes in the flow, merge word clock 120 ps late
+   * - 33
+     - binner-base
+     - final
+     - -216
+     - -8.0
+     - -4
+     - 2,491
+     - 0
+     - 4,328
+     - merge word clock 50 ps late; fifth whole sign-off of a top
+   * - 33
+     - binner-strip
+     - final
+     - -123
+     - -3.2
+     - -34
+     - 76
+     - 0
+     - 4,338
+     - run 33's flow on the strip revision
+   * - 34
+     - binner-base
+     - final
+     - +7
+     - 0
+     - +9
+     - 88
+     - 0
+     - 4,690
+     - 100 ps of setup and 30 ps of hold in hand at the tree, M9 supply pins
+   * - 34
+     - binner-strip
+     - detailed route
+     - -106
+     - -
+     - -10
+     - 874
+     - 0
+     - -
+     - run 34's flow on the strip revision
+   * - 35
+     - binner-base
+     - final
+     - +13
+     - 0
+     - +10
+     - 195
+     - 0
+     - 4,693
+     - scan_en's tree repaired on global-route estimates; sixth whole sign-off of a top
+   * - 35
+     - binner-strip
+     - final
+     - -119
+     - -1.9
+     - -20
+     - 931
+     - 0
+     - 4,774
+     - run 35's flow on the strip revision
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -559,4 +739,7 @@ revision's first run failed only gate-level simulation, on a testbench fault men
 probes of the top's clock tree, floorplan and layer plan and of the partitions' layer plan, made on
 copies of the flow and recorded in runs/top-second-pass.rst. Runs 22f and 22g are the partitions
 with M6 kept over their memories, which pass a whole sign-off, and run 27 is the top that the third
-whole sign-off of a top judged; the flow builds it again since run 29's grid change was taken back.
+whole sign-off of a top judged. Runs 31a to 31r are probes on copies of the flow, and runs 32 to 34
+the top's third pass (runs/top-third-pass.rst). From run 32 on the top's timing is not repaired
+after its global route, so the table gives its figures after detailed routing, and the flow builds
+run 35.

@@ -12,6 +12,20 @@ bin_partition,setup_slack_ns,0.016263
 bin_partition,synth_cells,24636
 bin_partition,timed_endpoints,27043
 bin_partition,wire_length_um,148027
+binner-base,bench_triangles_per_kcycle,1000
+binner-base,cell_area_um2,4573.72
+binner-base,core_area_um2,58424.5
+binner-base,die_area_um2,58424.5
+binner-base,excepted_endpoints,596
+binner-base,exceptions,7
+binner-base,hold_slack_ns,0.010107
+binner-base,max_delays_ns,10.943
+binner-base,period_ns,0.943
+binner-base,power_mw,75.8586
+binner-base,setup_slack_ns,0.013162
+binner-base,synth_cells,16065
+binner-base,timed_endpoints,37896
+binner-base,wire_length_um,428929
 setup_partition-base,bench_triangles_per_kcycle,1000
 setup_partition-base,cell_area_um2,2435.98
 setup_partition-base,core_area_um2,5468.17

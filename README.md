@@ -9,32 +9,32 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 ![A bin partition after placement: tester to the west, banks at the north and south edges, coders and record merge to the east](runs/bin_partition-placed.png)
 
 The design is **not signed off**. The bin partition and both revisions of the setup partition
-pass a whole run of the sign-off (`SIGNOFF PASS`). The top now routes over the partitions on M6,
-which the partitions keep only over their memories, and reaches a GDS whose whole sign-off runs
-every check and passes 23 of them. Its detailed route still leaves 3,450 violations, nearly all at
-the partitions' pin edges, so routing, LVS and DRC stay open, and inside the top its timing misses
-setup by 149 ps and hold by 36 ps.
+pass a whole run of the sign-off (`SIGNOFF PASS`). The base top (run 35) passes 28 of its 29
+checks, timing, routing, LVS and static drop among them, and stays open only in DRC, on one V1
+corner-spacing marker at the end of a rail stack. The strip top routes to a GDS with no router
+violation and has had no sign-off run.
 
 ## Targets and results
 
-Figures are from commit `51d9bfc`, whose flow builds run 27's top again, on the runs named in
-the last column; runs/runs.rst holds the table of every run, and runs/signoff-full.txt the check
-lines of the whole sign-off runs.
+Figures are from commit `7e218ee`, whose flow builds run 35's top, on the runs named in the last
+column; runs/runs.rst holds the table of every run, and runs/signoff-full.txt the check lines of
+the whole sign-off runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps (strip +7 ps); top -149 ps, in the top's merge (no repair after its global route, which overflows) | 22f, 22g, 27 |
-| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps (strip +9 ps); top -36 ps on scan-in paths of the record queues; flat timing across the levels' pins +21 ps | 22f, 22g, 27 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps (strip +7 ps), top +13 ps | 22f, 22g, 35 |
+| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps (strip +9 ps), top +10 ps; flat timing across the levels' pins +14 ps | 22f, 22g, 35 |
 | Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | bench `workload` |
 | Bin partition utilization | 56% | 56.2% placed, 59.3% routed (clock and hold buffers) | 22f, `make bin_partition-targets` |
 | Setup partition utilization | 51% base, 56% strip | 50.9% and 56.0% placed, 55.5% and 61.3% routed | 22g |
 | Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um (strip C1 7.83, C2 7.938 um) | floorplan check |
+| Strip channels | C1 and C2 free of overflow | none over at global route on commit `1e932fd` (run 33); 20 gcells in C1 and 3 in C2, one or two tracks over, with run 35's flow; both route with no violation | 33, 35 |
 | Outline | about 2:1 | 338.634 x 172.53 um (1.96:1), strip 331.83 x 172.53 um (1.92:1) | floorplan |
-| Strip pins | west, south and north identical, east in order | identical, east in order | floorplan check, run 28 |
-| SLVT share | at most 25% per level | bin 12.0%, setup 7.6% (strip 9.1%), top 3.5% (final layouts) | `make DESIGN-targets` |
+| Strip pins | west, south and north identical, east in order | identical, east in order | floorplan check, run 35 |
+| SLVT share | at most 25% per level | bin 12.0%, setup 7.6% (strip 9.1%), top 7.1% (final layouts) | `make DESIGN-targets` |
 | Cells | bin 24,000 x 4, setup 20,000, top 10,000 | 24,636 x 4, 13,138, 16,065 (synthesis) | synthesis |
 | Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | `make scan-flush` |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin and setup partitions pass the sign-off's IR check; top VDD 1.53%, VSS 1.72% at clock buffers in C1 | 22f, 22g, 27 |
+| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin and setup partitions pass the sign-off's IR check; top 0.98% of VDD and 0.88% of VSS from its M9 straps | 22f, 22g, 35 |
 | Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | CI |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | floorplan check |
 
@@ -51,31 +51,34 @@ floorplan, power grid, scan, placement of every level and both revisions, and th
 GDS: the bin partition and both revisions of the setup partition pass a whole sign-off with their
 M6 kept over their memories (runs/runs.rst, runs 22f and 22g). The top's clock tree feeds each
 partition and the staging memories from beside the tree's buffers and balances them by hold at FF
-(runs/top-second-pass.rst); flat timing across every level's pins now passes setup and hold. Own
+(runs/top-second-pass.rst). The top (run 35) routes with no violation and passes every check of
+its whole sign-off but DRC: setup +13 ps, hold +10 ps, routing, LVS, slew and a static drop of
+0.98% (runs/top-third-pass.rst). Flat timing across every level's pins passes setup (+128 ps) and
+hold (+14 ps) in both modes. Own
 checks: utilization, SLVT share, channel widths and clock-path slew of each final layout
 (`make DESIGN-targets`), a four-state run of the top after reset, a scan flush of every chain on
 every level and of all 23 pin pairs through the hierarchy, and flat timing of a top over every
 level's netlist and SPEF; each is seen to fail on a bad input.
 
-RTL freeze is declared at commit `7b19970`, the RTL of every layout here. The top's remaining
-misses are of its layout: with the partitions' M6 open to it, its global route is under 1% over
-capacity with the same logic, and its router violations lie at the partitions' pin edges. From here
-on an RTL change needs a reason from a report, a review or a failing test. The outlines are fixed
-with it: bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x
-162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
+RTL freeze is declared at commit `7b19970`, the RTL of every layout here. From here on an RTL
+change needs a reason from a report, a review or a failing test. The outlines are fixed with it:
+bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x 162.54 um),
+top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
 
 Open:
 
-- **Top routing.** The top's global route after its clock tree leaves 1,228 overflowing
-  gcells (under 1% of the die) and its detailed route 3,450 violations, about nine in ten of them
-  M4 spacing and M5 shorts at the partitions' densely pinned edges (a pin every 0.27 um), against
-  the abstracts' blockages. With the blockages taken 0.3 um in from the partitions' edges the same
-  flow left 159, but the partitions' own wires near their edges were not kept out of that band, and
-  a first band in the partitions broke their own pin access (runs/top-second-pass.rst). Until the
-  top routes, its repair after global routing does not run, and its sign-off fails routing, LVS,
-  DRC, slack, slew and IR drop (signoff/pending).
-- The strip top stops at global route (run 28), with 4,456 overflowing gcells; 216 of the congestion
-  markers lie in C1 and 545 in C2, where design review R11 wants none.
+- **Top DRC.** One V1 corner-spacing marker (V1.S.3) at (300.80, 2.41), at the end of a rail
+  stack's V1 array, whose outer cut has no 5 nm M2 end cap. The deck ran on 123 of the die's 612
+  windows, so more may stand in the others.
+- **Top timing margin.** The record merge's compare is the top's longest path, and its slack after
+  routing moved by some 240 ps between runs that differ in nothing that touches timing (runs 34 and
+  31r). Run 35 meets it by 13 ps.
+- **Strip top.** It routes to a GDS with no router violation, and has had no sign-off run. With
+  run 35's flow its global route leaves 20 gcells in C1 and 3 in C2 one or two tracks over, where
+  the flow of commit `1e932fd` left none (run 33, repeated on a clone of that commit).
+- **Flat timing inside the top.** Two input paths from `axi_wready` miss setup by 18 ps at SS in
+  flat timing, whose port budget refers to a register inside `u_bin3` that it reads 509 ps into
+  the tree; the top's sign-off, on the partitions' timing views, meets them.
 - Routed utilization is over target in both partitions, listed in signoff/pending.
 
 ## Using the repository
@@ -92,7 +95,7 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base` | the own checks of a final layout, every scan flush, and flat timing of a top |
 | `make signoff` | the whole sign-off of each level, one at a time, then the own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level in `build/handoff/` |
-| `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past its overflow and router violations |
+| `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
 On commit `51d9bfc`, `make ci` passed its 26 steps in 13 minutes from a clean checkout with an empty
 environment, on 7 cores.
