@@ -25,6 +25,31 @@ if {$level eq "binner"} {
     }
   }
 }
+
+# The rail stacks' V1 arrays fill their M2 pads to within 2 nm, and the deck wants 5 nm of M2 beyond
+# a cut that has another V1 within 30 nm of its corner (V1.S.3). Each array drops a cut and keeps its
+# pads, so that no shape grows. This is done here and not with the grid, because any change to the
+# grid moves the top's route, and the same change there left the merge compare 112 ps short.
+if {$level eq "binner"} {
+  foreach via [$block getVias] {
+    if {![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getCutLayer] getName] ne "V1" || [$params getNumCutCols] < 2} continue
+    set cap [$params getXTopEnclosure]
+    if {$cap >= [ord::microns_to_dbu 0.005]} continue
+    set cut [$params getXCutSize]
+    set spacing [$params getXCutSpacing]
+    set columns [$params getNumCutCols]
+    set pad [expr {$columns * $cut + ($columns - 1) * $spacing + 2 * $cap}]
+    incr columns -1
+    set new_cap [expr {($pad - $columns * $cut - ($columns - 1) * $spacing) / 2}]
+    $params setNumCutCols $columns
+    $params setXTopEnclosure $new_cap
+    $params setXBottomEnclosure [expr {$new_cap - $cap}]
+    $via setViaParams $params
+    puts "[$via getName]: $columns cuts, [ord::dbu_to_microns $new_cap] um of M2 beyond the outer ones"
+  }
+}
 check_placement -verbose -report_file_name $report_dir/10_check_placement.rpt
 check_supplies
 
