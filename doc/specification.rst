@@ -323,8 +323,8 @@ Partitions have M1 and M2 rails and M5 and M6 straps, each net's every 5.4 um, w
 M6. The top has each net's M8 straps every 10.8 um and M9 straps every 21.6 um, which drop through
 M7 straps every 5.4 um to the partitions' M6 straps and to the M1 rails of the channels and the
 strip. The stacks from the rails to the M7 straps keep their metal at minimum width, so that their
-pads take one track beside each rail, and their V6 cuts stand 78 nm apart (the deck wants 45 nm of
-space). The staging memories' M4 rails meet the M7 straps through such stacks alone, since straps of
+pads take one track beside each rail, their V6 cuts stand 78 nm apart (the deck wants 45 nm of
+space), and their V1 arrays leave 41 nm of M2 beyond the outer cuts (5 nm wanted). The staging memories' M4 rails meet the M7 straps through such stacks alone, since straps of
 their own on M5 crossed the signal pins on the memories' north edges. The top's M9 straps are its supply pins,
 where the chip's grid meets the block. The static drop limit of 2.5% per rail is shared out because the drops of the levels
 add: 1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV

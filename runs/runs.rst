@@ -731,6 +731,26 @@ markers a direction by the congestion report.
      - 0
      - 4,774
      - run 35's flow on the strip revision
+   * - 36a
+     - binner-base
+     - detailed route
+     - -112
+     - -
+     - +5
+     - 115
+     - 0
+     - -
+     - rail stacks' V1 arrays with 41 nm end caps, set in the grid stage (probe)
+   * - 36
+     - binner-base
+     - final
+     - +13
+     - 0
+     - +10
+     - 195
+     - 0
+     - 4,693
+     - run 35 with the V1 end caps set in the final stage; seventh whole sign-off of a top
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -739,7 +759,7 @@ revision's first run failed only gate-level simulation, on a testbench fault men
 probes of the top's clock tree, floorplan and layer plan and of the partitions' layer plan, made on
 copies of the flow and recorded in runs/top-second-pass.rst. Runs 22f and 22g are the partitions
 with M6 kept over their memories, which pass a whole sign-off, and run 27 is the top that the third
-whole sign-off of a top judged. Runs 31a to 31r are probes on copies of the flow, and runs 32 to 34
-the top's third pass (runs/top-third-pass.rst). From run 32 on the top's timing is not repaired
-after its global route, so the table gives its figures after detailed routing, and the flow builds
-run 35.
+whole sign-off of a top judged. Runs 31a to 31r and 36a are probes on copies of the flow, and runs
+32 to 36 the top's third pass (runs/top-third-pass.rst). From run 32 on the top's timing is not
+repaired after its global route, so the table gives its figures after detailed routing, and the
+flow builds run 36.

@@ -205,3 +205,20 @@ Flat timing of run 35 over every level's final netlist and SPEF passed across th
 (setup +128 ps at SS, hold +14 ps at FF). Inside the top, two input paths from ``axi_wready`` miss
 setup by 18 ps at SS: their port budget refers to a register inside ``u_bin3``, which flat timing
 reads 509 ps into the tree, where the top's sign-off times the partitions by their views.
+
+Run 36
+------
+
+Every rail stack's V1 array filled its M2 pad to within 2 nm, and the deck wants 5 nm of M2 beyond
+a cut whose corner has another V1 within 30 nm. Each array now drops one cut and spreads the rest so
+that 41 nm of the same pad stands beyond the outer ones; no shape grows. Made in the grid stage
+(run 36a), the change moved the route, and the compare came out 112 ps short, so it is made in the
+final stage, on run 35's routed layout. A sign-off of DRC, LVS and routing alone on that GDS passed
+all three before the whole run.
+
+Run 36's whole sign-off passed every check::
+
+   PASS  drc          3 of 3 items passed, 1402 s
+   SIGNOFF PASS binner-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal run 35's in runs/signoff.csv (setup +13.2 ps, hold +10.1 ps, 75.9 mW).

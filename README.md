@@ -8,22 +8,22 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 
 ![A bin partition after placement: tester to the west, banks at the north and south edges, coders and record merge to the east](runs/bin_partition-placed.png)
 
-The design is **not signed off**. The bin partition and both revisions of the setup partition
-pass a whole run of the sign-off (`SIGNOFF PASS`). The base top (run 35) passes 28 of its 29
-checks, timing, routing, LVS and static drop among them, and stays open only in DRC, on one V1
-corner-spacing marker at the end of a rail stack. The strip top routes to a GDS with no router
+The base revision passes the sign-off at every level: the bin partition, the setup partition and
+the top (run 36) each pass a whole run of it (`SIGNOFF PASS`). Two targets that the sign-off does
+not measure are still missed, the partitions' routed utilization (59.3% and 55.5% against 56% and
+51%). The strip revision's setup partition passes too; its top routes to a GDS with no router
 violation and has had no sign-off run.
 
 ## Targets and results
 
-Figures are from commit `7e218ee`, whose flow builds run 35's top, on the runs named in the last
+Figures are from commit `7e445c1`, whose flow builds run 36's top, on the runs named in the last
 column; runs/runs.rst holds the table of every run, and runs/signoff-full.txt the check lines of
 the whole sign-off runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps (strip +7 ps), top +13 ps | 22f, 22g, 35 |
-| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps (strip +9 ps), top +10 ps; flat timing across the levels' pins +14 ps | 22f, 22g, 35 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps (strip +7 ps), top +13 ps | 22f, 22g, 36 |
+| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps (strip +9 ps), top +10 ps; flat timing across the levels' pins +14 ps | 22f, 22g, 36, flat timing of 35 |
 | Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | bench `workload` |
 | Bin partition utilization | 56% | 56.2% placed, 59.3% routed (clock and hold buffers) | 22f, `make bin_partition-targets` |
 | Setup partition utilization | 51% base, 56% strip | 50.9% and 56.0% placed, 55.5% and 61.3% routed | 22g |
@@ -34,7 +34,7 @@ the whole sign-off runs.
 | SLVT share | at most 25% per level | bin 12.0%, setup 7.6% (strip 9.1%), top 7.1% (final layouts) | `make DESIGN-targets` |
 | Cells | bin 24,000 x 4, setup 20,000, top 10,000 | 24,636 x 4, 13,138, 16,065 (synthesis) | synthesis |
 | Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | `make scan-flush` |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin and setup partitions pass the sign-off's IR check; top 0.98% of VDD and 0.88% of VSS from its M9 straps | 22f, 22g, 35 |
+| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin and setup partitions pass the sign-off's IR check; top 0.98% of VDD and 0.88% of VSS from its M9 straps | 22f, 22g, 36 |
 | Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | CI |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | floorplan check |
 
@@ -51,10 +51,10 @@ floorplan, power grid, scan, placement of every level and both revisions, and th
 GDS: the bin partition and both revisions of the setup partition pass a whole sign-off with their
 M6 kept over their memories (runs/runs.rst, runs 22f and 22g). The top's clock tree feeds each
 partition and the staging memories from beside the tree's buffers and balances them by hold at FF
-(runs/top-second-pass.rst). The top (run 35) routes with no violation and passes every check of
-its whole sign-off but DRC: setup +13 ps, hold +10 ps, routing, LVS, slew and a static drop of
-0.98% (runs/top-third-pass.rst). Flat timing across every level's pins passes setup (+128 ps) and
-hold (+14 ps) in both modes. Own
+(runs/top-second-pass.rst). The top (run 36) routes with no violation and passes its whole
+sign-off: setup +13 ps, hold +10 ps, routing, LVS, DRC, slew and a static drop of 0.98%
+(runs/top-third-pass.rst). Flat timing across every level's pins (run 35, the same netlist and
+wires) passes setup (+128 ps) and hold (+14 ps) in both modes. Own
 checks: utilization, SLVT share, channel widths and clock-path slew of each final layout
 (`make DESIGN-targets`), a four-state run of the top after reset, a scan flush of every chain on
 every level and of all 23 pin pairs through the hierarchy, and flat timing of a top over every
@@ -67,12 +67,9 @@ top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
 
 Open:
 
-- **Top DRC.** One V1 corner-spacing marker (V1.S.3) at (300.80, 2.41), at the end of a rail
-  stack's V1 array, whose outer cut has no 5 nm M2 end cap. The deck ran on 123 of the die's 612
-  windows, so more may stand in the others.
 - **Top timing margin.** The record merge's compare is the top's longest path, and its slack after
   routing moved by some 240 ps between runs that differ in nothing that touches timing (runs 34 and
-  31r). Run 35 meets it by 13 ps.
+  31r). Run 36 meets it by 13 ps, and any change ahead of the route may undo that.
 - **Strip top.** It routes to a GDS with no router violation, and has had no sign-off run. With
   run 35's flow its global route leaves 20 gcells in C1 and 3 in C2 one or two tracks over, where
   the flow of commit `1e932fd` left none (run 33, repeated on a clone of that commit).
@@ -97,8 +94,8 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level in `build/handoff/` |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `51d9bfc`, `make ci` passed its 26 steps in 13 minutes from a clean checkout with an empty
-environment, on 7 cores.
+On commit `333289f`, `make ci` passed its 26 steps in 14 minutes from a clean checkout with an empty
+environment, on 8 cores.
 `build/` holds everything that is built and is never committed.
 
 | Folder | Holds |
