@@ -751,6 +751,16 @@ markers a direction by the congestion report.
      - 0
      - 4,693
      - run 35 with the V1 end caps set in the final stage; seventh whole sign-off of a top
+   * - 36
+     - binner-strip
+     - final
+     - -119
+     - -1.9
+     - -20
+     - 931
+     - 0
+     - 4,774
+     - run 36's flow on the strip revision; first whole sign-off of the strip top
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup

@@ -222,3 +222,17 @@ Run 36's whole sign-off passed every check::
    SIGNOFF PASS binner-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its figures equal run 35's in runs/signoff.csv (setup +13.2 ps, hold +10.1 ps, 75.9 mW).
+
+Strip sign-off
+--------------
+
+Run 36's flow on the strip revision (its route is run 35's, with the V1 end caps) went through the
+first whole sign-off of the strip top: 23 checks passed, among them routing and LVS. It misses setup
+by 99 ps at SS on the header's bank ID path and hold by 17 ps at FF on scan-in paths between record
+queue entries, the slew limit at 2 pins, the TT clock slew limit at 8 of the header's clock pins
+(61.5 ps against 60), and the static drop (1.88% of VDD at a hold buffer in C1, 2.29% of VSS at a
+buffer in C2). Its DRC drew 4 M5 vertical-spacing markers (M5.S.2) just below the bin partitions'
+south edges, where their M5 pins stand; the base top's deck found none in its windows, but it reads
+only 123 of the 612, so the same may stand there. The levels check failed because the strip setup
+partition's GDS had been written again, without time stamps, after its own sign-off; that sign-off
+was run again on the current GDS. All misses are listed in signoff/pending.

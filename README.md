@@ -11,8 +11,9 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 The base revision passes the sign-off at every level: the bin partition, the setup partition and
 the top (run 36) each pass a whole run of it (`SIGNOFF PASS`). Two targets that the sign-off does
 not measure are still missed, the partitions' routed utilization (59.3% and 55.5% against 56% and
-51%). The strip revision's setup partition passes too; its top routes to a GDS with no router
-violation and has had no sign-off run.
+51%). The strip revision's setup partition passes too. Its top routes to a GDS with no router
+violation, and its first whole sign-off (run 36's flow) misses setup by 99 ps, hold by 17 ps, the
+static drop, a few slew limits and 4 M5 spacing markers (signoff/pending).
 
 ## Targets and results
 
@@ -70,9 +71,12 @@ Open:
 - **Top timing margin.** The record merge's compare is the top's longest path, and its slack after
   routing moved by some 240 ps between runs that differ in nothing that touches timing (runs 34 and
   31r). Run 36 meets it by 13 ps, and any change ahead of the route may undo that.
-- **Strip top.** It routes to a GDS with no router violation, and has had no sign-off run. With
-  run 35's flow its global route leaves 20 gcells in C1 and 3 in C2 one or two tracks over, where
-  the flow of commit `1e932fd` left none (run 33, repeated on a clone of that commit).
+- **Strip top.** It routes to a GDS with no router violation, and its whole sign-off fails slack
+  (-99 ps setup, -17 ps hold), slew at 2 pins, clock slew at TT at 8 pins, static drop (1.88% and
+  2.29%) and DRC (4 M5.S.2 markers below the bin partitions' south pins, which may stand in the
+  base top's unread windows too). With run 35's flow its global route leaves 20 gcells in C1 and 3
+  in C2 one or two tracks over, where the flow of commit `1e932fd` left none (run 33, repeated on a
+  clone of that commit).
 - **Flat timing inside the top.** Two input paths from `axi_wready` miss setup by 18 ps at SS in
   flat timing, whose port budget refers to a register inside `u_bin3` that it reads 509 ps into
   the tree; the top's sign-off, on the partitions' timing views, meets them.
