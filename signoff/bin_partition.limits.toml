@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.sram_1r1w_128x64_mask = 1.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 10963

@@ -71,3 +71,7 @@ macro_mw.sram_1r1w_64x64_wide = 0.8
 [[goal]]
 figure = "bench_triangles_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 58425

@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.sram_1r1w_64x64 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 5469
