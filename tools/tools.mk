@@ -20,8 +20,14 @@ MACRO_VIEWS := $(wildcard macros/*_ss.lib macros/*.v)
 level_of = $(firstword $(subst -, ,$(1)))
 variant_of = $(or $(word 2,$(subst -, ,$(1))),base)
 
-# synthesis, once per level
-build/synth/%/1_synth.v: tools/synth.tcl constraints/%.sdc $(RTL) $(MACRO_VIEWS)
+# synthesis, once per level, redone only when the content of its inputs changes
+build/synth/%.hash: tools/synth.tcl constraints/%.sdc $(RTL) $(MACRO_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTH) threads $(THREADS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: build/synth/%.hash
+build/synth/%/1_synth.v: build/synth/%.hash
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	THREADS=$(THREADS) $(PIN) $(SYNTH) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
