@@ -121,7 +121,7 @@ endef
 $(foreach design,$(DESIGNS),$(eval $(call layout_rules,$(design))))
 
 # the top is synthesized against the partitions' timing views, which the base setup gives for both revisions
-$(BUILD_DIR)/synth/binner/1_synth.v: $(call abstract_views,bin_partition) $(call abstract_views,setup_partition-base)
+$(BUILD_DIR)/synth/binner.hash: $(call abstract_views,bin_partition) $(call abstract_views,setup_partition-base)
 
 # continuous integration: the bin partition through scan stitching, and legalized for the floorplan check
 ci-flow: $(BUILD_DIR)/bin_partition/5_stitch.def bin_partition-check
