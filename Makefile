@@ -171,10 +171,11 @@ $1-grt: $(BUILD_DIR)/$1/8_grt.odb
 $1-route: $(BUILD_DIR)/$1/9_route.odb
 $1-final: $(BUILD_DIR)/$1/final.gds
 
-# utilization, SLVT share, channels and clock-path slew of the final layout
-$1-targets: $(BUILD_DIR)/$1/final.def
+# utilization of the placed layout, with the routed figure beside it, and SLVT share, channels and
+# clock-path slew of the final layout
+$1-targets: $(BUILD_DIR)/$1/6_place.def $(BUILD_DIR)/$1/final.def
 	python3 scripts/check_targets.py --level $(call level,$1) --variant $(call variant,$1) \
-	  $(addprefix --lef ,$(call partition_lefs,$1)) $(BUILD_DIR)/$1/final.def
+	  $(addprefix --lef ,$(call partition_lefs,$1)) --placed $(BUILD_DIR)/$1/6_place.def $(BUILD_DIR)/$1/final.def
 endef
 
 $(foreach design,$(DESIGNS),$(eval $(call route_rules,$(design))))

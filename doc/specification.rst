@@ -21,53 +21,78 @@ Levels
    * - Level
      - Module
      - Instances
+     - Estimate (cells)
      - Planned cells
      - Macros
    * - top
      - ``binner``
      - 1
      - 10,000 of its own
+     - about 16,100 of its own
      - 2 x ``sram_1r1w_64x64_wide`` (record staging)
    * - setup partition
      - ``setup_partition``
      - ``u_setup``
      - 20,000
+     - about 13,100
      - 2 x ``sram_1r1w_64x64`` (triangle FIFO)
    * - bin partition
      - ``bin_partition``
      - ``u_bin0`` to ``u_bin3``
      - 24,000 each
+     - 24,000 each
      - 4 x ``sram_1r1w_128x64_mask`` (banks)
 
-The total is 126,000 cells and 20 macros. Both partitions are hardened and placed in the top as
-macros. The bin partition's parameter ``BINS_PER_CYCLE`` (4 or 8) sets how many bins its tester
-tests in a cycle. It is set once, as the module's default, from the cell count of the first
-synthesis, and the top overrides no parameter of a partition.
+Both partitions are hardened and placed in the top as macros. The bin partition's parameter
+``BINS_PER_CYCLE`` (4 or 8) sets how many bins its tester tests in a cycle. It is set once, as the
+module's default, from the cell count of the first synthesis, and the top overrides no parameter
+of a partition. It is 4.
+
+The estimates are the size targets, 126,000 cells in all. Synthesis of the frozen RTL (commit
+``7b19970``) gives 24,636 cells for a bin partition, 13,138 for the setup partition and 16,065 for
+the top's own logic (``synth_cells`` in runs/signoff.csv). The planned counts follow synthesis where
+it stays off an estimate, and total about 125,200 cells, with 20 macros.
+
+The top is over its estimate because it holds the primitive IDs of 128 triangles in flops, 2,048
+of them behind 128 clock gates. Its only memories are the two staging macros. The setup partition
+is under its estimate because it needs fewer and narrower products than a direct evaluation of the
+edge functions would. Its doubled area is minus the sum of the three edge constants and takes no
+product of its own, and each start value is taken at global column 0, so it adds only B x ymin
+(19 x 5 bits) to the edge's constant. Six 18x18 products remain. By area the setup partition is
+nearer its estimate. Its placed cells and taps (2,242 um2, Floorplan) are 86% of the 2,600 um2
+that the estimate gives at the planned 0.13 um2 a cell, while its count is 66%, because full adders
+and flops make up about a third of its cells.
+
+The ``cells`` value in each level's locked sign-off limits (bin partition 48,000, setup partition
+40,000, top 20,000) is a ceiling, not a size target. It is twice the estimate, because synthesis
+settings alone move a count by about half, and the sign-off fails a synthesized netlist of more
+than 1.5 times that value.
 
 Data flow
 ---------
 
-Triangles enter the setup partition on its west edge. After the triangle FIFO, the setup
-pipeline culls, forms the bounding box in bins and the three edge functions, and sends a 262-bit
-packet that the top broadcasts to the four bin partitions. Bin partition p owns every fourth bin
-column (c mod 4 = p). Its tester walks the box one bin row a cycle and tests eight bins at a
-time. Hits pass a crossbar into four bank queues and set the triangle's bit in one of four SRAM
-banks. Each bank holds 64 bins for two batches, so one batch fills while the previous one is
-read. When a batch closes, four coders read the banks, code the masks into records, and a
-partition merge sends them south in bin order. The top merges the four partitions' streams in
-bin order, puts the batch header in front, packs 128-bit beats into a staging FIFO, and the AXI
-write master writes whole 256-byte lines. The command processor returns ring space in lines on
-the sideband.
+Triangles enter the setup partition on its west edge. After the triangle FIFO, the setup pipeline
+culls, forms the bounding box in bins and the three edge functions, and sends a 262-bit packet that
+the top broadcasts to the four bin partitions. Bin partition p owns every fourth bin column
+(c mod 4 = p). Its tester walks the box one bin row at a time and tests up to four of the row's
+eight bins in a cycle. Hits pass a crossbar into four bank queues and set the triangle's bit in one
+of four SRAM banks. Each bank holds 64 bins for two batches, so one batch fills while the previous
+one is read. When a batch closes, four coders read the banks, code the masks into records, and a
+partition merge sends them south in bin order. The top merges the four partitions' streams in bin
+order, puts the batch header in front, packs 128-bit beats into a staging FIFO, and the AXI write
+master writes whole 256-byte lines. The command processor returns ring space in lines on the
+sideband.
 
 Throughput
 ----------
 
 A triangle whose box spans one bin row and covers at most four bins of every partition's share
 makes at most one write in every bank, so each partition takes one such triangle a cycle. Other
-triangles take one cycle per row of their box in the tester, and each partition retires up to
-four bin writes a cycle. A batch's banks are read in at most 64 cycles while the next batch
-fills, provided the record path is not held up. The goal locked for sign-off is at least 1,000
-triangles per 1,000 cycles on the testbench's sustained workload.
+triangles take one cycle per row of their box in the tester, or two where the row's share is wider
+than four bins, and each partition retires up to four bin writes a cycle. A batch's banks are read
+in at most 64 cycles while the next batch fills, provided the record path is not held up. The goal
+locked for sign-off is at least 1,000 triangles per 1,000 cycles on the testbench's sustained
+workload.
 
 Clocks, resets and modes
 ------------------------
@@ -186,10 +211,16 @@ after the macro. For static IR each 128x64 draws 1.4 mW and each 64x64 0.8 mW.
 Floorplan
 ---------
 
-Utilization is standard-cell area, taps included, plus macro area over core area. The plan's
-outlines assumed 0.13 um2 a cell after scan. The first placements measured the areas below, and
-the outlines are sized from them, so that they are met at placement. The figures are from the
-placement runs in runs/runs.rst (run 7).
+Utilization is the standard-cell area (taps included, fill and decaps left out) plus the macro
+area, over the core area, which is the die. The targets size the outlines for die cost, so
+utilization is measured at the end of placement, on the placed database (``6_place``), before
+clock tree and hold buffers are added. The project's own check (``make DESIGN-targets``) holds it
+within half a point of the target and reports the routed figure of the final layout beside it
+without judging it.
+
+The plan's outlines assumed 0.13 um2 a cell after scan. The first placements measured the areas
+below, and the outlines are sized from them. The figures are from the placement runs in
+runs/runs.rst (run 7).
 
 .. list-table::
    :header-rows: 1

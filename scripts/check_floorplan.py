@@ -20,7 +20,7 @@ TARGETS = {
     ("binner", "strip"): dict(outline=(331.83, 172.53), utilization=None, keepout=(0.54, 0.27), chains=3),
 }
 OUTLINE_TOLERANCE = 0.15
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 0.5
 CHANNEL_LIMIT = 10.0
 PIN_FACING_TOLERANCE = 0.048
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -311,7 +311,8 @@ def main():
         report.check(True, f"utilization {utilization:.1f}% (no target at this level)", "utilization")
     else:
         report.check(abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
-                     f"utilization {utilization:.1f}%, target {target['utilization']}% within a point", "utilization")
+                     f"utilization {utilization:.1f}%, target {target['utilization']}% "
+                     f"within {UTILIZATION_TOLERANCE:g} points", "utilization")
 
     # keep-outs around macros
     keep_x, keep_y = target["keepout"]

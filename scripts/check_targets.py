@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a level's final layout to the targets that the sign-off does not measure."""
+"""Hold a level's layout to the targets that the sign-off does not measure."""
 
 import argparse
 import glob
@@ -177,14 +177,16 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), help="corners that the slews must cover")
     parser.add_argument("--no-pending", action="store_true",
                         help="judge a test case without the project's rows in signoff/pending")
-    parser.add_argument("def_file")
+    parser.add_argument("--placed", required=True,
+                        help="the level's placed layout (6_place.def), on which utilization is judged")
+    parser.add_argument("def_file", help="the level's final layout (final.def)")
     arguments = parser.parse_args()
 
     variant = "base" if arguments.level == "bin_partition" else arguments.variant
     target = TARGETS[(arguments.level, variant)]
     design_name = arguments.level if arguments.level == "bin_partition" else f"{arguments.level}-{variant}"
     report = Report(design_name, script="check_targets", use_pending=not arguments.no_pending)
-    print(f"{arguments.def_file}: {design_name}")
+    print(f"{arguments.placed} and {arguments.def_file}: {design_name}")
 
     lefs = arguments.lef
     if arguments.level == "binner" and not lefs:
@@ -194,29 +196,39 @@ def main():
     if absent:
         return stop(report, f"no LEF at {', '.join(absent)}", "lef")
     sizes, lef_pins = read_lef_sizes(kit_lefs(lefs))
-    try:
-        design = read_def(arguments.def_file, with_nets=False)
-    except (OSError, AttributeError):
-        return stop(report, f"{arguments.def_file} can't be read as a DEF with units and a die area", "def")
-    unknown = sorted({master for master, _ in design["components"].values() if master not in sizes})
-    if unknown:
-        return stop(report, f"no LEF for {', '.join(unknown[:5])}", "lef")
+    layouts = {}
+    for stage, path in (("placed", arguments.placed), ("routed", arguments.def_file)):
+        try:
+            layouts[stage] = read_def(path, with_nets=False)
+        except (OSError, AttributeError):
+            return stop(report, f"{path} can't be read as a DEF with units and a die area", "def")
+        unknown = sorted({master for master, _ in layouts[stage]["components"].values() if master not in sizes})
+        if unknown:
+            return stop(report, f"no LEF for {', '.join(unknown[:5])} in {path}", "lef")
+    design = layouts["routed"]
     macros = macro_names(design, lef_pins)
 
     # utilization
-    cells, blocks, core = area_figures(design, sizes, macros)
+    # judged on the placed layout, where the outlines were sized, since clock and hold buffers come later
+    placed = layouts["placed"]
+    placed_macros = macro_names(placed, lef_pins)
+    cells, blocks, core = area_figures(placed, sizes, placed_macros)
     utilization = 100.0 * (cells + blocks) / core
-    figures = f"{cells:.1f} um2 of cells and taps and {blocks:.1f} um2 of macros over {core:.1f} um2, fill excluded"
+    routed_cells, routed_blocks, routed_core = area_figures(design, sizes, macros)
+    routed = 100.0 * (routed_cells + routed_blocks) / routed_core
+    figures = (f"utilization {utilization:.2f}% placed ({cells:.1f} um2 of cells and taps and {blocks:.1f} um2 of "
+               f"macros over {core:.1f} um2, fill and decaps excluded)")
+    beside = f"{routed:.2f}% routed, not judged"
     if target["utilization"] is None:
-        partitions = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in design["components"].items()
-                         if name in macros and master in ("bin_partition", "setup_partition"))
+        partitions = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in placed["components"].items()
+                         if name in placed_macros and master in ("bin_partition", "setup_partition"))
         own = 100.0 * (cells + blocks - partitions) / (core - partitions)
-        report.check(True, f"utilization {utilization:.1f}% ({figures}), {own:.1f}% outside the partitions, "
-                     "no target at this level", "utilization")
+        report.check(True, f"{figures}, {own:.1f}% outside the partitions, no target at this level; {beside}",
+                     "utilization")
     else:
         report.check(abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
-                     f"utilization {utilization:.1f}% ({figures}), target {target['utilization']:g}% "
-                     f"within {UTILIZATION_TOLERANCE:g} point", "utilization")
+                     f"{figures}, target {target['utilization']:g}% within {UTILIZATION_TOLERANCE:g} points; {beside}",
+                     "utilization")
 
     # threshold voltage mix
     standard = [master for name, (master, _) in design["components"].items()

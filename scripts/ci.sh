@@ -70,19 +70,25 @@ step scan_flush_bad bash -c '! make scan-flush-broken-bin_partition > build/ci/s
   grep -q "1 of 4 chains failed" build/ci/scan_flush_broken.out'
 step_fails floorplan_check_bad python3 scripts/check_floorplan.py --level bin_partition --variant base \
   tests/cases/floorplan_bin_partition_bad.def
+# the pin order must stop at a port that belongs to no interface
+step pin_order_bad bash -c '! python3 scripts/pin_order.py tests/cases/pin_order_unknown_port.def -o /dev/null \
+  > build/ci/pin_order_bad.out 2>&1 && grep -q "port dbg_probe maps to no interface" build/ci/pin_order_bad.out'
 
 # the targets that sign-off does not measure, on a clean case and on one bad input each
-step targets_clean_case python3 scripts/check_targets.py --no-pending --level bin_partition tests/cases/targets_bin_partition.def
-step_fails targets_utilization_bad python3 scripts/check_targets.py --no-pending --level bin_partition \
-  tests/cases/targets_utilization_bad.def
-step_fails targets_slvt_bad python3 scripts/check_targets.py --no-pending --level bin_partition tests/cases/targets_slvt_bad.def
+clean=tests/cases/targets_bin_partition.def
+step targets_clean_case python3 scripts/check_targets.py --no-pending --level bin_partition --placed $clean $clean
+# a placed layout about 0.7 points over its target, which must fail on utilization alone
+step targets_utilization_bad bash -c "! python3 scripts/check_targets.py --no-pending --level bin_partition \
+  --placed tests/cases/targets_utilization_bad.def $clean > $log_dir/targets_utilization_bad.out 2>&1 &&
+  grep -q '^MISS  utilization' $log_dir/targets_utilization_bad.out && grep -q '^1 misses' $log_dir/targets_utilization_bad.out"
+step_fails targets_slvt_bad python3 scripts/check_targets.py --no-pending --level bin_partition \
+  --placed $clean tests/cases/targets_slvt_bad.def
 step_fails targets_channel_bad python3 scripts/check_targets.py --no-pending --level binner \
-  --lef tests/cases/targets_partitions.lef tests/cases/targets_channel_bad.def
+  --lef tests/cases/targets_partitions.lef --placed tests/cases/targets_channel_bad.def tests/cases/targets_channel_bad.def
 step_fails targets_clock_slew_bad python3 scripts/check_targets.py --no-pending --level bin_partition \
-  --sdc tests/cases/targets_clock_slew_bad.sdc --clock-slews tests/cases/targets_clock_slews.rpt \
-  tests/cases/targets_bin_partition.def
+  --sdc tests/cases/targets_clock_slew_bad.sdc --clock-slews tests/cases/targets_clock_slews.rpt --placed $clean $clean
 step_fails targets_slew_unmeasured python3 scripts/check_targets.py --no-pending --level bin_partition \
-  --sdc tests/cases/targets_clock_slew_bad.sdc tests/cases/targets_bin_partition.def
+  --sdc tests/cases/targets_clock_slew_bad.sdc --placed $clean $clean
 
 # constraints and taps of every level before routing
 step early_bin_partition taskset -c "$CPUS" signoff run signoff/bin_partition.toml \

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bin_partition ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 36018 24300 ) ;
+DIEAREA ( 0 0 ) ( 39528 24300 ) ;
 COMPONENTS 18 ;
     - bank0 sram_1r1w_128x64_mask + FIXED ( 13986 0 ) N ;
     - tap0 TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) N ;
