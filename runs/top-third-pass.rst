@@ -47,13 +47,13 @@ same placement's route 232 ps short of setup (run 31r), as the next section expl
 Timing
 ------
 
-Repair after the top's global route made things worse in every form tried. laypnr's repair buffers
-nets over hardened blocks against crosstalk, which no limit asks for (27,438 buffers). Without that,
-the repair on global-route estimates put about 1,000 hold cells into the packed channels, and the
-router left 23,629 violations where the same placement unrepaired routed clean (runs 31e and 31g).
-Repair on the routed database was tried in four forms (runs 31h to 31l); each round either lost
-hold, or added repeaters that did not route and was taken back. The top is therefore repaired at
-its clock tree stage alone, with margins for what routing costs.
+Repair after the top's global route made things worse in every form tried. The layout tool's repair
+buffers nets over hardened blocks against crosstalk, which no limit asks for (27,438 buffers).
+Without that, the repair on global-route estimates put about 1,000 hold cells into the packed
+channels, and the router left 23,629 violations where the same placement unrepaired routed clean
+(runs 31e and 31g). Repair on the routed database was tried in four forms (runs 31h to 31l); each
+round either lost hold, or added repeaters that did not route and was taken back. The top is
+therefore repaired at its clock tree stage alone, with margins for what routing costs.
 
 The worst path is the record merge's compare of the four queue heads into ``merge_word``, about
 1.1 ns of logic at SS. The word registers sit behind their own clock gate and were clocked 53 ps
