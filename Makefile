@@ -236,3 +236,39 @@ endef
 
 $(foreach design,$(TOPS),$(foreach run,$(FLAT_TIMING_RUNS),$(eval $(call flat_timing_rules,$(design),$(run)))))
 .PHONY: $(addprefix flat-timing-,$(TOPS))
+
+# pin orders and floorplan notes of the tops, read from their final layouts. The floorplan check's
+# comparison of the revisions' pins runs on the placed layouts, because its scan chain trace stops at
+# the wiring of a routed DEF; pin_order.py holds the final pins to the placed ones.
+FINAL_RUN ?= run 36 (flow of commit 7e445c1)
+NOTES_DIR := $(BUILD_DIR)/notes
+PIN_COMPARISON := $(NOTES_DIR)/pin_comparison.log
+.PHONY: pin-order floorplan-notes
+pin-order: doc/pins-base.rst doc/pins-strip.rst
+floorplan-notes: doc/floorplan-base.rst doc/floorplan-strip.rst runs/binner-base-routed.png runs/binner-strip-routed.png
+
+$(PIN_COMPARISON): $(BUILD_DIR)/binner-base/6_place.def $(BUILD_DIR)/binner-strip/6_place.def scripts/check_floorplan.py
+	mkdir -p $(@D)
+	check="python3 scripts/check_floorplan.py --level binner --variant strip \
+	  $(addprefix --lef ,$(call partition_lefs,binner-strip)) --base $(word 1,$^) $(word 2,$^)"; \
+	  { echo "$$ $$(echo $$check)"; $(PIN) $$check; } > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+doc/pins-%.rst: $(BUILD_DIR)/binner-%/final.def $(BUILD_DIR)/binner-%/6_place.def $(PIN_COMPARISON) scripts/pin_order.py
+	$(PIN) python3 scripts/pin_order.py --design binner-$* --run "$(FINAL_RUN)" --placed $(word 2,$^) \
+	  --comparison $(PIN_COMPARISON) -o $@ $<
+
+doc/floorplan-%.rst: $(BUILD_DIR)/binner-%/final.def $(BUILD_DIR)/binner-base/final.def scripts/floorplan_facts.py \
+    scripts/pin_order.py
+	$(PIN) python3 scripts/floorplan_facts.py --design binner-$* --run "$(FINAL_RUN)" \
+	  $(addprefix --lef ,$(call partition_lefs,binner-$*)) $(if $(filter strip,$*),--base $(word 2,$^)) \
+	  --picture runs/binner-$*-routed.png -o $@ $<
+
+# the routed picture, cut down to 32 colours to stay small
+runs/binner-%-routed.png: $(BUILD_DIR)/binner-%/final.def scripts/layout_picture.tcl
+	mkdir -p $(NOTES_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(NOTES_DIR)/binner-$*-routed.png WIDTH=1000 \
+	  ABSTRACTS="$(call partition_lefs,binner-$*)" \
+	  $(PIN) openroad -no_splash -gui -threads 1 -exit scripts/layout_picture.tcl > $(NOTES_DIR)/binner-$*-picture.log 2>&1 \
+	  || { tail -20 $(NOTES_DIR)/binner-$*-picture.log; exit 1; }
+	$(PIN) convert $(NOTES_DIR)/binner-$*-routed.png +dither -colors 32 PNG8:$@
