@@ -90,6 +90,13 @@ step_fails targets_clock_slew_bad python3 scripts/check_targets.py --no-pending 
 step_fails targets_slew_unmeasured python3 scripts/check_targets.py --no-pending --level bin_partition \
   --sdc tests/cases/targets_clock_slew_bad.sdc --placed $clean $clean
 
+# an incomplete hand-off, whose LEF and SDC must each fail on their own fault too
+step handoff_check_bad bash -c "! python3 scripts/check_handoff.py tests/cases/handoff_bad > $log_dir/handoff_check_bad.out 2>&1 &&
+  grep -q '^FAIL missing binner.gds' $log_dir/handoff_check_bad.out &&
+  grep -q '^FAIL LEF: VDD has no PORT on M9' $log_dir/handoff_check_bad.out &&
+  grep -q '^FAIL LEF: 1 M9 shapes of VSS lie under a blockage' $log_dir/handoff_check_bad.out &&
+  grep -q '^FAIL binner_func.sdc: still holds set_driving_cell' $log_dir/handoff_check_bad.out"
+
 # constraints and taps of every level before routing
 step early_bin_partition taskset -c "$CPUS" signoff run signoff/bin_partition.toml \
   --early build/bin_partition/5_stitch.def --out build/signoff/early-bin_partition -j "$SIGNOFF_CORES"
