@@ -88,7 +88,8 @@ $(BUILD_DIR)/$1/6_place.odb $(BUILD_DIR)/$1/6_place.def &: $(BUILD_DIR)/$1/6_pla
 	$$(call pnr_stage,detail_place,$1)
 
 # timing views one corner a session, so no view takes another corner's clock-to-output
-$(BUILD_DIR)/$1/abstract.hash: $(BUILD_DIR)/$1/$(ABSTRACT_FROM).odb flow/abstract.tcl scripts/open_pin_access.py $(COMMON) FORCE
+$(BUILD_DIR)/$1/abstract.hash: $(BUILD_DIR)/$1/$(ABSTRACT_FROM).odb flow/abstract.tcl scripts/open_pin_access.py \
+    $(wildcard tools/hooks/extract.tcl) $(COMMON) FORCE
 	$$(record_inputs)
 $(call abstract_views,$1) &: $(BUILD_DIR)/$1/abstract.hash
 	CORNERS=ss SOURCE_DB=$(ABSTRACT_FROM).odb $$(call pnr_stage,abstract,$1)
@@ -154,12 +155,13 @@ $(BUILD_DIR)/$1/8_grt.hash: $(BUILD_DIR)/$1/7_cts.odb flow/global_route.tcl $(wi
 $(BUILD_DIR)/$1/8_grt.odb: $(BUILD_DIR)/$1/8_grt.hash
 	$$(call pnr_stage,global_route,$1)
 
-$(BUILD_DIR)/$1/9_route.hash: $(BUILD_DIR)/$1/8_grt.odb flow/detail_route.tcl scripts/stage_hold.tcl $(COMMON) FORCE
+$(BUILD_DIR)/$1/9_route.hash: $(BUILD_DIR)/$1/8_grt.odb flow/detail_route.tcl $(wildcard tools/hooks/extract.tcl) \
+    scripts/stage_hold.tcl $(COMMON) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/9_route.odb $(BUILD_DIR)/$1/9_route.def &: $(BUILD_DIR)/$1/9_route.hash
 	$$(call pnr_stage,detail_route,$1)
 
-$(BUILD_DIR)/$1/10_final.hash: $(BUILD_DIR)/$1/9_route.odb flow/finish.tcl scripts/clock_tree_report.tcl \
+$(BUILD_DIR)/$1/10_final.hash: $(BUILD_DIR)/$1/9_route.odb flow/finish.tcl $(wildcard tools/hooks/extract.tcl) scripts/clock_tree_report.tcl \
     scripts/stage_hold.tcl scripts/merge_gds.py $(COMMON) $(MACRO_GDS) $(call partition_gds,$1) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/10_final.odb $(BUILD_DIR)/$1/final.def $(BUILD_DIR)/$1/final.gds &: $(BUILD_DIR)/$1/10_final.hash

@@ -18,8 +18,11 @@ set abstract_dir $design_dir/abstract
 file mkdir $abstract_dir
 
 if {[info exists stage] && $stage >= 9} {
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -for_timing
+  if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)/extract.tcl]} {
+    source $::env(STAGE_HOOKS)/extract.tcl
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -23,8 +23,11 @@ if {$violations > 0 && !($level eq "binner" && $dirty_route)} {
 write_db $design_dir/9_route.odb
 write_def $design_dir/9_route.def
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)/extract.tcl]} {
+  source $::env(STAGE_HOOKS)/extract.tcl
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 report_stage 9_route
 report_hold 9_route
 set report [open $report_dir/9_route.rpt a]

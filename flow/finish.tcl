@@ -58,8 +58,11 @@ write_def $design_dir/final.def
 write_verilog $design_dir/final.v
 
 # final timing on extracted wires
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)/extract.tcl]} {
+  source $::env(STAGE_HOOKS)/extract.tcl
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 write_spef $design_dir/final.spef
 report_stage 10_final
 report_hold 10_final
