@@ -236,22 +236,94 @@ $(foreach design,$(TOPS),$(eval $(call handoff_rules,$(design))))
 .PHONY: handoff $(addprefix handoff-,$(TOPS))
 handoff: $(addprefix handoff-,$(TOPS))
 
-# every level's sign-off, one whole run at a time, then the project's own checks of the final layouts
-SIGNOFF_CORES ?= 8
-SIGNOFF_LEVELS := bin_partition setup_partition-base binner-base
+# every configuration's whole sign-off and the project's own checks, each timed, with the verdicts in
+# build/signoff/summary.txt. A top's sign-off reads its partitions' reports, so the tops run after the
+# partitions, which share the machine with the own checks. SIGNOFF_REBUILD=0 leaves out the layout
+# builds and judges the layouts as they stand
+SIGNOFF_REBUILD ?= 1
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_PARTS := $(SIGNOFF_DIR)/parts
+SIGNOFF_FIRST := bin_partition setup_partition-base setup_partition-strip
+SIGNOFF_SECOND := binner-base binner-strip
+SIGNOFF_CHECKS := scan-flush four-state $(addprefix flat-timing-,$(TOPS)) $(DESIGNS:%=%-targets) pin-comparison
+
+# cores of each part, which runs as many jobs. The sets of one wave must not overlap
+SIGNOFF_CPUS_bin_partition ?= 0-3
+SIGNOFF_CPUS_setup_partition-base ?= 4-7
+SIGNOFF_CPUS_setup_partition-strip ?= 8-11
+SIGNOFF_CPUS_checks ?= 12-14
+SIGNOFF_CPUS_binner-base ?= 0-6
+SIGNOFF_CPUS_binner-strip ?= 7-13
+$(SIGNOFF_PARTS)/%: override CPUS = $(SIGNOFF_CPUS_$(notdir $@))
+$(SIGNOFF_PARTS)/%: override PIN = taskset -c $(CPUS)
+
+cpu_list = $(foreach range,$(subst $(comma), ,$1),$(shell seq $(firstword $(subst -, ,$(range))) $(lastword $(subst -, ,$(range)))))
+cpu_count = $(words $(call cpu_list,$1))
+wave_cpus = $(foreach part,$1,$(call cpu_list,$(SIGNOFF_CPUS_$(part))))
+machine_cpus = $(shell seq 0 $$(($$(nproc --all) - 1)))
+check_wave = $(if $(filter-out $(words $(sort $1)),$(words $1)),$(error make signoff: the CPU sets of one wave overlap: $1))$(if \
+  $(filter-out $(machine_cpus),$1),$(error make signoff: this machine has no CPU $(filter-out $(machine_cpus),$1)))
+
+# the checks' makes never start a layout stage: every stage's hash is taken as old, and a missing layout
+# file fails the check that reads it. A stage started there could rewrite a layout under a running sign-off
+SIGNOFF_LAYOUT_FILES = $(foreach design,$(DESIGNS),$(addprefix $(BUILD_DIR)/$(design)/,5_stitch.v 6_place.def 10_final.odb final.def))
+signoff_hold = $(addprefix -o ,$(wildcard $(BUILD_DIR)/*/*.hash) $(filter-out $(wildcard $(SIGNOFF_LAYOUT_FILES)),$(SIGNOFF_LAYOUT_FILES)))
+signoff_goal = $(if $(filter pin-comparison,$1),$(PIN_COMPARISON),$1)
+
+# a sign-off passes only on its SIGNOFF PASS line; an open or partial verdict fails its part
+# $(call signoff_part,NAME,COMMAND,LOG,TEXT): one part, whose result, wall time in seconds and text (a sign-off's
+# verdict line) go to a file of its own. make -n prints the bare command
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_part = $(if $(dry_run),$2,begin=$$(date +%s); $2 > $3 2>&1; status=$$?; text="$4"; \
+  $(if $4,[ "$${text#SIGNOFF PASS}" != "$$text" ] || { [ "$${text#SIGNOFF }" != "$$text" ] || \
+    text="no verdict line in $3 (exit status $$status)"; status=1; };) \
+  [ -n "$$text" ] || [ $$status = 0 ] || text="exit status $$status, log $3"; \
+  result=$$([ $$status = 0 ] && echo pass || echo FAIL); \
+  seconds=$$(($$(date +%s) - begin)); \
+  printf '%s\t%s\t%s\n' $$result $$seconds "$$text" > $(SIGNOFF_PARTS)/$1; \
+  printf '%-30s %-4s %6d s  %s\n' $1 $$result $$seconds "$$text")
+
+$(SIGNOFF_FIRST:%=$(SIGNOFF_PARTS)/%) $(SIGNOFF_SECOND:%=$(SIGNOFF_PARTS)/%): $(SIGNOFF_PARTS)/%: FORCE
+	@$(call signoff_part,$*,$(PIN) signoff run signoff/$(call level,$*).toml$(if \
+	  $(findstring -,$*), -D variant=$(call variant,$*)) --out $(SIGNOFF_DIR)/$* -j $(call cpu_count,$(CPUS)),$(SIGNOFF_DIR)/$*.log,$$(tail -n 1 $(SIGNOFF_DIR)/$*.log))
+
+$(SIGNOFF_PARTS)/checks: FORCE
+	@mkdir -p $(SIGNOFF_DIR)/checks
+	@hold="$(signoff_hold)"; \
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_part,$(check),$(PIN) $(MAKE) -k \
+	  -j$(call cpu_count,$(CPUS)) CPUS=$(CPUS) $$hold $(call signoff_goal,$(check)),$(SIGNOFF_DIR)/checks/$(check).log);)
+	@touch $@
+
+$(SIGNOFF_SECOND:%=$(SIGNOFF_PARTS)/%): $(SIGNOFF_FIRST:%=$(SIGNOFF_PARTS)/%) $(SIGNOFF_PARTS)/checks
+
+# a part without a result failed, and so does the whole
 .PHONY: signoff
 signoff:
-	@failed=0; \
-	for design in $(SIGNOFF_LEVELS); do \
-	  level=$${design%%-*}; variant=$${design#*-}; \
-	  options=$$([ "$$variant" != "$$design" ] && echo "-D variant=$$variant"); \
-	  $(PIN) signoff run signoff/$$level.toml $$options --out $(BUILD_DIR)/signoff/$$design -j $(SIGNOFF_CORES) \
-	    > $(BUILD_DIR)/signoff/$$design.log 2>&1 || failed=1; \
-	  tail -1 $(BUILD_DIR)/signoff/$$design.log; \
-	  $(MAKE) -s $$design-targets || failed=1; \
-	done; \
-	$(MAKE) scan-flush || failed=1; \
-	exit $$failed
+	$(call check_wave,$(call wave_cpus,$(SIGNOFF_FIRST) checks))$(call check_wave,$(call wave_cpus,$(SIGNOFF_SECOND)))
+	@rm -rf $(SIGNOFF_PARTS)
+	@mkdir -p $(SIGNOFF_PARTS)
+	@date +%s > $(SIGNOFF_PARTS)/start
+	$(if $(filter 1,$(SIGNOFF_REBUILD)),@$(call signoff_part,layouts,$(PIN) $(MAKE) -k $(DESIGNS:%=%-final),$(SIGNOFF_DIR)/layouts.log))
+	@$(MAKE) -k -j$(words $(SIGNOFF_FIRST) checks) $(addprefix $(SIGNOFF_PARTS)/,$(SIGNOFF_FIRST) checks $(SIGNOFF_SECOND)) || true
+	@hms() { printf '%d:%02d:%02d' $$(($$1 / 3600)) $$(($$1 % 3600 / 60)) $$(($$1 % 60)); }; \
+	start=$$(cat $(SIGNOFF_PARTS)/start); seconds=$$(($$(date +%s) - start)); failed=0; parts=0; \
+	{ echo "make signoff, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$([ -z "$$(git status --porcelain 2>/dev/null)" ] || echo ' with uncommitted changes'), from $$(date -d @$$start '+%Y-%m-%d %H:%M')"; \
+	  echo; \
+	  printf '%-30s %-7s %9s  %s\n' part result 'wall time' 'verdict or log'; \
+	  for part in layouts $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) $(SIGNOFF_CHECKS); do \
+	    if [ -f $(SIGNOFF_PARTS)/$$part ]; then \
+	      IFS=$$(printf '\t') read -r result time text < $(SIGNOFF_PARTS)/$$part; time=$$(hms $$time); \
+	    elif [ $$part = layouts ] && [ "$(SIGNOFF_REBUILD)" != 1 ]; then \
+	      result=skipped; time=-; text="SIGNOFF_REBUILD=$(SIGNOFF_REBUILD), layouts as they stand"; \
+	    else \
+	      result=FAIL; time=-; text="did not run"; \
+	    fi; \
+	    parts=$$((parts + 1)); [ $$result != FAIL ] || failed=$$((failed + 1)); \
+	    printf '%-30s %-7s %9s  %s\n' $$part $$result $$time "$$text"; \
+	  done; \
+	  printf '%-30s %-7s %9s  %s\n' whole $$([ $$failed = 0 ] && echo pass || echo FAIL) $$(hms $$seconds) "$$failed of $$parts parts failed"; \
+	} > $(SIGNOFF_DIR)/summary.txt; \
+	echo; cat $(SIGNOFF_DIR)/summary.txt; [ $$failed = 0 ]
 
 # flat timing of a top on every level's final netlist and SPEF, one session for each mode and corner.
 # It reads the final layouts as they stand and fails where one is missing, so that it never starts

@@ -93,13 +93,25 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level, four-state run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
 | `make bench`, `make bench-four-state`, `make four-state`, `make axi-restart` | the testbench runs in Verilator and in the four-state simulator, the four-state run of the top, and the AXI master's restart test |
 | `make DESIGN`, `make DESIGN-final` | synthesis through placement, picture and floorplan check, or through routing to GDS, of `bin_partition`, `setup_partition-base`, `setup_partition-strip`, `binner-base` or `binner-strip` |
-| `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base` | the own checks of a final layout, every scan flush, and flat timing of a top |
-| `make signoff` | the whole sign-off of each level, one at a time, then the own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level in `build/handoff/` |
+| `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base`, `make port-clocks-binner-base` | the own checks of a final layout, every scan flush, flat timing of a top, and the clock arrival at a top's port registers (integration notes) |
+| `make signoff` | every level of both revisions to GDS, the whole sign-off of the five configurations, scan flush, four-state run, flat timing of both tops, the targets of every level and the pin comparison, with a summary in `build/signoff/summary.txt` |
+| `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
 On commit `333289f`, `make ci` passed its 26 steps in 14 minutes from a clean checkout with an empty
 environment, on 8 cores.
+
+`make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
+runs the whole sign-off of the bin partition, of the setup partition and of the top, each of the
+last two in both revisions. The three partitions run side by side on four cores each, while the own
+checks (scan flush, four-state run, flat timing of both tops, the targets of every level and the pin
+comparison) take the other three. The two tops follow on seven cores each, because a top's sign-off
+reads its partitions' reports. Every part runs even when another fails, and the target fails if any
+part does. `build/signoff/summary.txt` gives the verdict line of each configuration, the result of
+each own check and the wall time of every part and of the whole run. `SIGNOFF_REBUILD=0` leaves out
+the layout builds and judges the layouts as they stand, and the `SIGNOFF_CPUS_` variables set the
+cores of each part.
+
 `build/` holds everything that is built and is never committed.
 
 | Folder | Holds |
