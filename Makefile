@@ -344,6 +344,37 @@ endef
 $(foreach design,$(TOPS),$(foreach run,$(FLAT_TIMING_RUNS),$(eval $(call flat_timing_rules,$(design),$(run)))))
 .PHONY: $(addprefix flat-timing-,$(TOPS))
 
+# clock arrival at the port registers of a top, on its final netlist and SPEF with the partitions' views,
+# one session for each mode and corner. Like flat timing it never starts a layout run
+PORT_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+port_clocks = DESIGN=$1 SIGNOFF_MODE=$(word 1,$(subst _, ,$2)) CORNER=$(word 2,$(subst _, ,$2)) \
+  BUILD_DIR=$(abspath $(BUILD_DIR)) $(PIN) sta -no_init -exit scripts/port_clocks.tcl
+
+# $(call port_clock_rules,DESIGN)
+define port_clock_rules
+$(BUILD_DIR)/$1/port_clocks/%.rpt: scripts/port_clocks.tcl constraints/binner.sdc FORCE
+	mkdir -p $$(@D)
+	$$(call port_clocks,$1,$$*) > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+	@test -s $$@ || { echo "$$@ is empty"; exit 1; }
+
+$(BUILD_DIR)/$1/port_clocks.rpt: $(PORT_CLOCK_RUNS:%=$(BUILD_DIR)/$1/port_clocks/%.rpt)
+	cat $$^ > $$@
+	@grep -E '^clock arrival|^(clk|ring_clk) +[0-9]+ ' $$@
+
+port-clocks-$1: $(BUILD_DIR)/$1/port_clocks.rpt
+
+# the same session on constraints without the credit inputs' budget, which must fail on those ports
+port-clocks-broken-$1:
+	mkdir -p $(BUILD_DIR)/$1/port_clocks_broken
+	sed '/cp_credit_valid/d' constraints/binner.sdc > $(BUILD_DIR)/$1/port_clocks_broken/binner.sdc
+	! SDC=$(BUILD_DIR)/$1/port_clocks_broken/binner.sdc REPORT_DIR=$(BUILD_DIR)/$1/port_clocks_broken \
+	  $$(call port_clocks,$1,func_ss) > $(BUILD_DIR)/$1/port_clocks_broken/func_ss.log 2>&1
+	grep -E '^Error: cp_credit_[^ ]* .*no register found' $(BUILD_DIR)/$1/port_clocks_broken/func_ss.log
+endef
+
+$(foreach design,$(TOPS),$(eval $(call port_clock_rules,$(design))))
+.PHONY: $(addprefix port-clocks-,$(TOPS)) $(addprefix port-clocks-broken-,$(TOPS))
+
 # pin orders and floorplan notes of the tops, read from their final layouts. The floorplan check's
 # comparison of the revisions' pins runs on the placed layouts, because its scan chain trace stops at
 # the wiring of a routed DEF; pin_order.py holds the final pins to the placed ones.
