@@ -125,6 +125,16 @@ if {[dict size $partition_dirs] > 0 && [dict size $partitions] == 0} {
   error "$netlist holds no partition instance"
 }
 
+# level of a pin, by the partition instance that holds it
+proc level_of {name} {
+  foreach instance [dict keys $::partitions] {
+    if {[string first $instance/ $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
 # parasitics
 proc read_parasitics {file module args} {
   set channel [open $file]
@@ -208,7 +218,45 @@ elapsed "annotation check"
 # constraints, read as the flow reads them: every pattern must match
 source $project_dir/flow/read_constraints.tcl
 set clock_tree_built 1
+
+# the port budgets count from the mean clock arrival at the registers, and the top's sign-off sees the
+# partitions and memories only by their timing views, so its mean is that of the top's own registers.
+# The wires into every other register clock pin are cut while the constraints are read, so that the
+# budgets count from the same registers here
+set held_edges {}
+foreach pin [all_registers -clock_pins] {
+  if {[level_of [get_full_name $pin]] eq "top" && ![get_property [$pin instance] is_macro]} {
+    continue
+  }
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "wire"} {
+      lappend held_edges $edge
+    }
+  }
+  $edges finish
+}
+foreach edge $held_edges {
+  sta::disable_edge $edge
+}
 read_constraints $project_dir/constraints/$level.sdc
+
+# reference of each clock's budgets
+set port_references {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set words [at_mean_arrival $clock]
+  if {![dict exists $words -reference_pin]} {
+    error "the budgets of $name count from no register"
+  }
+  set pin [dict get $words -reference_pin]
+  dict set port_references $name [list [get_full_name $pin] [mean_clock_arrival $clock] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+foreach edge $held_edges {
+  sta::unset_disable_edge $edge
+}
 elapsed "constraints"
 
 # one path group a level, so that a single search sorts paths into those inside a level and those across levels
@@ -236,16 +284,6 @@ foreach check {setup hold} side {max min} {
   dict set figures $check failing [sta::endpoint_violation_count $side]
 }
 elapsed "timing"
-
-# level of a pin, by the partition instance that holds it
-proc level_of {name} {
-  foreach instance [dict keys $::partitions] {
-    if {[string first $instance/ $name] == 0} {
-      return $instance
-    }
-  }
-  return top
-}
 
 # worst paths of a group; the five worst are written out in full at once because the next search frees them
 proc worst_paths {check group count per_endpoint} {
@@ -352,6 +390,11 @@ dict for {instance module} $partitions {
   lappend lines "parasitics [dict get $partition_dirs $module]/final.spef at $instance"
 }
 lappend lines "annotation: $unannotated_count drivers without parasitics, none of them loaded, and $partial_count partly annotated"
+dict for {name reference} $port_references {
+  lassign $reference pin mean early late
+  lappend lines [format "budgets of %s count from %s (%.1f to %.1f ps), whose level's registers average %.1f ps" \
+    $name $pin $early $late $mean]
+}
 lappend lines ""
 lappend lines [format "%-6s %12s %12s %10s" check "worst (ps)" "total (ps)" failing]
 foreach check {setup hold} {
