@@ -185,13 +185,84 @@ stage, one cycle before the reset reaches the logic behind them.
 **Broadcast.** One register stage next to ``u_setup``, then a fan-out to the four bin partitions.
 Credits return through one register stage.
 
-**Merge.** A record queue of 8 words for each bin partition. The merge waits until every queue
-shows a head word, then takes the record with the lowest bin index (both words of a raw record),
-and when all four heads are end words it ends the batch. It passes one 64-bit word a cycle.
+**Merge.** A record queue of 8 words for each bin partition, behind a boundary register, keeps
+the code and bin index of its head in flops. The merge waits until every queue shows a head word,
+then takes the record with the lowest bin index (both words of a raw record, the second one
+without a compare), and when all four heads are end words it pops all four and ends the batch. It
+passes one 64-bit word a cycle through three stages.
+
+.. list-table:: Merge stages
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - compare
+     - queue pointers and head keys, ``rec_credit``, ``raw_pending``, ``raw_queue``
+     - compares the four head keys, pops the winner and returns its credit
+   * - select
+     - ``select_valid``, ``select_queue`` (2 bits), ``select_end``
+     - reads the popped word from the entry behind its queue's read pointer
+   * - output
+     - ``merge_valid``, ``merge_word``, ``merge_end`` and one spare word
+     - holds up to two words for the packer
+
+The compare of the four 11-bit keys drives the pops and with them the pointers, the credits, the
+head-key reload, ``raw_pending`` and the two-bit source. The head-key reload is the merge's
+remaining path through the compare. The
+64-bit select over the four queues follows a cycle later from registers, and the clock gates of
+the output registers are enabled from the select stage, the output's own flags and the packer's
+take, so neither waits for the compare. A word fires only if the output will hold at most one word
+after the packer's take in that cycle, the word in the select stage included. The select stage
+therefore never waits, and the packer can still take a word every cycle. A popped entry stays in
+place until the select stage has read it. The partition can refill the entry only with the pop's
+credit, which is registered, and the new record passes the boundary register first, so the entry
+is written two clock edges after the pop at the earliest, one edge after the select stage has read
+it.
+
+A record that completes the set of head words reaches ``merge_valid`` four cycles after its
+``rec_valid``: boundary register, queue entry, compare and select.
 
 **Header logic.** Holds the primitive IDs of 128 triangles in flops, with one ID credit to the
 setup partition for each slot freed. It counts the triangles of every batch from ``prim_last``,
-and writes the header word and the ID words of a batch ahead of its records.
+and writes the header word and the ID words of a batch ahead of its records. The slots form eight
+banks of 16 rows (slot = 8 x row + bank), so a beat of eight IDs is one row of each bank, rotated by
+the window's lane.
+
+.. list-table:: Header beat registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``length_queue``
+     - 2 x 7
+     - lengths of the next two batches found by the scan of the last flags
+   * - ``words_queue``
+     - 2 x 5
+     - ID words of those batches, (length + 3) div 4
+   * - ``beat``
+     - 4
+     - beat of the current batch, the last one at ``words_queue`` div 2
+   * - ``window``
+     - 7
+     - slot of lane 0 in the current beat, 4 before the batch's first slot in beat 0
+   * - ``bank_id``
+     - 8 x 16
+     - one row of each bank, read a cycle ahead for the next window
+
+After a taken beat the window steps by 8, and after the last beat it moves to the next batch's
+first window (window + length - 8 x beat). After a core reset it is -4. The banks are read for
+both moves in parallel, and the late decisions only choose between finished reads at ``bank_id``.
+The next batch's first window is formed and read from registers alone. The held and the stepped
+window share their lane and differ by one row, so they are covered by one read whose row sum takes
+``beat_take``. ``length_pop`` then picks one of the two reads, and the last beat is found by
+comparing ``beat`` with a stored word count rather than with a sum of the length. The ID word count
+is formed at the scan in a sum of its own beside the length, so the scan's path gets no longer. The
+read is repeated every cycle, and a batch's length is found at least a cycle after its last ID is
+written, so ``bank_id`` never shows a slot older than its batch. A batch's first beat is valid in
+the cycle after its length is found, and a taken beat is followed by the next one in the next
+cycle.
 
 **Packer and staging.** The packer forms 128-bit beats from the 64-bit words of header, IDs,
 records and end word, and writes them into a 64 x 128-bit staging FIFO of two

@@ -128,17 +128,22 @@ module top_header
     end
   end
 
-  // batch lengths waiting for their header
+  // batch lengths waiting for their header, each with its count of ID words
   logic [1:0] length_valid;
   logic [1:0][COUNT_WIDTH-1:0] length_queue;
+  logic [1:0][POSITION_WIDTH-2:0] words_queue;
   logic length_push;
   logic length_pop;
   logic [COUNT_WIDTH-1:0] found_length;
+  logic [POSITION_WIDTH-2:0] found_words;
 
   assign scan_step = !length_valid[1];
   assign length_push = scan_step && scan_found;
   assign group_done = scan_step && !scan_found && unscanned >= (SLOT_WIDTH+1)'(group_rest);
   assign found_length = scan_length - COUNT_WIDTH'(scan_offset) + COUNT_WIDTH'(scan_first) + 1'b1;
+  // (length + 3) div 4, summed apart from the length so that the scan's path gets no longer
+  assign found_words = (POSITION_WIDTH-1)'((scan_length - COUNT_WIDTH'(scan_offset) + COUNT_WIDTH'(scan_first)
+                                            + COUNT_WIDTH'(4)) >> 2);
   assign slot_found = length_push ? PRIM_SLOTS'(1) << {scan_pointer[SLOT_WIDTH-1:SCAN_BITS], scan_first} : '0;
 
   always_ff @(posedge clk) begin
@@ -167,11 +172,14 @@ module top_header
   always_ff @(posedge clk) begin
     if (length_pop) begin
       length_queue[0] <= length_valid[1] ? length_queue[1] : found_length;
+      words_queue[0] <= length_valid[1] ? words_queue[1] : found_words;
     end else if (length_push && !length_valid[0]) begin
       length_queue[0] <= found_length;
+      words_queue[0] <= found_words;
     end
     if (length_push) begin
       length_queue[1] <= found_length;
+      words_queue[1] <= found_words;
     end
   end
 
@@ -184,19 +192,23 @@ module top_header
 
   assign count = length_queue[0];
   assign beat_valid = length_valid[0];
-  assign id_words = (POSITION_WIDTH-1)'((count + COUNT_WIDTH'(3)) >> 2);
+  assign id_words = words_queue[0];
   assign beat_last = beat == 4'(id_words >> 1);
   assign beat_half = beat_last && !id_words[0];
   assign lanes_left = (COUNT_WIDTH+1)'(count) + (COUNT_WIDTH+1)'(4) - {beat, 3'b000};
   assign length_pop = beat_take && beat_last;
 
+  // the next batch's first window, from registers only
+  logic [SLOT_WIDTH-1:0] first_window;
   logic [SLOT_WIDTH-1:0] window_next;
+
+  assign first_window = window + SLOT_WIDTH'(count) - {beat[SLOT_WIDTH-4:0], 3'b000};
 
   always_comb begin
     if (reset) begin
       window_next = SLOT_WIDTH'(-4);
     end else if (length_pop) begin
-      window_next = window + SLOT_WIDTH'(count) - {beat[SLOT_WIDTH-4:0], 3'b000};
+      window_next = first_window;
     end else if (beat_take) begin
       window_next = window + SLOT_WIDTH'(LANES);
     end else begin
@@ -218,25 +230,36 @@ module top_header
   // eight slots from any window: one row of each bank, read a cycle ahead from the next window, then a rotation.
   // The read is taken again every cycle, and a batch's length is found at least a cycle after its last ID is
   // written, so the banks never show a slot older than its batch.
+  localparam int ROW_WIDTH = SLOT_WIDTH - LANE_WIDTH;
+
   logic [LANE_WIDTH-1:0] window_lane;
-  logic [LANE_WIDTH-1:0] next_lane;
-  logic [SLOT_WIDTH-LANE_WIDTH-1:0] next_row;
-  logic [LANES-1:0][PRIM_ID_WIDTH-1:0] bank_read;
+  logic [SLOT_WIDTH-1:0] stay_window;
+  logic stay_step;
+  logic jump;
+  logic [LANES-1:0][PRIM_ID_WIDTH-1:0] first_read;
+  logic [LANES-1:0][PRIM_ID_WIDTH-1:0] stay_read;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] bank_id;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] lane_id;
 
+  // The next batch's first window and the held or stepped one are read side by side, and length_pop only
+  // picks a finished read. A step keeps the lane and adds a row, so beat_take enters the row sum alone.
+  // In reset the held window is the reset window, as window_next is.
   assign window_lane = window[LANE_WIDTH-1:0];
-  assign next_lane = window_next[LANE_WIDTH-1:0];
-  assign next_row = window_next[SLOT_WIDTH-1:LANE_WIDTH];
+  assign stay_window = reset ? SLOT_WIDTH'(-4) : window;
+  assign stay_step = beat_take && !reset;
+  assign jump = length_pop && !reset;
 
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
-      bank_read[bank] = slot_id[{next_row + (LANE_WIDTH+1)'(LANE_WIDTH'(bank) < next_lane), LANE_WIDTH'(bank)}];
+      first_read[bank] = slot_id[{first_window[SLOT_WIDTH-1:LANE_WIDTH]
+                                  + ROW_WIDTH'(LANE_WIDTH'(bank) < first_window[LANE_WIDTH-1:0]), LANE_WIDTH'(bank)}];
+      stay_read[bank] = slot_id[{stay_window[SLOT_WIDTH-1:LANE_WIDTH] + ROW_WIDTH'(stay_step)
+                                 + ROW_WIDTH'(LANE_WIDTH'(bank) < stay_window[LANE_WIDTH-1:0]), LANE_WIDTH'(bank)}];
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_id <= bank_read;
+    bank_id <= jump ? first_read : stay_read;
   end
 
   always_comb begin

@@ -20,8 +20,8 @@ module top_merge
   localparam int KEY_WIDTH = 11;
 
   logic [PARTITIONS-1:0] head_valid;
-  logic [PARTITIONS-1:0][REC_WIDTH-1:0] head;
   logic [PARTITIONS-1:0] pop;
+  logic [PARTITIONS-1:0][REC_WIDTH-1:0] popped;
   logic [PARTITIONS-1:0][KEY_WIDTH-1:0] key;
   logic [PARTITIONS-1:0][11:0] head_key;
 
@@ -34,9 +34,9 @@ module top_merge
       .rec_data(rec_data[partition]),
       .rec_credit(rec_credit[partition]),
       .head_valid(head_valid[partition]),
-      .head(head[partition]),
       .head_key(head_key[partition]),
-      .pop(pop[partition])
+      .pop(pop[partition]),
+      .popped(popped[partition])
     );
 
     // an end word sorts after every bin index
@@ -66,12 +66,26 @@ module top_merge
   logic raw_pending;
   logic [1:0] raw_queue;
   logic [1:0] source;
-  logic output_free;
+  logic [1:0] held;
   logic fire;
 
+  // select stage
+  logic select_valid;
+  logic [1:0] select_queue;
+  logic select_end;
+
+  // output buffer of two words
+  logic spare_valid;
+  logic spare_end;
+  logic [REC_WIDTH-1:0] spare_word;
+  logic main_load;
+  logic spare_load;
+
+  // A word fires only while the buffer, after this cycle's take and with the word in the select stage,
+  // holds at most one, so the buffer always has room when the word arrives and the select stage never waits.
   assign source = raw_pending ? raw_queue : winner;
-  assign output_free = !merge_valid || merge_take;
-  assign fire = output_free && (raw_pending ? head_valid[raw_queue] : &head_valid);
+  assign held = 2'(merge_valid) + 2'(spare_valid) - 2'(merge_valid && merge_take) + 2'(select_valid);
+  assign fire = held <= 2'd1 && (raw_pending ? head_valid[raw_queue] : &head_valid);
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
@@ -82,14 +96,8 @@ module top_merge
   always_ff @(posedge clk) begin
     if (reset) begin
       raw_pending <= 1'b0;
-      merge_valid <= 1'b0;
-      merge_end <= 1'b0;
-    end else begin
-      if (fire) begin
-        raw_pending <= !raw_pending && !all_end && winner_raw;
-        merge_end <= !raw_pending && all_end;
-      end
-      merge_valid <= fire || !output_free;
+    end else if (fire) begin
+      raw_pending <= !raw_pending && !all_end && winner_raw;
     end
   end
 
@@ -99,17 +107,64 @@ module top_merge
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= fire;
+    end
+    select_queue <= source;
+    select_end <= !raw_pending && all_end;
+  end
+
+  // the output register refills from the spare first, and the spare takes a selected word only while
+  // the output register stays full
+  assign main_load = (select_valid || spare_valid) && (!merge_valid || merge_take);
+  assign spare_load = select_valid && merge_valid && !merge_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      merge_end <= 1'b0;
+    end else begin
+      merge_valid <= main_load || (merge_valid && !merge_take);
+      spare_valid <= spare_load || (spare_valid && !merge_take);
+      if (main_load) begin
+        merge_end <= spare_valid ? spare_end : select_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_end <= select_end;
+    end
+  end
+
   logic word_clk;
+  logic spare_clk;
 
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(fire),
+    .enable(main_load),
     .scan_en(scan_en),
     .gated_clk(word_clk)
   );
 
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .scan_en(scan_en),
+    .gated_clk(spare_clk)
+  );
+
   always_ff @(posedge word_clk) begin
-    merge_word <= head[source];
+    merge_word <= spare_valid ? spare_word : popped[select_queue];
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_word <= popped[select_queue];
   end
 
 endmodule

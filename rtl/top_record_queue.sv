@@ -10,9 +10,9 @@ module top_record_queue
   output logic                 rec_credit,
 
   output logic                 head_valid,
-  output logic [REC_WIDTH-1:0] head,
   output logic [11:0]          head_key,
-  input  logic                 pop
+  input  logic                 pop,
+  output logic [REC_WIDTH-1:0] popped
 );
 
   localparam int INDEX_WIDTH = $clog2(REC_QUEUE_DEPTH);
@@ -80,7 +80,14 @@ module top_record_queue
   end
 
   assign head_valid = occupancy != '0;
-  assign head = entries[read_index];
+
+  // The merge takes the popped entry on the edge after the pop. The partition can refill the entry only with
+  // the pop's credit, which is registered, and its record then passes the boundary register, so the entry
+  // changes two edges after the pop at the earliest, even if the partition sends in the cycle it sees the credit.
+  logic [INDEX_WIDTH-1:0] popped_index;
+
+  assign popped_index = read_index - 1'b1;
+  assign popped = entries[popped_index];
 
   // code and bin index of the head, kept in flops so that the merge compare starts from a register
   logic [11:0] next_key;
