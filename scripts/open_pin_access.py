@@ -81,6 +81,53 @@ def minimum_widths(path):
     return widths
 
 
+def tip_margins(path):
+    """How much further than the end-of-line spacing to a wide shape the deck keeps a wire's tip, by layer.
+
+    The deck holds a tip to every shape beyond it at the end-to-end spacing, where the LEF asks only the
+    end-of-line spacing of a wire facing a wide shape. Facing a blockage, the router kept 38 nm on M5
+    below the bin partitions' grid, and the deck wants 40 (M5.S.2).
+    """
+    with open(path) as handle:
+        tech = handle.read()
+    margins = {}
+    for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", tech, re.S | re.M):
+        rule = re.search(r"SPACING (\S+) ENDOFLINE \S+ WITHIN \S+ ENDTOEND (\S+)", body)
+        direction = re.search(r"DIRECTION (\S+) ;", body)
+        if rule and direction:
+            margins[name] = (direction.group(1), float(rule.group(2)) - float(rule.group(1)))
+    if not margins:
+        raise SystemExit(f"{path}: no end-of-line rule found")
+    return margins
+
+
+def widen_at_boundary(obstructions, margins, width, height):
+    """Blockage edges on or beyond the block's boundary moved out by the layer's tip margin."""
+    widened = 0
+
+    def widen_layer(match):
+        nonlocal widened
+        layer = match.group(1)
+        if layer not in margins:
+            return match.group(0)
+        direction, margin = margins[layer]
+        rects = []
+        for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(2)):
+            x0, y0, x1, y1 = (float(value) for value in rect)
+            if direction == "VERTICAL":
+                y0 = y0 - margin if y0 <= 0.0 else y0
+                y1 = y1 + margin if y1 >= height else y1
+            else:
+                x0 = x0 - margin if x0 <= 0.0 else x0
+                x1 = x1 + margin if x1 >= width else x1
+            rects.append(f"     RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;\n")
+        widened += 1
+        return f"    LAYER {layer} ;\n" + "".join(rects)
+
+    widened_text = re.sub(r"^    LAYER (\S+) ;\n((?:     RECT [^\n]*\n)+)", widen_layer, obstructions + "\n", flags=re.M)[:-1]
+    return widened_text, widened
+
+
 def option(arguments, name):
     if name not in arguments:
         raise SystemExit(f"{name} is required")
@@ -138,6 +185,10 @@ def main():
         if shrunk == obstructions:
             raise SystemExit(f"{path}: the blockage on {layer} was left as it was")
         obstructions = shrunk
+    obstructions, widened = widen_at_boundary(obstructions, tip_margins(option(sys.argv[2:], "--tech")), width, height)
+    if not widened:
+        raise SystemExit(f"{path}: no blockage layer has an end-of-line rule")
+
     # The blockage stands for the partition's own wires, which are of minimum width, so the top keeps only
     # minimum spacing to it. As one wide shape it asked 72 nm on M4, which no wire onto a pin could keep.
     widths = minimum_widths(option(sys.argv[2:], "--tech"))
@@ -155,7 +206,7 @@ def main():
         raise SystemExit(f"{path}: no routing layer in the blockage")
     with open(path, "w") as handle:
         handle.write(lef[:start] + obstructions + lef[end:])
-    print(f"{path}: blockage opened at {opened} pin shapes, {ruled} layers at minimum width"
+    print(f"{path}: blockage opened at {opened} pin shapes, {ruled} layers at minimum width, {widened} widened at the boundary"
           + "".join(f", {layer} blocked in {len(boxes)} boxes only" for layer, boxes in kept.items()))
 
 
