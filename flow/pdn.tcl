@@ -56,6 +56,65 @@ if {$level ne "binner"} {
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
+
+  # A channel between partitions as narrow as the strip's (7.8 um) can hold a single M7 strap of one net,
+  # whose rails then run up to 4.5 um from their only stack. Both static drop misses of the strip stood at
+  # such a rail end (1.9% and 2.3%), so the channel gets a second strap of that net. It keeps 2 um from
+  # the partitions' edges: a stack column beside their pins took the global route from 696 overflowing
+  # tracks to 2,322.
+  set strap_width 0.544
+  set reach 2.7
+  set edge_room 2.0
+  set partition_spans {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] in [dict keys $abstract_dirs]} {
+      set box [$inst getBBox]
+      lappend partition_spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+  }
+  set partition_spans [lsort -real -index 0 -unique $partition_spans]
+  set regular [dict create VSS 1.35 VDD [expr {1.35 + 2.7}]]
+  set channel_straps 0
+  foreach left [lrange $partition_spans 0 end-1] right [lrange $partition_spans 1 end] {
+    set west [lindex $left 1]
+    set east [lindex $right 0]
+    if {$east <= $west || $east - $west > 15.0} continue
+    set centers {}
+    dict for {net first} $regular {
+      for {set x $first} {$x < $east} {set x [expr {$x + 5.4}]} {
+        if {$x > $west} {
+          lappend centers [list $x $net]
+        }
+      }
+    }
+    foreach net {VDD VSS} {
+      set own [lmap center $centers {if {[lindex $center 1] ne $net} continue; lindex $center 0}]
+      foreach end [list [expr {$west + 0.6}] [expr {$east - 0.6}]] step {0.054 -0.054} {
+        if {[tcl::mathfunc::min {*}[lmap x $own {expr {abs($x - $end)}}]] <= $reach} continue
+        # the first place from that end that keeps clear of the edges and of the other straps
+        set start [expr {$step > 0 ? $west + $edge_room : $east - $edge_room}]
+        for {set x $start} {$x > $west + $edge_room - 0.01 && $x < $east - $edge_room + 0.01} {set x [expr {$x + $step}]} {
+          set clear 1
+          foreach center $centers {
+            if {abs([lindex $center 0] - $x) < $strap_width + 0.4} {
+              set clear 0
+            }
+          }
+          if {$clear} break
+        }
+        if {!$clear} {
+          error "no room for a $net strap in the channel from $west to $east um"
+        }
+        add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch 5.4 -nets $net -offset $x \
+          -number_of_straps 1
+        lappend centers [list $x $net]
+        lappend own $x
+        incr channel_straps
+        puts [format "%s strap at %.3f um in the channel from %.3f to %.3f um" $net $x $west $east]
+      }
+    }
+  }
+  puts "$channel_straps M7 straps added in the channels"
   # M8 every 10.8 um, so that no M7 strap runs far to it: at 21.6 um the channels' rails dropped 1.9%
   add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
   add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
