@@ -173,10 +173,10 @@ sit early in its own tree (its ``min_clock_tree_path``). The staging memories' c
 60 ps ahead of the register mean at SS, since their inputs need 60 ps of hold at FF. The top's hold
 repair may use the delay cells HB1 to HB4, which the platform otherwise keeps out.
 
-The record merge's word registers take their clock 50 to 60 ps late at SS, through two delay
-buffers ahead of their clock gate. Their compare of the queue heads is the top's longest path, and
-the queue data reach them with about 40 ps of hold at FF. The top is repaired only at its clock
-tree stage, with 100 ps of setup and 30 ps of hold in hand for what routing costs.
+The record merge's word registers are clocked with the rest of the tree. Their select now follows
+the compare by a register stage (binner microarchitecture, section Merge), so they need none of the
+useful skew that delay buffers once gave them. The top is repaired only at its clock tree stage,
+with 100 ps of setup and 30 ps of hold in hand for what routing costs.
 
 Memories
 --------

@@ -88,6 +88,12 @@ set tree_options [list -root_buf $clock_buffer \
 if {$level eq "setup_partition"} {
   lappend tree_options -max_skew 50 -useful_skew 30
 }
+# The top's leaves came out of routing at 61.5 ps of slew at TT against the limit of 60, a BUFx4 on 15
+# of the header's registers. Its leaves take BUFx8 at least. A tree built for 40 ps instead was 60 ps
+# deeper, which every port budget and OCV pays for.
+if {$level eq "binner"} {
+  lappend tree_options -buf_list [list BUFx8_ASAP7_75t_L $clock_buffer]
+}
 clock_tree_synthesis {*}$tree_options
 
 dict for {iterm net} $memory_clock_pins {
@@ -308,26 +314,6 @@ if {$level eq "binner"} {
       $memory_name [get_property [get_pins $memory_name] arrival_max_rise] [expr {$target + $offset}]]
     incr index
   }
-
-  # The record merge's word registers take their clock 50 ps late. Their compare of the queue heads
-  # missed setup by 136 ps at SS after routing, while their paths on into the staging memories had 218
-  # ps to spare. The queue data reach them with 41 ps of hold at FF, and 120 ps had hold cells put on
-  # their inputs, which the compare shares.
-  set word_gate [$block findInst u_merge.u_word_gate.u_icg]
-  set word_clock [$word_gate findITerm CLK]
-  set word_pin [get_pins u_merge.u_word_gate.u_icg/CLK]
-  set word_target [expr {[get_property $word_pin arrival_max_rise] + 50.0}]
-  lassign [$word_gate getLocation] word_x word_y
-  set delays 0
-  while {[get_property $word_pin arrival_max_rise] < $word_target - 10.0 && $delays < 8} {
-    incr delays
-    set cell [place_clock_buffer merge_word_delay_$delays $delay_buffer [$word_clock getNet] $word_x $word_y]
-    $word_clock disconnect
-    $word_clock connect [[$cell findITerm Y] getNet]
-    estimate_parasitics -placement
-  }
-  puts [format "merge word gate clocked at %.1f ps through %d delay buffers, target %.1f ps" \
-    [get_property $word_pin arrival_max_rise] $delays $word_target]
 
   global_connect
   detailed_placement
