@@ -103,15 +103,22 @@ proc nearest {members point excluded} {
 # order each clock's flops along a serpentine of horizontal bands, then cut it into balanced chains
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set band [expr {20 * $row_height}]
+# At the top, flops of one clock gate follow each other within 10 um of a band. Shift paths from one
+# record queue entry's gated tree into another's missed hold by 17 ps at FF after routing, where the two
+# trees' arrivals had moved 90 ps apart.
+set bucket [expr {$level eq "binner" ? 10.0 : 0.0}]
 set chains {}
 dict for {clock members} $flops {
   set keyed [lmap inst $members {
     lassign [location $inst] x y
     set row [expr {int($y / $band)}]
-    list $row [expr {$row % 2 ? -$x : $x}] $inst
+    set along [expr {$row % 2 ? -$x : $x}]
+    set gate [expr {$bucket > 0 ? [[[$inst findITerm CLK] getNet] getName] : ""}]
+    set span [expr {$bucket > 0 ? int(floor($along / $bucket)) : 0}]
+    list $row $span $gate $along $inst
   }]
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lindex $entry 2
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [lsort -real -index 3 $keyed]]]] {
+    lindex $entry 4
   }]
   set indexes [dict get $chain_ports $clock]
   set count [llength $indexes]
