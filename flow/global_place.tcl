@@ -23,7 +23,22 @@ if {$level eq "binner"} {
   lassign [inst_box u_bin1] bin1_x0 bin1_y0 bin1_x1 bin1_y1
   lassign [inst_box u_bin2] bin2_x0 bin2_y0 bin2_x1 bin2_y1
   set die [[ord::get_db_block] getDieArea]
-  set west_x1 [expr {$bin2_x0 + [ord::microns_to_dbu 15.0]}]
+
+  # The west region reaches east along the south strip until its cells fill 70% of it. At 15 um past
+  # u_bin2's west end, the strip's narrower C1 left them 84% of C1 and 94% of the south strip, and the
+  # global route overflowed there by 7,054 tracks.
+  set west_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^\\?u_(header|broadcast)[.\[]} [$inst getName]] && ![$inst isFixed]} {
+      set master [$inst getMaster]
+      set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set c1_area [expr {double($bin0_x0 - $setup_x1) * ([$die yMax] - $setup_y0)}]
+  set south_reach [expr {int(($west_area / 0.70 - $c1_area) / $setup_y0)}]
+  set west_x1 [expr {max($bin2_x0 + [ord::microns_to_dbu 15.0], $south_reach)}]
+  puts [format "west region to %.1f um: %.0f um2 of header and broadcast cells" \
+    [ord::dbu_to_microns $west_x1] [expr {$west_area / 1e6}]]
 
   set boxes [dict create \
     west [list [list $setup_x1 $setup_y0 $bin0_x0 [$die yMax]] [list 0 0 $west_x1 $setup_y0]] \
