@@ -1,4 +1,7 @@
 set design_input 9_route.odb
+if {$::env(LEVEL) eq "binner"} {
+  set design_input 9_eco.odb
+}
 set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 source $project_dir/scripts/clock_tree_report.tcl
