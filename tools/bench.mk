@@ -4,7 +4,7 @@ PIN ?= taskset -c $(CPUS)
 SIM ?= poppy
 
 BENCH_DIR := $(BUILD_DIR)/bench
-BENCH_RUNS := workload directed directed_cw fullscreen random short_batches errors ring reset_core reset_ring reset_min
+BENCH_RUNS := workload directed directed_cw fullscreen random short_batches backpressure errors ring reset_core reset_ring reset_min
 BENCH_PERIOD_NS := 0.943
 BENCH_SEED ?= 1
 BENCH_SECONDS ?= 120
