@@ -84,6 +84,7 @@
       "+test=fullscreen",
       "+test=random",
       "+test=short_batches",
+      "+test=backpressure",
       "+test=errors",
       "+test=ring",
       "+test=reset_core",

@@ -3,7 +3,8 @@ Verification
 
 The binner is verified at its top level by one self-checking testbench, ``binner_tb`` in ``tb/``,
 which is written from the binner interface document alone. It instantiates ``binner`` once as
-``dut`` with its default parameters and sees only its ports. Expected beats and batch-done
+``dut`` with its default parameters and sees only its ports, except for two checkers bound into
+the record path (see Record path checkers). Expected beats and batch-done
 reports come from the reference model's case files in ``tests/cases/`` (see the reference model
 and test cases document). Everything else that the interface document defines is checked by the
 testbench's own models and assertions.
@@ -24,9 +25,10 @@ Testbench
      - Offers a case's triangle words on ``tri_*``, with random gaps, junk on ``tri_data`` between
        words and, where asked, junk in the reserved bits. Records the cycle of each transfer.
    * - ``axi_slave``
-     - AXI4 write slave with a sparse memory that holds only the bytes written. Random stalls on
-       ``axi_awready`` and ``axi_wready``, random response delays, chosen SLVERR and DECERR
-       responses, and a silent mode in which it answers nothing.
+     - AXI4 write slave with a sparse memory that holds only the bytes written. Random stalls of
+       1 cycle to a set length on ``axi_awready`` and ``axi_wready``, holds of either channel for a
+       given number of cycles, random response delays, chosen SLVERR and DECERR responses, and a
+       silent mode in which it answers nothing.
    * - ``command_processor``
      - Takes ``cp_done_*`` and returns the lines of each reported batch, taken from its end word,
        after a programmable delay and in groups of random size. Credits can be held back.
@@ -41,7 +43,13 @@ Testbench
    * - ``protocol_checker``
      - Assertions on the AXI, triangle and sideband ports, the credit count and the core reset.
    * - ``bench_pkg``
-     - Register addresses, status codes and the failure routine.
+     - Register addresses, status codes, the failure routine and the counts of the record path
+       checkers.
+   * - ``merge_checker``
+     - Bound into every ``top_merge``. Follows each word from the partitions' record streams
+       through its queue, the select stage and the output buffer to the packer.
+   * - ``header_monitor``
+     - Bound into ``top_packer``. Counts the header beats that wait for room in the staging FIFO.
 
 The clock-gate cell ``ICGx1_ASAP7_75t_R`` has a model in ``tb/cells/icg_model.v`` that only the
 project's own simulator targets add. The sign-off supplies its own models of kit cells, so the
@@ -64,7 +72,10 @@ Running
 ``tools/bench.mk`` holds the simulator command lines. ``make bench`` builds the testbench in
 Verilator as the sign-off does (``--binary --timing``, from the project's root) and runs every
 run with ``+period_ns=0.943`` appended. ``make bench-four-state`` runs the same list in the
-four-state simulator. Logs are written to ``build/bench/``.
+four-state simulator. Logs are written to ``build/bench/``. Both builds read ``tb/files.f``, which
+binds the record path checkers. The sign-off builds the testbench from the file list in
+``designs/binner.json``, which leaves them out, because the sign-off's testbench may not reach
+inside ``dut`` and a netlist has no ``top_merge`` to bind to. CI runs ``make bench`` for them.
 
 The runs for the sign-off configuration are these plusargs entries:
 
@@ -76,6 +87,7 @@ The runs for the sign-off configuration are these plusargs entries:
    +test=fullscreen
    +test=random
    +test=short_batches
+   +test=backpressure
    +test=errors
    +test=ring
    +test=reset_core
@@ -85,7 +97,8 @@ The runs for the sign-off configuration are these plusargs entries:
 The bench build keeps X values random (``--x-initial unique``), so the last entry starts
 ``reset_min`` from random register and memory contents. The four-state simulator gets the same
 start from ``--two-state=random:7 --two-state-module binner``. All runs together take about
-12 seconds in Verilator.
+8 seconds in Verilator once the testbench is built, 1.3 seconds of it for ``backpressure``. The
+sign-off takes at most twelve runs, and this list has twelve.
 
 Runs
 ----
@@ -134,6 +147,18 @@ Runs
        core. Every later line must follow at the new base in order, and a burst address raised
        after the write was answered must be at the new base. Memory and batch-done sequence must
        match.
+   * - ``backpressure``
+     - Case ``backpressure`` (raw records in every bin that its larger batches hit). The first
+       batch is written with the slave always ready, and its records, from its second line to its
+       last, must leave at no less than 490 beats per 1,000 cycles, the merge's one word a cycle
+       less a cycle at either end. Then ``axi_wready`` is stalled in 40% of its ready cycles for
+       1,200 cycles and in 3% for 300, and held for 100 to 200 cycles, over and over, with stalls
+       of 1 to 40 cycles, and ``axi_awready`` is stalled in 10% of its ready cycles. The staging
+       FIFO fills, so the packer stops while raw records stream and while header beats are
+       written. Every beat, batch-done and the memory image are compared. Where the record path
+       checkers are bound, the merge's output buffer must be full and not taken in at least 1,000
+       cycles (the same case without back-pressure gives about 40), and a header beat must wait
+       for room at least once in the middle of a header and once at its last beat.
    * - ``errors``
      - Case ``directed`` with SLVERR on the first and last bursts and on the first line of a
        two-line batch, and DECERR on its second line and on one more burst. ``cp_done_error`` must
@@ -228,6 +253,76 @@ The scoreboard also parses every written word: header fields, unused ID fields a
 increasing bin order, run records with maximal runs inside the batch's count, raw records only for
 masks of more than four runs, the end word's words and lines fields, strobes of FFFF, 00FF or
 0000 only, and zero data and strobes past the end word.
+
+Record path checkers
+--------------------
+
+The record merge leaves a popped word in its queue entry until the select stage reads it in the
+next cycle, and passes it through an output buffer of two words (binner microarchitecture, Merge).
+At the ports a lost, repeated or reordered word shows only as a wrong beat, so two checkers are
+bound into the record path. ``merge_checker`` keeps its own copy of every record queue, filled
+from ``rec_valid`` and ``rec_data`` and emptied by the pops, and of the words between the select
+stage and the packer. It is armed by the first core reset and cleared by every later one, so it
+holds in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``pop_has_word``
+     - Every pop is known and takes a word that its partition sent.
+   * - ``end_words_together``
+     - Queues popped in one cycle all pop an end word (code 11, other bits 0).
+   * - ``select_follows_pop``
+     - The select stage is valid in the cycle after a pop and only then.
+   * - ``popped_entry_kept``
+     - In the cycle after a pop, each popped queue shows behind its read pointer the word that the
+       pop took, so the entry was not written in between.
+   * - ``select_reads_popped``
+     - The select stage reads the popped word from the queue that it names.
+   * - ``output_two_words``
+     - The output register and the spare hold exactly the words past the select stage that the
+       packer has not taken, and never more than two.
+   * - ``merge_output_in_order``
+     - Every word that the packer takes is the next popped word, and only the end word of a batch
+       carries the end flag.
+
+``header_monitor`` counts the header beats that wait in the packer for room after a beat of the
+same header was taken, at the last beat and before it, for ``backpressure`` to judge.
+
+Each check was seen to fail on a copy of the RTL or the testbench with one change, in the
+four-state simulator on ``backpressure``. The copies were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - First check to fail
+   * - the queue shows the entry at its read pointer instead of the one behind it
+     - ``popped_entry_kept``
+   * - a word fires whatever the output buffer holds
+     - ``output_two_words`` (three words)
+   * - the select stage names the compare's winner for a raw record's second word
+     - ``select_reads_popped``
+   * - the select stage is not loaded for a raw record's second word
+     - ``select_follows_pop``
+   * - the output register loads from the select stage while the spare holds a word
+     - ``merge_output_in_order``
+   * - a word fires without a head in every queue
+     - ``pop_has_word`` (an unknown pop)
+   * - the end of a batch is judged from the first pair of queues alone
+     - ``end_words_together``
+   * - ``backpressure`` without its AXI stalls, holds and credit delays
+     - the run's count of full-buffer cycles (42)
+   * - the packer's take is left out of the count that lets a word fire
+     - ``backpressure``'s record rate (333 beats per 1,000 cycles), also without the checkers
+
+With the checkers left out, as the sign-off builds the testbench, a word that fires whatever the
+output buffer holds fails ``backpressure``, ``random``, ``short_batches``, ``fullscreen`` and
+``directed_cw`` on a wrong beat.
 
 Review findings
 ---------------
@@ -403,11 +498,58 @@ The mutation check keeps these as survivors because its proofs do not finish on 
 size, and it sets aside changes at a memory's pins only for macros that carry the pin names of a
 kit's memory.
 
+The sign-off's function checks on the RTL of this revision (``signoff run signoff/binner.toml -D
+variant=base --only design,bench,coverage,mutants``) caught 29 of the 30 mutants of the draw and
+20 of the 20 in control logic, against bars of 26 and 14. The survivor is the ``ring_core_access``
+mutant above. A second draw (``--seed 2``, mutants alone) caught 28 of 30 and 18 of 20. Its four
+survivors are in the bin partition and the triangle FIFO (the stall count of a bank queue, the
+reset of a packet queue's entries and of a coder's slot flags, and the read register of
+``ram_64x128``, which is argued above) and are not answered yet. No mutant of ``top_merge``,
+``top_record_queue`` or ``top_header`` survived either draw.
+
+Few mutants of either draw fall in the record merge and the header logic, so these were also
+changed by hand, one change at a time, and each copy was run through all twelve runs in the
+four-state simulator, with the testbench built as the sign-off builds it (without the record path
+checkers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Runs that fail
+   * - the packer's take is left out of the count that lets a word fire
+     - ``backpressure``, on the record rate alone
+   * - the count lets a word fire with two words held, or leaves out the spare or the select stage
+     - every run but ``workload`` and ``ring``
+   * - the spare loads in a cycle with a take, or keeps its word after a take
+     - every run but ``ring``
+   * - the spare's end flag loads in every cycle, or the output's end flag ignores the spare
+     - ``directed``, ``random``, ``short_batches``, ``backpressure``, ``errors``, ``reset_core``,
+       ``reset_min`` (and ``reset_ring`` for the second)
+   * - the queue shows the entry after its read pointer
+     - every run but ``ring``
+   * - the ID word count is (length + 2) div 4, or the first stored count always takes the one
+       found
+     - every run but ``workload`` and ``ring``
+   * - the next batch's first window leaves out the beat, or the held read compares the lane with
+       ``<=``
+     - every run but ``ring``
+   * - the held read in reset takes the window or the step, or the next batch's read is chosen in
+       reset
+     - none
+
+The last three change ``bank_id`` only while the header logic is in reset. ``bank_id`` is read
+again in every cycle, and no beat is valid until a batch length has been found after the reset,
+so what it took in reset never reaches a port.
+
 Coverage
 --------
 
 The sign-off's coverage check runs the testbench on each level's RTL with line and branch coverage, and
-CI runs it on every level. On the RTL of this revision it gave:
+CI runs it on every level. The binner's figures are from the function checks named under Mutants,
+on the RTL of this revision. The partitions' figures are from their own runs before the record merge
+and the header logic were changed and ``backpressure`` was added, and were not repeated since.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +558,8 @@ CI runs it on every level. On the RTL of this revision it gave:
      - Lines
      - Branches
    * - binner
-     - 99.5% (1,029 of 1,034)
-     - 99.6% (457 of 459)
+     - 99.5% (1,053 of 1,058)
+     - 99.6% (474 of 476)
    * - setup_partition
      - 100% (196 of 196)
      - 100% (96 of 96)

@@ -517,7 +517,36 @@ def short_batches():
     return Case("short_batches", control, 0x00123400, 80, stream.words)
 
 
-CASES = (workload, directed, directed_cw, fullscreen, random_case, short_batches)
+# back-pressure
+
+def raw_block_batch(rng, stream, size):
+    """One right triangle over a block of bins in every even position and a zero-area one in every odd
+    position, so that every bin that the batch hits has a raw record of at least five runs."""
+    row = rng.randrange(16)
+    column = rng.randrange(16)
+    left = BIN_PIXELS * column + rng.randrange(8, 40)
+    top = BIN_PIXELS * row + rng.randrange(8, 40)
+    width = BIN_PIXELS * rng.randint(8, 16)
+    height = BIN_PIXELS * rng.randint(8, 16)
+    kept = units([(left, top), (left + width, top), (left, top + height)])
+    flat = units([(left, top), (left + width // 2, top + height // 2), (left + width, top + height)])
+    stream.batch([kept if k % 2 == 0 else flat for k in range(size)])
+
+
+def backpressure():
+    rng = random.Random(5005)
+    control = ENABLE
+    stream = Stream(first_id=0x6000)
+    for _ in range(40):
+        size = rng.choice((1, 2, 5, 9, 13, 17, 21, 29, 36, 40, 52, 64, 64, 64))
+        if size < 9:
+            stream.batch([cell(rng.randrange(32), rng.randrange(32)) for _ in range(size)])
+        else:
+            raw_block_batch(rng, stream, size)
+    return Case("backpressure", control, 0x20000000, 128, stream.words)
+
+
+CASES = (workload, directed, directed_cw, fullscreen, random_case, short_batches, backpressure)
 
 
 # files
@@ -559,6 +588,11 @@ def check_case(case, result):
         raise ValueError("fullscreen: no batch of 65 lines")
     if case.name == "directed" and not any(len(words) % 32 == 1 for words in result.words):
         raise ValueError("directed: no batch ends with the end word alone on its last line")
+    if case.name == "backpressure":
+        for batch, words in zip(result.batches, result.words):
+            records = words[1 + -(-batch.count // bm.IDS_PER_WORD):-1]
+            if batch.count >= 9 and not (records and all(word >> 62 == bm.CODE_RAW for word in records[::2])):
+                raise ValueError(f"backpressure: batch {batch.number} has a record that is not raw")
     if case.name == "directed_cw":
         missing = missing_run_ends(result)
         if missing:

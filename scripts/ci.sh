@@ -61,6 +61,9 @@ step four_state_bad make four-state-bad
 # the AXI master alone, restarted on a new ring in each cycle around a line becoming ready
 step axi_restart make axi-restart
 
+# the testbench with the record path checkers bound, which the sign-off's build of it leaves out
+step bench_checkers make bench
+
 # the bin partition through global placement and scan stitching, its equivalence with the RTL, and the floorplan check
 step flow_bin_partition make ci-flow
 step equiv_bin_partition make equiv-bin_partition

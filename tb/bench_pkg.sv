@@ -52,6 +52,13 @@ package bench_pkg;
     endcase
   endfunction
 
+  // Counts from the checkers bound into the record merge and the packer. Only the project's own bench
+  // builds bind them, since a netlist has no such modules, so a run may judge the counts only where they are bound.
+  bit     record_path_bound = 1'b0;
+  longint merge_buffer_full = 0;
+  longint header_stalled_middle = 0;
+  longint header_stalled_last = 0;
+
   // A case file that is missing or shorter than its counts leaves the filler in place, which no real line holds.
   localparam logic [191:0] FILLER = '1;
 

@@ -186,6 +186,9 @@ module binner_tb;
     .cp_credit_count (cp_credit_count)
   );
 
+  // the merge's one word a cycle is 500 beats per 1000 cycles, with room for a lost cycle at either end of the window
+  localparam int RECORD_BEATS_PER_KCYCLE = 490;
+
   // case in use
   string       case_name = "";
   string       case_files [5] = '{"config.hex", "counts.hex", "triangles.hex", "beats.hex", "done.hex"};
@@ -635,6 +638,70 @@ module binner_tb;
     check_quiet(200);
     check_registers_after_case(1'b0);
     compare_memory();
+  endtask
+
+  // The first batch of the case is written with the slave ready, so its records leave at the merge's one word a
+  // cycle, which is one beat in two cycles. The rate is taken from its second line to its last.
+  task automatic check_record_rate();
+    automatic int first_batch_beats = 0;
+    automatic int from_beat = BEATS_PER_LINE;
+    automatic int to_beat;
+    automatic longint from_cycle = -1;
+    automatic real rate;
+    while (first_batch_beats < case_beats && board.expected_beats[first_batch_beats][191:176] == 16'd0) first_batch_beats++;
+    to_beat = first_batch_beats - BEATS_PER_LINE;
+    if (to_beat - from_beat < 4 * BEATS_PER_LINE) bench_fail("the first batch of the case is too short to time its records");
+    while (board.beat_index < to_beat) begin
+      if (from_cycle < 0 && board.beat_index >= from_beat) from_cycle = cycle;
+      clocks(1);
+    end
+    rate = 1000.0 * (to_beat - from_beat) / (cycle - from_cycle);
+    $display("records of batch 0: %0.1f beats per 1000 cycles, beats %0d to %0d over %0d cycles", rate, from_beat,
+             to_beat, cycle - from_cycle);
+    if (rate < RECORD_BEATS_PER_KCYCLE) bench_fail($sformatf("records leave at %0.1f beats per 1000 cycles, under %0d", rate, RECORD_BEATS_PER_KCYCLE));
+  endtask
+
+  // Write back-pressure in bursts of 1 to 40 cycles, heavy for 1,200 cycles and light for 300, then a hold of
+  // the data channel long enough to fill the staging FIFO, so that the packer stalls while raw records stream
+  // and at every beat of a header.
+  task automatic run_backpressure();
+    power_up();
+    load_case("backpressure");
+    between_edges();
+    processor.delay_max = 100;
+    processor.largest_group = 3;
+    program_case();
+    start_case();
+    check_record_rate();
+    slave.address_stall_percent = 10;
+    slave.longest_stall = 40;
+    fork
+      begin : pressure
+        forever begin
+          slave.data_stall_percent = 40;
+          clocks(1200);
+          slave.data_stall_percent = 3;
+          clocks(300);
+          slave.data_hold = 100 + $urandom_range(100);
+        end
+      end
+    join_none
+    finish_case();
+    disable pressure;
+    slave.data_stall_percent = 0;
+    slave.address_stall_percent = 0;
+    check_quiet(200);
+    check_registers_after_case(1'b0);
+    compare_memory();
+
+    // counts of the checkers in the record path, where the build binds them
+    if (record_path_bound) begin
+      $display("merge output buffer full and not taken in %0d cycles, header beats stalled %0d times in the middle and %0d times at the last beat",
+               merge_buffer_full, header_stalled_middle, header_stalled_last);
+      // the same case without back-pressure keeps the buffer full in about 40 cycles
+      if (merge_buffer_full < 1000) bench_fail("the merge output buffer was full in fewer than 1000 cycles");
+      if (header_stalled_middle == 0 || header_stalled_last == 0) bench_fail("no header beat stalled in the middle or at the last beat of a batch");
+    end
   endtask
 
   // error responses on chosen bursts
@@ -1098,6 +1165,7 @@ module binner_tb;
       "fullscreen":    run_fullscreen();
       "random":        run_random();
       "short_batches": run_short_batches();
+      "backpressure":  run_backpressure();
       "errors":        run_errors();
       "ring":          run_ring();
       "reset_core":    run_reset_core();

@@ -9,4 +9,6 @@ tb/scoreboard.sv
 tb/command_processor.sv
 tb/ring_controller.sv
 tb/protocol_checker.sv
+tb/merge_checker.sv
+tb/header_monitor.sv
 tb/binner_tb.sv
