@@ -5,7 +5,8 @@ The plan was reviewed before design work from the requirements alone, by working
 through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second reading of the plan
 added S1 to S5, and the top's first global routes added L1 to L3, which changed the floorplan, the
-partitions' layer plan and the top's clock tree.
+partitions' layer plan and the top's clock tree. M1 is the review of a change to the merge and the
+header that the top's routed timing called for.
 Each row gives the failing case, the fix that the plan and the specification now carry, and the
 test or run that covers it. A cover marked planned has not run yet.
 
@@ -90,8 +91,9 @@ test or run that covers it. A cover marked planned has not run yet.
      - C1 and C2 are 9.99 um at base and 8.10 um in the strip; the primitive ID goes only to the
        header logic.
      - Strip global route: no overflow in C1 and C2 with the flow of commit ``1e932fd`` (run 33);
-       with run 35's flow, whose hold cells fill the channels more, 20 gcells in C1 and 3 in C2
-       one or two tracks over (open). Both route with no violation.
+       with run 35's flow 20 gcells in C1 and 3 in C2 one or two tracks over. With the larger
+       header of run 38, 426 gcells in C1 and 6 in C2 exceed the adjusted capacity, every one of
+       them with free tracks, and the route has no violation (open, signoff/pending).
    * - R12
      - Without a middle channel in the east column, ``u_bin1``'s record pins faced ``u_bin3`` and the
        heights did not add up.
@@ -169,6 +171,26 @@ test or run that covers it. A cover marked planned has not run yet.
        Nets that meet only partition pins get no port buffer, the triangle gap has rows, and hold
        repair may use delay cells.
      - runs/top-second-pass.rst (clock tree stage +18 ps, +1 ps hold)
+   * - M1
+     - The record merge's compare fed the 64-bit word select and its clock gate in one cycle
+       (862 ps of 943 after routing, 568 ps of it logic), met only with 50 to 60 ps of useful
+       skew, and the header's bank read waited on the last-beat compare and the window adder
+       (946 ps, 571 ps of logic), 99 ps short in the strip. The change that cures both was read
+       against the specification by an engineer with no part in it, who worked word order, loss
+       and duplication, raw and end words, back-to-back batches, packer stalls, entry reuse
+       against the credit loop, the header's beats cycle by cycle against the old RTL, reset, X
+       and scan, and throughput, and found no functional fault. Findings: the take still enters
+       the held or stepped read's row sum (T1); the header grows by a fifth (T2); the word gate's
+       delay had no reason left (T3); the compare still ends at the head-key reload (T4); four
+       reset and take terms change nothing visible (T5).
+     - high
+     - The merge selects its word a register stage after the compare, from the entry behind the
+       read pointer, into a two-word buffer; the header reads the next batch's first window and
+       the held or stepped window side by side. Credits and the record interface are unchanged.
+       T3: delay buffers removed. T4: named in the microarchitecture. T1 and T2: judged on the
+       routed tops, where the take is not on the worst path. T5: listed with the mutants.
+     - testbench (11 runs, ``FIGURE triangles_per_kcycle`` 1000.0), four-state run, side-by-side
+       simulation of old and new merge and header, runs/top-fourth-pass.rst (runs 37 and 38)
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.
