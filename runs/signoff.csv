@@ -1,17 +1,17 @@
 name,figure,value
 bin_partition,bench_triangles_per_kcycle,1000
-bin_partition,cell_area_um2,4271.58
+bin_partition,cell_area_um2,4277.96
 bin_partition,core_area_um2,10962.6
 bin_partition,die_area_um2,10962.6
 bin_partition,excepted_endpoints,0
 bin_partition,exceptions,1
-bin_partition,hold_slack_ns,0.009173
+bin_partition,hold_slack_ns,0.009497
 bin_partition,period_ns,0.943
-bin_partition,power_mw,14.0042
-bin_partition,setup_slack_ns,0.016263
+bin_partition,power_mw,14.0253
+bin_partition,setup_slack_ns,0.011318
 bin_partition,synth_cells,24636
 bin_partition,timed_endpoints,27043
-bin_partition,wire_length_um,148027
+bin_partition,wire_length_um,148588
 binner-base,bench_triangles_per_kcycle,1000
 binner-base,cell_area_um2,4573.72
 binner-base,core_area_um2,58424.5
@@ -27,28 +27,28 @@ binner-base,synth_cells,16065
 binner-base,timed_endpoints,37896
 binner-base,wire_length_um,428929
 setup_partition-base,bench_triangles_per_kcycle,1000
-setup_partition-base,cell_area_um2,2435.98
+setup_partition-base,cell_area_um2,2438.49
 setup_partition-base,core_area_um2,5468.17
 setup_partition-base,die_area_um2,5468.17
 setup_partition-base,excepted_endpoints,0
 setup_partition-base,exceptions,1
-setup_partition-base,hold_slack_ns,0.009977
+setup_partition-base,hold_slack_ns,0.010614
 setup_partition-base,period_ns,0.943
-setup_partition-base,power_mw,10.729
-setup_partition-base,setup_slack_ns,0.004876
+setup_partition-base,power_mw,10.7413
+setup_partition-base,setup_slack_ns,0.005145
 setup_partition-base,synth_cells,13138
 setup_partition-base,timed_endpoints,14833
-setup_partition-base,wire_length_um,87344
+setup_partition-base,wire_length_um,87513.5
 setup_partition-strip,bench_triangles_per_kcycle,1000
-setup_partition-strip,cell_area_um2,2455.77
+setup_partition-strip,cell_area_um2,2457.9
 setup_partition-strip,core_area_um2,4976.65
 setup_partition-strip,die_area_um2,4976.65
 setup_partition-strip,excepted_endpoints,0
 setup_partition-strip,exceptions,1
-setup_partition-strip,hold_slack_ns,0.009908
+setup_partition-strip,hold_slack_ns,0.008764
 setup_partition-strip,period_ns,0.943
-setup_partition-strip,power_mw,10.891
-setup_partition-strip,setup_slack_ns,0.008227
+setup_partition-strip,power_mw,10.9173
+setup_partition-strip,setup_slack_ns,0.006978
 setup_partition-strip,synth_cells,13138
 setup_partition-strip,timed_endpoints,14833
-setup_partition-strip,wire_length_um,89712.3
+setup_partition-strip,wire_length_um,89920.4
