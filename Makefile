@@ -388,7 +388,8 @@ $(foreach design,$(TOPS),$(eval $(call port_clock_rules,$(design))))
 # pin orders and floorplan notes of the tops, read from their final layouts. The floorplan check's
 # comparison of the revisions' pins runs on the placed layouts, because its scan chain trace stops at
 # the wiring of a routed DEF; pin_order.py holds the final pins to the placed ones.
-FINAL_RUN ?= run 36 (flow of commit 7e445c1)
+# run that built each revision's final layout
+FINAL_RUN ?= run $(if $(filter strip,$*),38,37) (flow of commit 30e85b3)
 NOTES_DIR := $(BUILD_DIR)/notes
 PIN_COMPARISON := $(NOTES_DIR)/pin_comparison.log
 .PHONY: pin-order floorplan-notes

@@ -9,11 +9,10 @@ register map are given in the binner interface document, the floorplan and budge
 specification, and every pin's place in the pin order documents of the two revisions (Pin order of
 binner-base, Pin order of binner-strip).
 
-Figures below come from the final layouts of run 36 in the run table (Runs). For ``binner-base``
-that is the layout that passed its whole sign-off. For ``binner-strip`` it is the layout of run
-36's flow, whose first whole sign-off fails (see Sign-off state). Figures that rest on the SRAM
-views are estimates, because the PDK has no such memories and their views are scaled from a
-typical-only abstract.
+Figures below come from the final layouts of run 37 (``binner-base``) and run 38
+(``binner-strip``) in the run table (Runs), both built by the flow of commit 30e85b3, and from the
+whole sign-off of each (see Sign-off state). Figures that rest on the SRAM views are estimates,
+because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
 Placement in the chip
 ---------------------
@@ -37,7 +36,7 @@ Clocks
 ============  ========================  ============  =============  ===========================  ==========================================================
 Clock         Pin                       Period, func  Period, shift  Uncertainty, setup and hold  Sinks
 ============  ========================  ============  =============  ===========================  ==========================================================
-``clk``       north, M5, x = 35.148 um  0.943 ns      10 ns          30 ps, 8 ps                  6,729 registers, 175 clock gates, 5 partitions, 2 memories
+``clk``       north, M5, x = 35.148 um  0.943 ns      10 ns          30 ps, 8 ps                  6,809 registers, 176 clock gates, 5 partitions, 2 memories
 ``ring_clk``  north, M5, x = 35.292 um  5 ns          10 ns          150 ps, 150 ps               136 registers of the ring node
 ============  ========================  ============  =============  ===========================  ==========================================================
 
@@ -52,15 +51,15 @@ register nearest that mean as the reference pin). The chip's tree must therefore
 register sees the edge when the chip's own registers do. The arrivals are the clock latency at a
 register's clock pin, midway between its early and late arrival with 5% on-chip variation.
 
-Insertion delay, mean and range over every register of the clock:
+Insertion delay in runs 37 and 38, mean and range over every register of the clock:
 
 ========  ============  ================  ================  ================
 Revision  Clock         SS                TT                FF
 ========  ============  ================  ================  ================
-base      ``clk``       450 (423 to 518)  339 (318 to 393)  275 (257 to 321)
-base      ``ring_clk``  257 (254 to 258)  199 (196 to 200)  165 (162 to 166)
-strip     ``clk``       441 (410 to 505)  332 (305 to 387)  269 (244 to 318)
-strip     ``ring_clk``  274 (270 to 276)  210 (207 to 212)  173 (170 to 175)
+base      ``clk``       436 (412 to 482)  328 (310 to 361)  266 (249 to 293)
+base      ``ring_clk``  263 (258 to 265)  202 (200 to 204)  167 (165 to 169)
+strip     ``clk``       442 (427 to 484)  333 (320 to 372)  270 (258 to 308)
+strip     ``ring_clk``  262 (258 to 264)  200 (197 to 201)  164 (162 to 165)
 ========  ============  ================  ================  ================
 
 Port registers
@@ -84,76 +83,77 @@ func, so only shift has the ``scan_en`` rows. The 13 tied AXI outputs (``axi_awl
 ``axi_awsize``, ``axi_awburst``) and the reserved bits ``tri_data[127:125]`` have no register.
 
 Ports whose register is inside a partition are given at the partition's clock pin. Its registers
-take the clock a further 166 to 292 ps (setup partition) or 233 to 310 ps (bin partition) later at
-SS, by the minimum and maximum clock tree path of its timing view (table below).
+take the clock a further 166 to 292 ps (base setup partition), 164 to 291 ps (strip setup
+partition) or 233 to 310 ps (bin partition) later at SS, by the minimum and maximum clock tree path
+of its timing view (table below).
 
-Port registers of ``binner-base``, run 36, arrival in ps:
-
-==============================================================  ============  =======================  ================  ===============  ===============  =============
-Ports                                                           Clock         Launched or captured by  SS                TT               FF               From mean, SS
-==============================================================  ============  =======================  ================  ===============  ===============  =============
-``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    272               200              157              -
-``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    272               200              157              -
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             440 to 448 (8)    329 to 339 (10)  267 to 277 (10)  10
-``axi_wready``                                                  ``clk``       AXI beat clock gate      348               265              218              -
-other ``axi_*`` outputs                                         ``clk``       180 registers            440 to 460 (20)   332 to 351 (19)  270 to 288 (18)  11
-``cp_credit_*``                                                 ``clk``       9 registers              451 to 452 (1)    344 to 345 (1)   282 to 283 (1)   2
-``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             451 to 472 (20)   344 to 366 (22)  282 to 304 (22)  21
-``scan_in[21:20]``                                              ``clk``       2 registers              437 to 443 (6)    331 to 332 (1)   267 to 271 (4)   13
-``scan_out[21:20]``                                             ``clk``       2 registers              443 to 444 (0)    331 to 332 (1)   267 to 269 (2)   7
-``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   212 to 274 (62)   156 to 200 (45)  123 to 158 (34)  -
-``rst_n``                                                       ``clk``       1 register               439               332              272              11
-``ring_in_*``                                                   ``ring_clk``  124 registers            255 to 258 (3)    197 to 200 (3)   163 to 166 (2)   2
-``ring_out_*``                                                  ``ring_clk``  49 registers             257 to 258 (1)    199 to 200 (1)   164 to 166 (1)   1
-``scan_in[22]``                                                 ``ring_clk``  1 register               254               197              164              3
-``scan_out[22]``                                                ``ring_clk``  1 register               254               196              162              3
-``ring_rst_n``                                                  ``ring_clk``  1 register               254               197              164              3
-``scan_en``                                                     ``clk``       6,729 registers          423 to 518 (95)   318 to 393 (76)  257 to 321 (64)  68
-``scan_en``                                                     ``clk``       175 clock gates          292 to 410 (118)  223 to 314 (92)  184 to 259 (75)  -
-``scan_en``                                                     ``ring_clk``  136 registers            254 to 258 (4)    196 to 200 (4)   162 to 166 (4)   3
-==============================================================  ============  =======================  ================  ===============  ===============  =============
-
-Port registers of ``binner-strip``, run 36's flow, arrival in ps:
+Port registers of ``binner-base``, run 37, arrival in ps:
 
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
 Ports                                                           Clock         Launched or captured by  SS               TT               FF               From mean, SS
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
-``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    292              215              170              -
-``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    292              215              170              -
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             421 to 428 (7)   316 to 321 (5)   254 to 263 (8)   20
-``axi_wready``                                                  ``clk``       AXI beat clock gate      322              244              200              -
-other ``axi_*`` outputs                                         ``clk``       180 registers            411 to 466 (54)  305 to 360 (55)  244 to 298 (54)  30
-``cp_credit_*``                                                 ``clk``       9 registers              422 to 424 (2)   321 to 323 (2)   263 to 264 (2)   19
-``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             420 to 424 (3)   314 to 322 (9)   253 to 264 (12)  21
-``scan_in[21:20]``                                              ``clk``       2 registers              434 to 463 (29)  330 to 350 (21)  270 to 286 (16)  22
-``scan_out[21:20]``                                             ``clk``       2 registers              459 to 465 (6)   349 to 352 (4)   285 to 288 (2)   24
-``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   239 to 292 (53)  178 to 215 (37)  142 to 172 (30)  -
-``rst_n``                                                       ``clk``       1 register               412              305              244              30
-``ring_in_*``                                                   ``ring_clk``  124 registers            271 to 276 (4)   208 to 212 (4)   171 to 175 (4)   2
-``ring_out_*``                                                  ``ring_clk``  49 registers             274 to 276 (2)   209 to 212 (2)   173 to 175 (2)   2
-``scan_in[22]``                                                 ``ring_clk``  1 register               270              208              172              3
-``scan_out[22]``                                                ``ring_clk``  1 register               270              207              170              3
-``ring_rst_n``                                                  ``ring_clk``  1 register               270              208              172              3
-``scan_en``                                                     ``clk``       6,729 registers          410 to 505 (95)  305 to 387 (81)  244 to 318 (74)  64
-``scan_en``                                                     ``clk``       175 clock gates          288 to 384 (96)  222 to 295 (73)  182 to 244 (62)  -
-``scan_en``                                                     ``ring_clk``  136 registers            270 to 276 (5)   207 to 212 (5)   170 to 175 (5)   3
+``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    271              202              162              -
+``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    271              202              162              -
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             437 to 443 (7)   331 to 338 (6)   270 to 277 (6)   8
+``axi_wready``                                                  ``clk``       AXI beat clock gate      328              253              209              -
+other ``axi_*`` outputs                                         ``clk``       180 registers            425 to 442 (17)  324 to 336 (12)  264 to 275 (10)  11
+``cp_credit_*``                                                 ``clk``       9 registers              427 to 428 (1)   326 to 327 (1)   267 to 268 (1)   8
+``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             427 to 428 (1)   326 to 327 (1)   267 to 268 (1)   9
+``scan_in[21:20]``                                              ``clk``       2 registers              420 to 445 (26)  314 to 338 (23)  254 to 276 (22)  16
+``scan_out[21:20]``                                             ``clk``       2 registers              420 to 431 (12)  314 to 324 (10)  254 to 263 (9)   16
+``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   213 to 271 (59)  154 to 202 (48)  120 to 162 (42)  -
+``rst_n``                                                       ``clk``       1 register               429              325              264              7
+``ring_in_*``                                                   ``ring_clk``  124 registers            262 to 265 (3)   201 to 204 (3)   165 to 169 (3)   2
+``ring_out_*``                                                  ``ring_clk``  49 registers             262 to 265 (2)   202 to 204 (2)   166 to 169 (2)   2
+``scan_in[22]``                                                 ``ring_clk``  1 register               261              202              168              2
+``scan_out[22]``                                                ``ring_clk``  1 register               258              200              166              5
+``ring_rst_n``                                                  ``ring_clk``  1 register               261              202              168              2
+``scan_en``                                                     ``clk``       6,809 registers          412 to 482 (70)  310 to 361 (51)  249 to 293 (44)  46
+``scan_en``                                                     ``clk``       176 clock gates          287 to 379 (92)  222 to 289 (67)  182 to 237 (55)  -
+``scan_en``                                                     ``ring_clk``  136 registers            258 to 265 (6)   200 to 204 (4)   165 to 169 (3)   5
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
 
-Partition clock pins, arrival at the pin and at the partition's registers, in ps:
+Port registers of ``binner-strip``, run 38, arrival in ps:
+
+==============================================================  ============  =======================  ================  ===============  ===============  =============
+Ports                                                           Clock         Launched or captured by  SS                TT               FF               From mean, SS
+==============================================================  ============  =======================  ================  ===============  ===============  =============
+``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    274               204              163              -
+``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    274               204              163              -
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             441 to 448 (7)    337 to 345 (7)   274 to 286 (12)  5
+``axi_wready``                                                  ``clk``       AXI beat clock gate      324               246              202              -
+other ``axi_*`` outputs                                         ``clk``       180 registers            433 to 446 (13)   324 to 342 (19)  260 to 284 (24)  9
+``cp_credit_*``                                                 ``clk``       9 registers              430 to 432 (1)    330 to 332 (1)   272 to 274 (1)   12
+``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             430 to 433 (3)    330 to 333 (3)   272 to 276 (4)   12
+``scan_in[21:20]``                                              ``clk``       2 registers              456 to 458 (2)    343              278              16
+``scan_out[21:20]``                                             ``clk``       2 registers              447 to 457 (10)   335 to 343 (8)   271 to 278 (7)   14
+``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   212 to 274 (62)   160 to 204 (44)  129 to 163 (34)  -
+``rst_n``                                                       ``clk``       1 register               435               331              272              8
+``ring_in_*``                                                   ``ring_clk``  124 registers            261 to 264 (3)    198 to 201 (3)   162 to 165 (3)   2
+``ring_out_*``                                                  ``ring_clk``  49 registers             262 to 264 (1)    200 to 201 (1)   164 to 165 (1)   1
+``scan_in[22]``                                                 ``ring_clk``  1 register               258               198              163              4
+``scan_out[22]``                                                ``ring_clk``  1 register               258               197              162              5
+``ring_rst_n``                                                  ``ring_clk``  1 register               258               198              163              4
+``scan_en``                                                     ``clk``       6,809 registers          427 to 484 (57)   320 to 372 (52)  258 to 308 (50)  42
+``scan_en``                                                     ``clk``       176 clock gates          280 to 380 (100)  218 to 289 (71)  180 to 238 (58)  -
+``scan_en``                                                     ``ring_clk``  136 registers            258 to 264 (6)    197 to 201 (4)   162 to 165 (3)   5
+==============================================================  ============  =======================  ================  ===============  ===============  =============
+
+Partition clock pins in runs 37 and 38, arrival at the pin and at the partition's registers, in ps:
 
 ========  ===========  ===============  ===============  ===============
 Revision  Partition    SS               TT               FF
 ========  ===========  ===============  ===============  ===============
-base      ``u_bin0``   212, 446 to 522  156, 325 to 380  123, 256 to 299
-base      ``u_bin1``   249, 481 to 558  186, 355 to 410  149, 282 to 325
-base      ``u_bin2``   274, 507 to 584  200, 370 to 425  158, 291 to 334
-base      ``u_bin3``   229, 462 to 539  174, 343 to 398  141, 274 to 317
-base      ``u_setup``  272, 439 to 565  200, 321 to 405  157, 252 to 314
-strip     ``u_bin0``   239, 473 to 550  178, 347 to 402  142, 275 to 318
-strip     ``u_bin1``   284, 516 to 593  213, 382 to 438  172, 305 to 348
-strip     ``u_bin2``   244, 479 to 556  179, 350 to 405  142, 275 to 318
-strip     ``u_bin3``   274, 507 to 584  208, 378 to 433  170, 303 to 346
-strip     ``u_setup``  292, 456 to 583  215, 334 to 419  170, 264 to 325
+base      ``u_bin0``   213, 446 to 523  154, 323 to 378  120, 252 to 295
+base      ``u_bin1``   227, 460 to 537  175, 344 to 399  144, 276 to 319
+base      ``u_bin2``   240, 472 to 549  178, 347 to 402  142, 274 to 317
+base      ``u_bin3``   230, 463 to 540  175, 344 to 399  142, 275 to 318
+base      ``u_setup``  271, 438 to 564  202, 324 to 407  162, 257 to 318
+strip     ``u_bin0``   212, 445 to 522  160, 329 to 384  129, 262 to 305
+strip     ``u_bin1``   245, 477 to 554  183, 352 to 407  147, 280 to 322
+strip     ``u_bin2``   264, 497 to 574  196, 366 to 421  156, 289 to 332
+strip     ``u_bin3``   259, 492 to 569  197, 366 to 422  160, 293 to 336
+strip     ``u_setup``  274, 438 to 564  204, 324 to 408  163, 257 to 318
 ========  ===========  ===============  ===============  ===============
 
 Note that ``scan_en`` reaches the partitions, but their timing views carry no check on it, because
@@ -242,18 +242,23 @@ Pins (``scan_in``, ``scan_out``)  Level                     Chain    Clock      
 5, 9, 13, 17                      ``u_bin0`` to ``u_bin3``  1        ``clk``       1,283     inverted
 6, 10, 14, 18                     ``u_bin0`` to ``u_bin3``  2        ``clk``       1,283     inverted
 7, 11, 15, 19                     ``u_bin0`` to ``u_bin3``  3        ``clk``       1,282     same
-20                                top                       20       ``clk``       3,365     inverted
-21                                top                       21       ``clk``       3,364     same
+20                                top                       20       ``clk``       3,405     inverted
+21                                top                       21       ``clk``       3,404     same
 22                                top                       22       ``ring_clk``  136       same
 ================================  ========================  =======  ============  ========  ========
 
 The lengths are those of the chain files that scan stitching writes for each level
-(``5_stitch.chains``), and are the same in both revisions. The order of the flops within a chain
-differs between the revisions, since it follows placement. The longest chain takes 3,365 shift
-cycles, 33.7 us at 100 MHz. The scan flush (``scripts/scan_flush``, as ``make
-scan-flush-hierarchy-final-binner-REVISION`` runs it) shifted 128 random bits through all 23 pin
-pairs of each revision, on the final netlists of run 36 of the top and of every partition, and
-every bit came out right in both (``23 passed, 0 failed``).
+(``5_stitch.chains``, for the top those of runs 37 and 38), and are the same in both revisions. The
+order of the flops within a chain follows placement, so it differs between the revisions. In the
+top's chains the flops behind one clock gate follow each other within 10 um of a placement band,
+so that few shift paths run between two gated trees, whose arrivals can move apart in routing. The
+longest chain takes 3,405 shift cycles, 34.1 us at 100 MHz.
+
+The scan flush (``scripts/scan_flush``, as ``make scan-flush-hierarchy-final-binner-REVISION`` runs
+it) shifted 128 random bits through all 23 pin pairs of each revision, on the final netlists of run
+36 of the top and of every partition, and every bit came out right in both (``23 passed, 0
+failed``). It has not been run on the netlists of runs 37 and 38, whose top chains are longer and
+in a new order.
 
 Supply
 ------
@@ -269,65 +274,71 @@ inside a partition and 1.5% in the top, measured from the M9 straps with ideal s
 (0.7 V). The chip's own drop up to the M9 straps comes on top of that. For the drop each 128x64
 memory draws 1.4 mW and each 64x64 memory 0.8 mW (binner specification, section Memories).
 
-Static drop, from the sign-off's IR reports:
+Static drop, from the IR reports of each level's sign-off:
 
-======================  =====  =============================================  =================================================  ==========
-Level                   Limit  VDD                                            VSS                                                Run
-======================  =====  =============================================  =================================================  ==========
-top, ``binner-base``    1.5%   0.98% (6.88 mV at ``u_staging.g_wide.u_low``)  1.31% (9.18 mV at ``clkbuf_leaf_18_clk``)          36
-top, ``binner-strip``   1.5%   1.88% (13.2 mV at ``hold10566`` in C1), fails  2.29% (16.0 mV at ``load_slew2405`` in C2), fails  36's flow
-bin partition           1.0%   0.30%                                          0.23%                                              22f
-setup partition, base   1.0%   0.35%                                          0.41%                                              22g
-setup partition, strip  1.0%   0.38%                                          0.46%                                              22g, again
-======================  =====  =============================================  =================================================  ==========
+======================  =====  =============================================  =====================================================  ==========
+Level                   Limit  VDD                                            VSS                                                    Run
+======================  =====  =============================================  =====================================================  ==========
+top, ``binner-base``    1.5%   0.98% (6.87 mV at ``u_staging.g_wide.u_low``)  1.12% (7.81 mV at ``partition_clock_1_buffer`` in C1)  37
+top, ``binner-strip``   1.5%   1.34% (9.36 mV at ``load_slew1270`` in C1)     0.98% (6.83 mV at ``load_slew1605`` in C2)             38
+bin partition           1.0%   0.30%                                          0.23%                                                  22f
+setup partition, base   1.0%   0.35%                                          0.41%                                                  22g
+setup partition, strip  1.0%   0.38%                                          0.46%                                                  22g, again
+======================  =====  =============================================  =====================================================  ==========
 
 The strip setup partition's figures are from its sign-off run again on its current GDS.
 
 Power
 -----
 
-The base block draws an estimated 75.9 mW at TT with the activity of the testbench's sustained
-workload (``test=workload``, 2,864 ns of simulation without cell delays at ``clk`` 0.943 ns and
-``ring_clk`` 5 ns, in func mode), by run 36's sign-off. It is an estimate, because the SRAM
-views are typical-only scaled abstracts and glitch power is left out. Each partition counts with
-the figure of its own sign-off at the same workload.
+The block draws an estimated 76.1 mW at TT (``binner-base``, run 37) or 76.8 mW (``binner-strip``,
+run 38) with the activity of the testbench's sustained workload (``test=workload``, 2,864 ns of
+simulation without cell delays at ``clk`` 0.943 ns and ``ring_clk`` 5 ns, in func mode), by the
+whole sign-off of each. It is an estimate, because the SRAM views are typical-only scaled abstracts
+and glitch power is left out. Each partition counts with the figure of its own sign-off at the same
+workload.
 
-Power of ``binner-base`` at the workload, run 36:
+Power at the workload, in mW:
 
-========================================  =====
-Part                                      mW
-========================================  =====
-top's clock tree                          1.65
-top's registers                           2.23
-top's logic                               2.99
-four bin partitions (4 x 14.03, run 22f)  56.10
-setup partition (run 22g)                 10.74
-staging memories                          2.15
-total                                     75.86
-========================================  =====
+========================================  =======================  ========================
+Part                                      ``binner-base``, run 37  ``binner-strip``, run 38
+========================================  =======================  ========================
+top's clock tree                                             1.78                      1.95
+top's registers                                              2.26                      2.26
+top's logic                                                  3.07                      3.42
+four bin partitions (4 x 14.03, run 22f)                    56.10                     56.10
+setup partition (run 22g)                                   10.74                     10.92
+staging memories                                             2.15                      2.15
+total                                                       76.10                     76.80
+========================================  =======================  ========================
 
-The workload's energy is 217.3 nJ. The strip's first whole sign-off gave 65.7 mW, but counted its
-setup partition only by its timing view, so that figure is not used. The strip's setup partition
-drew 10.92 mW in its own sign-off, against 10.74 mW for the base.
+The workload's energy is 218.0 nJ (``binner-base``) and 220.0 nJ (``binner-strip``).
 
 Differences between the revisions
 ---------------------------------
 
-==================  ===========================  ======================================================================
-Item                ``binner-base``              ``binner-strip``
-==================  ===========================  ======================================================================
-die                 338.634 x 172.53 um          331.83 x 172.53 um
-east edge           x = 338.634 um               x = 331.83 um, the same pins in the same order and at the same heights
-setup partition     33.642 um wide               30.618 um wide, its own layout and timing view
-bin partitions      at x = 44.928 and 196.56 um  the same layout, 5.184 um and 6.912 um further west
-channels C1 and C2  9.99 and 9.666 um            7.83 and 7.938 um
-``clk`` at SS       450 ps mean insertion delay  441 ps mean insertion delay
-sign-off            passes (run 36)              fails (first whole sign-off, run 36's flow)
-==================  ===========================  ======================================================================
+==================  ==============================  ======================================================================
+Item                ``binner-base``, run 37         ``binner-strip``, run 38
+==================  ==============================  ======================================================================
+die                 338.634 x 172.53 um             331.83 x 172.53 um
+east edge           x = 338.634 um                  x = 331.83 um, the same pins in the same order and at the same heights
+setup partition     33.642 um wide                  30.618 um wide, its own layout and timing view
+bin partitions      at x = 44.928 and 196.56 um     the same layout, 5.184 um and 6.912 um further west
+channels C1 and C2  9.99 and 9.666 um               7.83 and 7.938 um
+added M7 straps     VSS in C1, VSS and VDD in C2    VDD in C1, VSS in C2
+``clk`` at SS       436 ps mean insertion delay     442 ps mean insertion delay
+sign-off            not signed off, 28 checks pass  not signed off, 23 checks pass, 1 open
+==================  ==============================  ======================================================================
 
 The west, south and north pins, the clock and reset pins, the scan pins and the M9 straps are
 identical in the two revisions, so a chip floorplan can take either block in the same place with
 only its east neighbour moved.
+
+Both revisions are built from one RTL, so the strip's record merge and header logic are the same
+RTL as the base's. That RTL changed for both at once: the merge now selects its word a stage after
+its compare, and the header reads the next batch's first window beside the held or stepped one
+(binner microarchitecture, section Top). Their logic differs between the revisions only in its
+placement, wiring and clock tree.
 
 The integrator must keep:
 
@@ -341,25 +352,36 @@ The integrator must keep:
 Sign-off state
 --------------
 
-``binner-base`` passed its whole sign-off in run 36 (``SIGNOFF PASS binner-base: 29 passed``).
-``binner-strip`` had its first whole sign-off on the layout of run 36's flow, which fails
-(``SIGNOFF FAIL binner-strip (not signed off): 23 passed; failed: ir, drc, slack, clocks,
-electrical, levels, record``). Its misses stand in the project's pending list and are described in
-the run record of the third pass of the top (Third pass of the top, section Strip sign-off).
+Both revisions had a whole sign-off on their final layouts, and neither is signed off yet:
 
-===================================================  =======================  ===============================================================================
-Check                                                ``binner-base``, run 36  ``binner-strip``, run 36's flow
-===================================================  =======================  ===============================================================================
-setup, func, SS                                      +13.2 ps                 -99.0 ps on the header's bank ID path, 40 endpoints, fails
-hold, FF                                             +10.1 ps                 -17.5 ps on scan-in paths between record queue entries, 15 endpoints, fails
-port skew at SS, ``clk`` (at most 47.15 ps in func)  22.3 ps                  24.9 ps
-clock slew at TT (at most 60 ps)                     40.7 ps                  61.5 ps at 8 of the header's clock pins, fails
-slew (at most 0.32 ns)                               passes                   0.362 ns and 0.322 ns at 2 pins, fails
-static drop (at most 1.5%)                           0.98% VDD, 1.31% VSS     1.88% VDD, 2.29% VSS, fails
-DRC (123 of 612 windows)                             passes                   4 M5.S.2 markers below the bin partitions' south pins, fails
-levels                                               passes                   the strip setup partition's GDS was written again after its own sign-off, fails
-power at TT, workload                                75.9 mW                  65.7 mW, without the setup partition's own figure
-===================================================  =======================  ===============================================================================
+- ``binner-base``, run 37: ``SIGNOFF FAIL binner-base (not signed off): 28 passed; failed: levels,
+  record``.
+- ``binner-strip``, run 38: ``SIGNOFF FAIL binner-strip (not signed off): 23 passed; failed: ir,
+  drc, slack, clocks, electrical, levels; open: record``.
+
+In both, the levels check reports that the partitions' sign-off reports say PASS but that
+``rtl/top_record_queue.sv``, ``rtl/top_merge.sv`` and ``rtl/top_header.sv`` changed since. The
+base's record check reports two figures outside their tolerance of the recorded ones (cell area
+4,736.2 um2 against 4,573.7, synthesized cells 17,254 against 16,065), and the strip's record is
+open because ``runs/signoff.csv`` has no row for ``binner-strip``. In the strip's ir, drc, slack,
+clocks and electrical checks every measured item passes, and the one failing item of each is
+``pending/*``: ``nothing fails under the pending row binner-strip:CHECK: remove the row``. Runs 37
+and 38 are described in the run record of the fourth pass of the top (Fourth pass of the top).
+
+===================================================  =======================  ========================
+Check                                                ``binner-base``, run 37  ``binner-strip``, run 38
+===================================================  =======================  ========================
+setup, func, SS                                      +19.3 ps                 +16.5 ps
+hold, FF                                             +16.2 ps                 +6.5 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  14.7 ps                  14.5 ps
+clock slew at TT (at most 60 ps)                     26.6 ps                  41.7 ps
+slew (at most 0.32 ns)                               0.294 ns                 0.303 ns
+static drop (at most 1.5%)                           0.98% VDD, 1.12% VSS     1.34% VDD, 0.98% VSS
+DRC deck (123 of 612 windows)                        passes                   passes
+levels                                               fails                    fails
+record                                               fails                    open
+power at TT, workload                                76.1 mW                  76.8 mW
+===================================================  =======================  ========================
 
 Hand-off views
 --------------

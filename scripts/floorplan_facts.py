@@ -341,6 +341,35 @@ def stripe_rows(layout):
     return rows
 
 
+def channel_straps(layout, boxes, setup, bins):
+    """Full-height M7 straps off their net's regular pitch, by the channel that holds them."""
+    units = layout["units"]
+    height = layout["die"][3] - layout["die"][1]
+    straps = {}
+    for net, layer, width, points, shape in layout["stripes"]:
+        (x0, y0), (x1, y1) = points[0][:2], points[1][:2]
+        if layer != "M7" or x1 not in ("*", x0) or y1 == "*" or abs(float(y1) - float(y0)) / units < height / 2:
+            continue
+        straps.setdefault(net, set()).add((round(float(x0) / units, 3), round(width / units, 3)))
+    channels = [("C1", boxes[setup][2], min(boxes[bins[0]][0], boxes[bins[2]][0])),
+                ("C2", max(boxes[bins[0]][2], boxes[bins[2]][2]), min(boxes[bins[1]][0], boxes[bins[3]][0]))]
+    added = []
+    for net, group in sorted(straps.items()):
+        width = max(strap_width for _, strap_width in group)
+        centres = sorted(x for x, strap_width in group if strap_width == width)
+        steps = [round(b - a, 3) for a, b in zip(centres, centres[1:])]
+        pitch = max(set(steps), key=steps.count)
+        phases = [round(x % pitch, 2) for x in centres]
+        phase = max(set(phases), key=phases.count)
+        for x, x_phase in zip(centres, phases):
+            if x_phase == phase:
+                continue
+            for name, west, east in channels:
+                if west < x < east:
+                    added.append((x, net, name))
+    return sorted(added)
+
+
 def head_commit():
     try:
         result = subprocess.run(["git", "-C", PROJECT_DIR, "rev-parse", "--short", "HEAD"], capture_output=True,
@@ -504,9 +533,17 @@ def write_note(arguments, layout, masters, directions, pins_die, pins, base):
     # power grid
     out += heading("Power grid", "-")
     straps = stripe_rows(layout)
-    out += paragraph("The top has M1 rails in its channels and the south strip, M7 straps that drop to the rails and "
-                     "to the partitions' M6 straps, and an M8 and M9 mesh above them. Positions are strap centres in "
-                     "um, x for straps that run north to south and y for those that run east to west.")
+    text = ("The top has M1 rails in its channels and the south strip, M7 straps every 5.4 um that drop to the "
+            "rails and to the partitions' M6 straps, and an M8 and M9 mesh above them. ")
+    added = channel_straps(layout, boxes, setup, bins)
+    if added:
+        text += ("A channel between partitions that holds a single M7 strap of one net gets a second strap of that "
+                 "net, at least 2 um from the partitions' edges, because the rails at the channel's far end ran up to "
+                 "4.5 um from their only stack. This layout has " + listed([f"{net} at x = {x:.3f} um in {name}"
+                                                                         for x, net, name in added]) + ". ")
+    text += ("Positions are strap centres in um, x for straps that run north to south and y for those that run east "
+             "to west.")
+    out += paragraph(text)
     body = [(row["layer"], row["net"], "rails" if row["rails"] else row["direction"], "/".join(f"{w:.3f}" for w in row["widths"]),
              row["count"], f"{row['pitch']:.3f}" if row["pitch"] else "-", f"{row['first']:.3f}", f"{row['last']:.3f}")
             for row in straps]
@@ -542,6 +579,15 @@ def write_note(arguments, layout, masters, directions, pins_die, pins, base):
                      "and the staging memories:")
     out += table(("Clock", "Pin (um)", "Root buffer", "Root at (um)", "Distance (um)", "Buffers", "Gates", "Sinks",
                   "Blocks", "Levels"), body, "llllrrrrrr") + [""]
+    leaves = {}
+    for name, component in components.items():
+        if name.startswith("clkbuf_leaf_"):
+            leaves[component["master"]] = leaves.get(component["master"], 0) + 1
+    if leaves:
+        out += paragraph("The trees' leaf buffers, which drive the registers, are "
+                         + listed([f"{count} {master}" for master, count in sorted(leaves.items(), key=lambda item: -item[1])])
+                         + ". The tree builder is given nothing smaller than BUFx8 at the top, because a BUFx4 leaf had "
+                         "left the clock slew at its registers over the limit at TT.")
     body = []
     for block in [setup] + bins + memories:
         source, cells = feed_of(layout, masters, index, block)
