@@ -761,6 +761,126 @@ markers a direction by the congestion report.
      - 0
      - 4,774
      - run 36's flow on the strip revision; first whole sign-off of the strip top
+   * - 37a
+     - binner-strip
+     - global route
+     - -871
+     - -76.4
+     - -7
+     - 6,296
+     - -
+     - -
+     - run 36 netlist; a second M7 strap of the lone net beside each channel's partition edge
+   * - 37b
+     - binner-strip
+     - detailed route
+     - -222
+     - -1.2
+     - -6
+     - 529
+     - 1
+     - 4,718
+     - run 36 netlist; no channel straps, tree of BUFx8 and up, tip margins in the abstracts
+   * - 37c
+     - binner-strip
+     - detailed route
+     - -173
+     - -3.7
+     - -13
+     - 1,890
+     - 583
+     - 4,677
+     - as 37a with the straps 2 um from the edges; static drop 1.27% and 1.19%
+   * - 37d
+     - binner-base
+     - global route
+     - -383
+     - -15.7
+     - -10
+     - 178
+     - -
+     - -
+     - run 36 netlist; channel straps at the partitions' edges
+   * - 37e
+     - binner-base
+     - detailed route
+     - -17
+     - -0.1
+     - -16
+     - 1,488
+     - 0
+     - 4,693
+     - run 36 netlist; channel straps 2 um from the edges; static drop 1.41% and 0.84%
+   * - 37f
+     - binner-base
+     - detailed route
+     - -9
+     - 0
+     - -11
+     - 966
+     - 0
+     - 4,854
+     - new RTL (merge select stage, header parallel reads); tree for 40 ps; strip stopped at global route, -339 ps, 4,261 gcells
+   * - 37g
+     - binner-base
+     - hold ECO
+     - -10
+     - 0
+     - +8
+     - 966
+     - 0
+     - 4,928
+     - 37f with hold repaired on the routed database: 154 endpoints, 896 cells, routed clean
+   * - 37h
+     - binner-base
+     - detailed route
+     - -53
+     - -1.5
+     - -7
+     - 31
+     - 0
+     - 4,876
+     - placement density 0.8; strip overflowed M6 over the setup partition by 7,993 tracks at global route
+   * - 37i
+     - binner-strip
+     - global route
+     - -158
+     - -15.7
+     - -54
+     - 3,766
+     - -
+     - -
+     - west region sized to 70% fill along the south strip (81.7 um)
+   * - 37l
+     - binner-base
+     - hold ECO
+     - +7
+     - 0
+     - +9
+     - 828
+     - 0
+     - 4,873
+     - run 37 without the channel straps, a change that touches no timing
+   * - 37
+     - binner-base
+     - hold ECO
+     - +22
+     - 0
+     - +17
+     - 920
+     - 0
+     - 4,856
+     - leaves of BUFx8 and up, scan chains by clock gate, hold ECO stage; whole sign-off in runs/top-fourth-pass.rst
+   * - 38
+     - binner-strip
+     - hold ECO
+     - +2
+     - 0
+     - +8
+     - 2,651
+     - 0
+     - 4,911
+     - the same flow on the strip revision
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -771,5 +891,7 @@ copies of the flow and recorded in runs/top-second-pass.rst. Runs 22f and 22g ar
 with M6 kept over their memories, which pass a whole sign-off, and run 27 is the top that the third
 whole sign-off of a top judged. Runs 31a to 31r and 36a are probes on copies of the flow, and runs
 32 to 36 the top's third pass (runs/top-third-pass.rst). From run 32 on the top's timing is not
-repaired after its global route, so the table gives its figures after detailed routing, and the
-flow builds run 36.
+repaired after its global route, so the table gives its figures after detailed routing. Runs 37a
+to 37l are probes of the fourth pass on copies of the build, and runs 37 and 38, which the flow
+builds, its two tops (runs/top-fourth-pass.rst); from run 37 on the figures are after the hold ECO
+stage.
