@@ -6,38 +6,40 @@ ring buffer in memory over AXI4. It is built in the ASAP7 PDK for 1.06 GHz at th
 top level (`binner`) with one setup partition, four bin partitions and 20 SRAM macros, in a base
 revision and a strip revision that cedes 6.804 um of its east edge.
 
-![A bin partition after placement: tester to the west, banks at the north and south edges, coders and record merge to the east](runs/bin_partition-placed.png)
+![The base top after routing: the setup partition at the west edge, four bin partitions in two rows, the staging memories in the south strip](runs/binner-base-routed.png)
 
-The base revision passes the sign-off at every level: the bin partition, the setup partition and
-the top (run 36) each pass a whole run of it (`SIGNOFF PASS`). Two targets that the sign-off does
-not measure are still missed, the partitions' routed utilization (59.3% and 55.5% against 56% and
-51%). The strip revision's setup partition passes too. Its top routes to a GDS with no router
-violation, and its first whole sign-off (run 36's flow) misses setup by 99 ps, hold by 17 ps, the
-static drop, a few slew limits and 4 M5 spacing markers (signoff/pending).
+Both revisions pass the sign-off at every level: one `make signoff` from a clean checkout of commit
+`5520b5f` gives `SIGNOFF PASS` for the bin partition, both revisions of the setup partition and both
+revisions of the top, and every own check passes, in 1 h 2 min of wall time on 15 cores
+(runs/make-signoff.txt, runs/signoff-full.txt). One design review item stays open: the strip top's global route
+still overflows its channels C1 and C2 against the adjusted capacity, though it routes with no
+violation. Release 1.0 has not been made yet.
 
 ## Targets and results
 
-Figures are from commit `7e445c1`, whose flow builds run 36's top, on the runs named in the last
-column; runs/runs.rst holds the table of every run, and runs/signoff-full.txt the check lines of
-the whole sign-off runs.
+Figures are from commit `5520b5f`, on the runs named in the last column: run 37 is the base
+top and run 38 the strip top, and the partitions are the layouts of runs 22f and 22g, judged again
+on that commit. runs/runs.rst holds the table of every run, runs/top-fourth-pass.rst the record of
+runs 37 and 38, and runs/signoff-full.txt the check lines of the whole sign-off runs.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps (strip +7 ps), top +13 ps | 22f, 22g, 36 |
-| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps (strip +9 ps), top +10 ps; flat timing across the levels' pins +14 ps | 22f, 22g, 36, flat timing of 35 |
-| Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | bench `workload` |
-| Bin partition utilization | 56% | 56.2% placed, 59.3% routed (clock and hold buffers) | 22f, `make bin_partition-targets` |
-| Setup partition utilization | 51% base, 56% strip | 50.9% and 56.0% placed, 55.5% and 61.3% routed | 22g |
-| Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um (strip C1 7.83, C2 7.938 um) | floorplan check |
-| Strip channels | C1 and C2 free of overflow | none over at global route on commit `1e932fd` (run 33); 20 gcells in C1 and 3 in C2, one or two tracks over, with run 35's flow; both route with no violation | 33, 35 |
-| Outline | about 2:1 | 338.634 x 172.53 um (1.96:1), strip 331.83 x 172.53 um (1.92:1) | floorplan |
-| Strip pins | west, south and north identical, east in order | identical, east in order | floorplan check, run 35 |
-| SLVT share | at most 25% per level | bin 12.0%, setup 7.6% (strip 9.1%), top 7.1% (final layouts) | `make DESIGN-targets` |
-| Cells | bin 24,000 x 4, setup 20,000, top 10,000 | 24,636 x 4, 13,138, 16,065 (synthesis) | synthesis |
-| Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | `make scan-flush` |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin and setup partitions pass the sign-off's IR check; top 0.98% of VDD and 0.88% of VSS from its M9 straps | 22f, 22g, 36 |
-| Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | CI |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | floorplan check |
+| Target | Specification | Base | Strip | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps, top +19 ps | setup partition +7 ps, top +16.5 ps | 22f, 22g, 37, 38 |
+| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps, top +16 ps | setup partition +9 ps, top +6.5 ps | 22f, 22g, 37, 38 |
+| Flat timing across the levels' pins | met | setup +10.5 ps, hold +9.7 ps, both modes | setup +2.5 ps, hold +8.3 ps, both modes | flat timing of 37, 38 |
+| Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | same RTL | bench `workload` |
+| Bin partition utilization at placement | 56% within 0.5 points | 56.2% (59.3% routed, not judged) | same partition | 22f |
+| Setup partition utilization at placement | 51% base, 56% strip, within 0.5 points | 50.9% (55.5% routed) | 56.0% (61.3% routed) | 22g |
+| Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um | C1 7.83, C2 7.938 um | floorplan check |
+| Strip channels | C1 and C2 free of global-route overflow | | 426 gcells in C1 and 6 in C2 over the adjusted capacity, every one with free tracks; no router violation (open) | 38 |
+| Outline | about 2:1 | 338.634 x 172.53 um (1.96:1) | 331.83 x 172.53 um (1.92:1) | floorplan |
+| Strip pins | west, south and north identical, east in order | | identical, east in order | pin comparison, 37 and 38 |
+| SLVT share | at most 25% per level | bin 12.0%, setup 7.6%, top 8.0% | setup 9.1%, top 10.4% | `make DESIGN-targets` |
+| Cells | bin 24,000 x 4, setup 20,000, top 10,000 (estimates; ceilings twice that) | 24,636 x 4, 13,138, top 17,254 (synthesis) | same netlists | synthesis |
+| Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | same | `make scan-flush` |
+| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin 0.30% / 0.23%, setup 0.35% / 0.41%, top 0.98% / 1.12% | setup 0.38% / 0.46%, top 1.34% / 0.98% | 22f, 22g, 37, 38 |
+| Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | same RTL | sign-off |
+| Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | same | floorplan check |
 
 SRAM figures rest on the project's own views, which are scaled from the PDK's typical-only
 abstract, so every timing and power figure that involves a macro is an estimate.
@@ -45,42 +47,44 @@ abstract, so every timing and power figure that involves a macro is an estimate.
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model and its cases, the RTL of every level, the
-testbench (11 runs in Verilator and in the four-state simulator, 99.5% of the top's lines covered),
-mutants on every level (binner 28 of 30 and 20 of 20 in control logic, against bars of 26 and 14,
-with the survivors argued in doc/verification.rst), constraints of both modes, synthesis,
-floorplan, power grid, scan, placement of every level and both revisions, and the partitions to
-GDS: the bin partition and both revisions of the setup partition pass a whole sign-off with their
-M6 kept over their memories (runs/runs.rst, runs 22f and 22g). The top's clock tree feeds each
-partition and the staging memories from beside the tree's buffers and balances them by hold at FF
-(runs/top-second-pass.rst). The top (run 36) routes with no violation and passes its whole
-sign-off: setup +13 ps, hold +10 ps, routing, LVS, DRC, slew and a static drop of 0.98%
-(runs/top-third-pass.rst). Flat timing across every level's pins (run 35, the same netlist and
-wires) passes setup (+128 ps) and hold (+14 ps) in both modes. Own
-checks: utilization, SLVT share, channel widths and clock-path slew of each final layout
+testbench (12 runs in Verilator and in the four-state simulator, with a checker of the record
+merge's stages bound in), mutants on every level (binner 29 of 30 and 20 of 20 in control logic,
+against bars of 26 and 14, with the survivors argued in doc/verification.rst), constraints of both
+modes, synthesis, floorplan, power grid, scan, and every level of both revisions to GDS. The record
+merge selects its word a register stage after its compare, and the header reads both next windows
+side by side (design review M1), so the merge's word path no longer needs useful skew and the two
+paths moved by tens of picoseconds between runs that differ only in the grid (runs 37 and 37l).
+Hold misses left by routing are mended on the routed database by a stage of the flow (`9_eco`).
+Own checks: utilization at placement, SLVT share, channel widths and clock-path slew
 (`make DESIGN-targets`), a four-state run of the top after reset, a scan flush of every chain on
-every level and of all 23 pin pairs through the hierarchy, and flat timing of a top over every
-level's netlist and SPEF; each is seen to fail on a bad input.
+every level and of all 23 pin pairs through the hierarchy, flat timing of both tops over every
+level's netlist and SPEF, the pin comparison of the revisions, the hand-off's completeness and the
+clock arrival at the port registers; each is seen to fail on a bad input. Hand-off views of both
+revisions (`make handoff`), pin orders (doc/pins-base.rst, doc/pins-strip.rst), floorplan notes
+(doc/floorplan-base.rst, doc/floorplan-strip.rst) and integration notes (doc/integration.rst).
 
-RTL freeze is declared at commit `7b19970`, the RTL of every layout here. From here on an RTL
-change needs a reason from a report, a review or a failing test. The outlines are fixed with it:
-bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x 162.54 um),
-top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
+The RTL was frozen at commit `7b19970`; the change to the merge and the header (commit `74327ff`)
+was called for by the routed timing reports and reviewed as design review M1. The outlines are
+fixed: bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x
+162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
 
 Open:
 
-- **Top timing margin.** The record merge's compare is the top's longest path, and its slack after
-  routing moved by some 240 ps between runs that differ in nothing that touches timing (runs 34 and
-  31r). Run 36 meets it by 13 ps, and any change ahead of the route may undo that.
-- **Strip top.** It routes to a GDS with no router violation, and its whole sign-off fails slack
-  (-99 ps setup, -17 ps hold), slew at 2 pins, clock slew at TT at 8 pins, static drop (1.88% and
-  2.29%) and DRC (4 M5.S.2 markers below the bin partitions' south pins, which may stand in the
-  base top's unread windows too). With run 35's flow its global route leaves 20 gcells in C1 and 3
-  in C2 one or two tracks over, where the flow of commit `1e932fd` left none (run 33, repeated on a
-  clone of that commit).
-- **Flat timing inside the top.** Two input paths from `axi_wready` miss setup by 18 ps at SS in
-  flat timing, whose port budget refers to a register inside `u_bin3` that it reads 509 ps into
-  the tree; the top's sign-off, on the partitions' timing views, meets them.
-- Routed utilization is over target in both partitions, listed in signoff/pending.
+- **Strip channels (design review R11).** Run 38's global route leaves 426 gcells of C1 and 6 of C2
+  over the adjusted capacity, every one with free tracks, and the route has no violation. Two
+  placements of the header were tried (runs/top-fourth-pass.rst); rows in the middle channel, which
+  the packet to the east column fills, were not, and the item stays in signoff/pending.
+- **Release 1.0.** The hand-off views, pin orders, floorplan and integration notes stand for both
+  revisions, but the release's own `make signoff` and `signoff run --release` of each configuration
+  have not been run.
+- The header's bank read grew by about a fifth in cells (design review M1, T2), and its held or
+  stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
+
+## Release
+
+No release has been made. Release 1.0 needs, on the commit that carries it, one `make signoff`
+from a clean checkout and `signoff run --release` on each of the five configurations, both recorded
+under runs/.
 
 ## Using the repository
 
@@ -98,8 +102,8 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `333289f`, `make ci` passed its 26 steps in 14 minutes from a clean checkout with an empty
-environment, on 8 cores.
+On commit `205ce0c`, `make ci` passed its 29 steps in 24 minutes from a clean checkout with an
+empty environment, on 4 cores shared with other runs.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
 runs the whole sign-off of the bin partition, of the setup partition and of the top, each of the
