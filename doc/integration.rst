@@ -255,10 +255,9 @@ so that few shift paths run between two gated trees, whose arrivals can move apa
 longest chain takes 3,405 shift cycles, 34.1 us at 100 MHz.
 
 The scan flush (``scripts/scan_flush``, as ``make scan-flush-hierarchy-final-binner-REVISION`` runs
-it) shifted 128 random bits through all 23 pin pairs of each revision, on the final netlists of run
-36 of the top and of every partition, and every bit came out right in both (``23 passed, 0
-failed``). It has not been run on the netlists of runs 37 and 38, whose top chains are longer and
-in a new order.
+it) shifted 128 random bits through all 23 pin pairs of each revision, on the final netlists of runs
+37 and 38 and of every partition, and every bit came out right in both (``23 passed, 0 failed``,
+in the release's ``make signoff``).
 
 Supply
 ------
@@ -327,7 +326,7 @@ bin partitions      at x = 44.928 and 196.56 um     the same layout, 5.184 um an
 channels C1 and C2  9.99 and 9.666 um               7.83 and 7.938 um
 added M7 straps     VSS in C1, VSS and VDD in C2    VDD in C1, VSS in C2
 ``clk`` at SS       436 ps mean insertion delay     442 ps mean insertion delay
-sign-off            not signed off, 28 checks pass  not signed off, 23 checks pass, 1 open
+sign-off            ``SIGNOFF PASS``, 29 checks     ``SIGNOFF PASS``, 29 checks
 ==================  ==============================  ======================================================================
 
 The west, south and north pins, the clock and reset pins, the scan pins and the M9 straps are
@@ -352,21 +351,10 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions had a whole sign-off on their final layouts, and neither is signed off yet:
-
-- ``binner-base``, run 37: ``SIGNOFF FAIL binner-base (not signed off): 28 passed; failed: levels,
-  record``.
-- ``binner-strip``, run 38: ``SIGNOFF FAIL binner-strip (not signed off): 23 passed; failed: ir,
-  drc, slack, clocks, electrical, levels; open: record``.
-
-In both, the levels check reports that the partitions' sign-off reports say PASS but that
-``rtl/top_record_queue.sv``, ``rtl/top_merge.sv`` and ``rtl/top_header.sv`` changed since. The
-base's record check reports two figures outside their tolerance of the recorded ones (cell area
-4,736.2 um2 against 4,573.7, synthesized cells 17,254 against 16,065), and the strip's record is
-open because ``runs/signoff.csv`` has no row for ``binner-strip``. In the strip's ir, drc, slack,
-clocks and electrical checks every measured item passes, and the one failing item of each is
-``pending/*``: ``nothing fails under the pending row binner-strip:CHECK: remove the row``. Runs 37
-and 38 are described in the run record of the fourth pass of the top (Fourth pass of the top).
+Both revisions are signed off. One ``make signoff`` from a clean checkout of commit ``5520b5f``
+rebuilt every level byte for byte as runs 37 and 38 and gave ``SIGNOFF PASS`` for each of the five
+configurations, and the release bars (``signoff run --release``) then passed on each of them
+(Release 1.0 record). The figures below are those runs'.
 
 ===================================================  =======================  ========================
 Check                                                ``binner-base``, run 37  ``binner-strip``, run 38
@@ -378,8 +366,7 @@ clock slew at TT (at most 60 ps)                     26.6 ps                  41
 slew (at most 0.32 ns)                               0.294 ns                 0.303 ns
 static drop (at most 1.5%)                           0.98% VDD, 1.12% VSS     1.34% VDD, 0.98% VSS
 DRC deck (123 of 612 windows)                        passes                   passes
-levels                                               fails                    fails
-record                                               fails                    open
+levels and record                                    pass                     pass
 power at TT, workload                                76.1 mW                  76.8 mW
 ===================================================  =======================  ========================
 

@@ -13,7 +13,7 @@ Both revisions pass the sign-off at every level: one `make signoff` from a clean
 revisions of the top, and every own check passes, in 1 h 2 min of wall time on 15 cores
 (runs/make-signoff.txt, runs/signoff-full.txt). One design review item stays open: the strip top's global route
 still overflows its channels C1 and C2 against the adjusted capacity, though it routes with no
-violation. Release 1.0 has not been made yet.
+violation. Release 1.0 is made from commit `5520b5f` (below).
 
 ## Targets and results
 
@@ -74,17 +74,18 @@ Open:
   over the adjusted capacity, every one with free tracks, and the route has no violation. Two
   placements of the header were tried (runs/top-fourth-pass.rst); rows in the middle channel, which
   the packet to the east column fills, were not, and the item stays in signoff/pending.
-- **Release 1.0.** The hand-off views, pin orders, floorplan and integration notes stand for both
-  revisions, but the release's own `make signoff` and `signoff run --release` of each configuration
-  have not been run.
 - The header's bank read grew by about a fifth in cells (design review M1, T2), and its held or
   stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
 
 ## Release
 
-No release has been made. Release 1.0 needs, on the commit that carries it, one `make signoff`
-from a clean checkout and `signoff run --release` on each of the five configurations, both recorded
-under runs/.
+Release 1.0 is commit `5520b5f`, both revisions. On one clean checkout of it, `make signoff`
+gave `SIGNOFF PASS` for all five configurations and passed every own check in 1 h 2 min, and
+`signoff run --release` then passed on each of the five in 50 min (runs/release-1.0.rst,
+runs/make-signoff.txt). `make handoff` builds the integrator's views of each revision into
+`build/handoff/REVISION/`; pin orders, floorplan notes and integration notes are in doc/. Still
+open at the release: the strip's channel overflow at global route (design review R11), which does
+not stop it routing clean. Timing and power that involve the SRAM macros are estimates.
 
 ## Using the repository
 
@@ -102,8 +103,8 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `205ce0c`, `make ci` passed its 29 steps in 24 minutes from a clean checkout with an
-empty environment, on 4 cores shared with other runs.
+On commit `4f3a1c4`, `make ci` passed its 29 steps in 31 minutes from a clean checkout with an
+empty environment, on 3 cores shared with other runs.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
 runs the whole sign-off of the bin partition, of the setup partition and of the top, each of the
