@@ -103,8 +103,8 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `4f3a1c4`, `make ci` passed its 29 steps in 31 minutes from a clean checkout with an
-empty environment, on 3 cores shared with other runs.
+On commit `bb2feba`, `make ci` passed its 29 steps in 15 minutes from a clean checkout with an
+empty environment, on 8 cores.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
 runs the whole sign-off of the bin partition, of the setup partition and of the top, each of the
