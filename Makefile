@@ -144,7 +144,7 @@ partition_lefs = $(if $(filter binner,$(call level,$1)),$(filter %.lef,$(call to
 # $(call route_rules,DESIGN)
 define route_rules
 $(BUILD_DIR)/$1/7_cts.hash: $(BUILD_DIR)/$1/6_place.odb flow/clock_tree.tcl scripts/clock_tree_report.tcl \
-    scripts/stage_hold.tcl $(COMMON) FORCE
+    $(if $(filter binner,$(call level,$1)),$(wildcard tools/hooks/clock_tree.tcl)) scripts/stage_hold.tcl $(COMMON) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/7_cts.odb: $(BUILD_DIR)/$1/7_cts.hash
 	$$(call pnr_stage,clock_tree,$1)
@@ -161,8 +161,8 @@ $(BUILD_DIR)/$1/9_route.hash: $(BUILD_DIR)/$1/8_grt.odb flow/detail_route.tcl $(
 $(BUILD_DIR)/$1/9_route.odb $(BUILD_DIR)/$1/9_route.def &: $(BUILD_DIR)/$1/9_route.hash
 	$$(call pnr_stage,detail_route,$1)
 
-# the top's hold misses after routing are mended on the routed database
-$(BUILD_DIR)/$1/9_eco.hash: $(BUILD_DIR)/$1/9_route.odb flow/eco.tcl $(wildcard tools/hooks/extract.tcl) \
+# the top's clock pins far from their leaves, and its timing misses after routing, are mended on the routed database
+$(BUILD_DIR)/$1/9_eco.hash: $(BUILD_DIR)/$1/9_route.odb flow/eco.tcl $(wildcard tools/hooks/extract.tcl tools/hooks/eco.tcl) \
     scripts/stage_hold.tcl $(COMMON) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/9_eco.odb: $(BUILD_DIR)/$1/9_eco.hash

@@ -334,6 +334,10 @@ if {$level eq "binner"} {
   set hold_margin 30
 }
 repair_design -slew_margin 20 -cap_margin 20
+# the layout tool's own settings for the repair, where its make include gives them
+if {[info exists ::env(STAGE_HOOKS)] && [file exists $::env(STAGE_HOOKS)/clock_tree.tcl]} {
+  source $::env(STAGE_HOOKS)/clock_tree.tcl
+}
 # setup repair keeps the port buffers, which it took off tri_valid of the setup partition
 repair_timing -setup -skip_buffer_removal {*}$setup_options
 # The top's hold repair may use delay cells, which the platform's pattern bars with the other weak

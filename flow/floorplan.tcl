@@ -75,7 +75,12 @@ proc instances_of {master} {
 # outline, sized from the placed cell area for 56% in the bin partition and 51% and 56% in the setup partition
 set bin_outline {141.966 77.22}
 set setup_widths {base 33.642 strip 30.618}
-set c1_widths {base 9.99 strip 8.1}
+# The strip takes C1 and C2 down from 9.99 and 9.666 um. Split evenly (7.83 and 7.938 um after
+# rounding), C1 overflowed its global route by 426 gcells and C2 by 6 (run 38), since C1 carries the
+# header besides the packet, so C1 keeps 8.262 um and C2 7.506 um.
+set c1_widths {base 9.99 strip 8.4}
+# the north pins keep the span over C1 that both revisions share, as a strip C1 of 150 sites set it
+set north_c1_width 8.1
 set south_strip_height 9.99
 set west_gap 1.08
 set middle_channel_height 8.1
@@ -217,7 +222,7 @@ switch $level {
     cut_row_spans 0.0 $row_height [round_down [expr {$staging_first - 101.0}] $step_x] \
       [round_down [expr {$staging_first - 52.0}] $step_x]
     set north_from [expr {([sites $west_gap] + [sites [dict get $setup_widths base]]) * $site_width + 0.4}]
-    set north_to [expr {([sites $west_gap] + [sites [dict get $setup_widths strip]] + [sites [dict get $c1_widths strip]]) * $site_width - 0.4}]
+    set north_to [expr {([sites $west_gap] + [sites [dict get $setup_widths strip]] + [sites $north_c1_width]) * $site_width - 0.4}]
     cut_row_spans [expr {$die_height - $row_height}] $die_height [round_down [expr {$north_from - 1.0}] $step_x] \
       [expr {ceil(($north_to + 1.0) / $step_x) * $step_x}]
 
