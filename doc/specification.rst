@@ -293,7 +293,7 @@ grid) in x, each down from the channel before it, so that no channel grows:
      - 1.296, 9.984
    * - ``u_bin0``, ``u_bin2``
      - 44.928, 95.28 and 9.984
-     - 39.744, 95.28 and 9.984
+     - 40.176, 95.28 and 9.984
    * - ``u_bin1``, ``u_bin3``
      - 196.56, 95.28 and 9.984
      - 189.648, 95.28 and 9.984
@@ -301,8 +301,8 @@ grid) in x, each down from the channel before it, so that no channel grows:
      - 204.336 and 246.24, 0
      - the same
 
-Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (7.83 and
-7.938 um in the strip), the middle channel 8.076 um and the south strip 9.984 um, which holds the
+Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (8.262 and
+7.506 um in the strip), the middle channel 8.076 um and the south strip 9.984 um, which holds the
 6.75 um staging macros east of C2 with 3.24 um of rows above their pins. The 1.296 um gap west of
 the setup partition holds the wires from the triangle ports to the setup partition's pins, which face
 them at the same heights, because a port cannot be placed on an edge that a block covers. Its rows
@@ -341,9 +341,11 @@ Strip revision
 The second stepping cedes an east strip to the neighbouring tile buffer. The east edge moves in
 over the full height by 2% of the base width, rounded up to the 0.054 um site grid: 2% of 6,271
 sites is 125.42, so the cut is 126 sites (6.804 um) and the strip die is 331.83 um wide. The setup
-partition narrows by 56 sites (3.024 um, 51.0% to 55.9% utilization), C1 and C2 narrow by 35 sites
-each to 150 sites (8.10 um), the bin partitions move west with their layout unchanged, and the
-south strip loses its east 6.804 um. West, south and north pins keep their coordinates and east
+partition narrows by 56 sites (3.024 um, 51.0% to 55.9% utilization), C1 narrows to 8.262 um and C2
+to 7.506 um, the bin partitions move west with their layout unchanged, and the south strip loses its
+east 6.804 um. Split evenly (150 sites each, 7.83 and 7.938 um once the origins were rounded), C1's
+global route overflowed by 426 gcells and C2's by 6, because C1 carries the header logic besides the
+packet; C1 therefore keeps one 432 nm step of C2 (Fifth pass of the top, section Attempts). West, south and north pins keep their coordinates and east
 pins keep their order. Both revisions come from one RTL, selected by ``variant`` = ``base`` or
 ``strip`` in the flow and in sign-off.
 

@@ -4,12 +4,12 @@ Release 1.0
 Release 1.0 of the binner is built from commit ``5520b5f``, in both revisions: ``binner-base`` for
 the first stepping and ``binner-strip``, whose east edge stands 6.804 um further west. Both the
 release's ``make signoff`` and its release runs ran on one clean checkout of that commit, whose
-build began empty. Commits after it change only records and documents.
+build began empty. The commits after it up to ``ce9dc3b`` change only records and documents.
 
 ``make signoff SIGNOFF_RECORD=1`` rebuilt every level of both revisions to GDS, byte for byte the
 same as runs 37 and 38 and the partitions' runs 22f and 22g, and gave ``SIGNOFF PASS`` for all five
 configurations, with every own check passing, in 1 h 2 min of wall time on 15 cores
-(runs/make-signoff.txt). Its figures are the ones in runs/signoff.csv.
+(runs/release-1.0-signoff.txt). Its figures were those of runs/signoff.csv at that commit.
 
 The sign-off's release bars then ran on each configuration (``signoff run --release``), the three
 partitions side by side and then the two tops, in 50 min of wall time:

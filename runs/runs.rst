@@ -881,6 +881,116 @@ markers a direction by the congestion report.
      - 0
      - 4,911
      - the same flow on the strip revision
+   * - 39a
+     - binner-strip
+     - global route
+     - -320
+     - -47.3
+     - -159
+     - 9,078
+     - -
+     - 4,517
+     - the header as one arm along the south strip, C1 left to the broadcast
+   * - 39b
+     - binner-strip
+     - global route
+     - -125
+     - -2.7
+     - -26
+     - 1,913
+     - -
+     - 4,857
+     - rows in the west 90 um of the middle channel, the header and broadcast in C1 and there
+   * - 39c
+     - binner-strip
+     - global route
+     - -862
+     - -85.5
+     - -21
+     - 3,596
+     - -
+     - 4,983
+     - 39b with C1 8.262 um and C2 7.506 um
+   * - 39d
+     - binner-strip
+     - detailed route
+     - -104
+     - -4.1
+     - -16
+     - 175
+     - 0
+     - 4,835
+     - C1 8.262 um and C2 7.506 um; none of C1 and C2 over capacity
+   * - 39e
+     - binner-strip
+     - global route
+     - -463
+     - -63.7
+     - -71
+     - 3,314
+     - -
+     - 5,027
+     - 39d with the reset registers in the west region
+   * - 39f
+     - binner-strip
+     - detailed route
+     - -18
+     - 0
+     - -10
+     - 1,611
+     - 0
+     - 4,870
+     - 39d with the top's wire capacitance estimated 1.6 times higher
+   * - 39g
+     - binner-strip
+     - ECO
+     - +12
+     - 0
+     - +8
+     - 23
+     - 0
+     - 4,847
+     - 39d with the tree stage's repair priced for speed, and the routed repair in the ECO; sign-off clock slew 65 ps at one pin
+   * - 39h
+     - binner-base
+     - ECO
+     - +5
+     - 0
+     - +16
+     - 52
+     - 0
+     - 4,857
+     - the base with 39g's tree stage and ECO
+   * - 39i
+     - binner-strip
+     - ECO
+     - +11
+     - 0
+     - +8
+     - 2,779
+     - 0
+     - 4,830
+     - 39g with the registers held in place while the tree stage legalized its repair
+   * - 39
+     - binner-base
+     - ECO
+     - +7
+     - 0
+     - +16
+     - 52
+     - 0
+     - 4,857
+     - the tree stage's repair priced for speed, far clock pins rehomed and the routed repair in the ECO stage
+   * - 40
+     - binner-strip
+     - ECO
+     - +11
+     - 0
+     - +8
+     - 23
+     - 0
+     - 4,847
+     - the same flow on the strip revision, with C1 8.262 um and C2 7.506 um
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -894,4 +1004,5 @@ whole sign-off of a top judged. Runs 31a to 31r and 36a are probes on copies of 
 repaired after its global route, so the table gives its figures after detailed routing. Runs 37a
 to 37l are probes of the fourth pass on copies of the build, and runs 37 and 38, which the flow
 builds, its two tops (runs/top-fourth-pass.rst); from run 37 on the figures are after the hold ECO
-stage.
+stage. Runs 39a to 39i are probes of the fifth pass on copies of the flow, and runs 39 and 40 its two
+tops (runs/top-fifth-pass.rst), after the ECO stage, whose routed repair now mends setup as well.

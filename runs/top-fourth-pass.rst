@@ -119,7 +119,7 @@ Results
 
 Both tops were judged by one ``make signoff`` from a clean checkout of commit ``5520b5f``, which
 rebuilt every level byte for byte the same as runs 37 and 38 and passed all five configurations and
-every own check in 1 h 2 min (runs/make-signoff.txt). Sign-off figures below are from that run.
+every own check in 1 h 2 min (runs/release-1.0-signoff.txt). Sign-off figures below are from that run.
 
 .. list-table::
    :header-rows: 1

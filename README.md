@@ -9,35 +9,35 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 ![The base top after routing: the setup partition at the west edge, four bin partitions in two rows, the staging memories in the south strip](runs/binner-base-routed.png)
 
 Both revisions pass the sign-off at every level: one `make signoff` from a clean checkout of commit
-`5520b5f` gives `SIGNOFF PASS` for the bin partition, both revisions of the setup partition and both
-revisions of the top, and every own check passes, in 1 h 2 min of wall time on 15 cores
-(runs/make-signoff.txt, runs/signoff-full.txt). One design review item stays open: the strip top's global route
-still overflows its channels C1 and C2 against the adjusted capacity, though it routes with no
-violation. Release 1.0 is made from commit `5520b5f` (below).
+`b3fcac5` gives `SIGNOFF PASS` for the bin partition, both revisions of the setup partition and both
+revisions of the top, and every own check passes, in 58 min of wall time on 15 cores
+(runs/make-signoff.txt, runs/signoff-full.txt). No design review item is open: the strip top's
+channels C1 and C2 are now free of global-route overflow (design review R11). Release 1.0 was made
+from commit `5520b5f`, before that change (below).
 
 ## Targets and results
 
-Figures are from commit `5520b5f`, on the runs named in the last column: run 37 is the base
-top and run 38 the strip top, and the partitions are the layouts of runs 22f and 22g, judged again
-on that commit. runs/runs.rst holds the table of every run, runs/top-fourth-pass.rst the record of
-runs 37 and 38, and runs/signoff-full.txt the check lines of the whole sign-off runs.
+Figures are from commit `b3fcac5`, on the runs named in the last column: run 39 is the base
+top and run 40 the strip top, and the partitions are the layouts of runs 22f and 22g, judged again
+on that commit. runs/runs.rst holds the table of every run, runs/top-fifth-pass.rst the record of
+runs 39 and 40, and runs/signoff-full.txt the check lines of the whole sign-off runs.
 
 | Target | Specification | Base | Strip | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps, top +19 ps | setup partition +7 ps, top +16.5 ps | 22f, 22g, 37, 38 |
-| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps, top +16 ps | setup partition +9 ps, top +6.5 ps | 22f, 22g, 37, 38 |
-| Flat timing across the levels' pins | met | setup +10.5 ps, hold +9.7 ps, both modes | setup +2.5 ps, hold +8.3 ps, both modes | flat timing of 37, 38 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps, top +14 ps | setup partition +7 ps, top +15 ps | 22f, 22g, 39, 40 |
+| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps, top +16 ps | setup partition +9 ps, top +8 ps | 22f, 22g, 39, 40 |
+| Flat timing across the levels' pins | met | setup +6.7 ps, hold +9.7 ps, both modes | setup +7.6 ps, hold +7.1 ps, both modes | flat timing of 39, 40 |
 | Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | same RTL | bench `workload` |
 | Bin partition utilization at placement | 56% within 0.5 points | 56.2% (59.3% routed, not judged) | same partition | 22f |
 | Setup partition utilization at placement | 51% base, 56% strip, within 0.5 points | 50.9% (55.5% routed) | 56.0% (61.3% routed) | 22g |
-| Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um | C1 7.83, C2 7.938 um | floorplan check |
-| Strip channels | C1 and C2 free of global-route overflow | | 426 gcells in C1 and 6 in C2 over the adjusted capacity, every one with free tracks; no router violation (open) | 38 |
+| Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um | C1 8.262, C2 7.506 um | floorplan check |
+| Strip channels | C1 and C2 free of global-route overflow | | none in C1 or C2 (27 tracks over in the whole top, none short of free tracks) | 40 |
 | Outline | about 2:1 | 338.634 x 172.53 um (1.96:1) | 331.83 x 172.53 um (1.92:1) | floorplan |
-| Strip pins | west, south and north identical, east in order | | identical, east in order | pin comparison, 37 and 38 |
-| SLVT share | at most 25% per level | bin 12.0%, setup 7.6%, top 8.0% | setup 9.1%, top 10.4% | `make DESIGN-targets` |
+| Strip pins | west, south and north identical, east in order | | identical, east in order | pin comparison, 39 and 40 |
+| SLVT share | at most 25% per level | bin 12.0%, setup 7.6%, top 4.7% | setup 9.1%, top 8.3% | `make DESIGN-targets` |
 | Cells | bin 24,000 x 4, setup 20,000, top 10,000 (estimates; ceilings twice that) | 24,636 x 4, 13,138, top 17,254 (synthesis) | same netlists | synthesis |
 | Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | same | `make scan-flush` |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin 0.30% / 0.23%, setup 0.35% / 0.41%, top 0.98% / 1.12% | setup 0.38% / 0.46%, top 1.34% / 0.98% | 22f, 22g, 37, 38 |
+| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin 0.30% / 0.23%, setup 0.35% / 0.41%, top 1.04% / 1.15% | setup 0.38% / 0.46%, top 1.49% / 0.78% | 22f, 22g, 39, 40 |
 | Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | same RTL | sign-off |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | same | floorplan check |
 
@@ -54,7 +54,10 @@ modes, synthesis, floorplan, power grid, scan, and every level of both revisions
 merge selects its word a register stage after its compare, and the header reads both next windows
 side by side (design review M1), so the merge's word path no longer needs useful skew and the two
 paths moved by tens of picoseconds between runs that differ only in the grid (runs 37 and 37l).
-Hold misses left by routing are mended on the routed database by a stage of the flow (`9_eco`).
+The strip's C1 is one 432 nm step wider than its C2, which cleared both of global-route overflow
+and took the strip top from -163 ps to +45 ps at placement (runs/top-fifth-pass.rst). Timing misses
+left by routing, and registers that legalization moved far from their leaf buffer, are mended on
+the routed database by a stage of the flow (`9_eco`).
 Own checks: utilization at placement, SLVT share, channel widths and clock-path slew
 (`make DESIGN-targets`), a four-state run of the top after reset, a scan flush of every chain on
 every level and of all 23 pin pairs through the hierarchy, flat timing of both tops over every
@@ -68,12 +71,12 @@ was called for by the routed timing reports and reviewed as design review M1. Th
 fixed: bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x
 162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
 
-Open:
+Open, none of them a failed check:
 
-- **Strip channels (design review R11).** Run 38's global route leaves 426 gcells of C1 and 6 of C2
-  over the adjusted capacity, every one with free tracks, and the route has no violation. Two
-  placements of the header were tried (runs/top-fourth-pass.rst); rows in the middle channel, which
-  the packet to the east column fills, were not, and the item stays in signoff/pending.
+- The top's global-route overflow swings widely with small changes of placement (27 against 4,619
+  tracks between runs 39g and 39i, which differ only in how one repair was legalized). C1 and C2 of
+  run 40 are free of overflow, but not by a margin that such a change is sure to keep.
+- The strip top's VDD drop is 1.49% against its share of 1.5% (run 40).
 - The header's bank read grew by about a fifth in cells (design review M1, T2), and its held or
   stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
 
@@ -82,10 +85,12 @@ Open:
 Release 1.0 is commit `5520b5f`, both revisions. On one clean checkout of it, `make signoff`
 gave `SIGNOFF PASS` for all five configurations and passed every own check in 1 h 2 min, and
 `signoff run --release` then passed on each of the five in 50 min (runs/release-1.0.rst,
-runs/make-signoff.txt). `make handoff` builds the integrator's views of each revision into
+runs/release-1.0-signoff.txt). `make handoff` builds the integrator's views of each revision into
 `build/handoff/REVISION/`; pin orders, floorplan notes and integration notes are in doc/. Still
 open at the release: the strip's channel overflow at global route (design review R11), which does
-not stop it routing clean. Timing and power that involve the SRAM macros are estimates.
+not stop it routing clean. Timing and power that involve the SRAM macros are estimates. Main has
+moved on since: the strip's channels are closed (runs 39 and 40, commit `b3fcac5`), which has not
+been released.
 
 ## Using the repository
 
