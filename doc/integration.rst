@@ -9,8 +9,8 @@ register map are given in the binner interface document, the floorplan and budge
 specification, and every pin's place in the pin order documents of the two revisions (Pin order of
 binner-base, Pin order of binner-strip).
 
-Figures below come from the final layouts of run 37 (``binner-base``) and run 38
-(``binner-strip``) in the run table (Runs), both built by the flow of commit 30e85b3, and from the
+Figures below come from the final layouts of run 39 (``binner-base``) and run 40
+(``binner-strip``) in the run table (Runs), both built by the flow of commit b3fcac5, and from the
 whole sign-off of each (see Sign-off state). Figures that rest on the SRAM views are estimates,
 because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
@@ -51,15 +51,15 @@ register nearest that mean as the reference pin). The chip's tree must therefore
 register sees the edge when the chip's own registers do. The arrivals are the clock latency at a
 register's clock pin, midway between its early and late arrival with 5% on-chip variation.
 
-Insertion delay in runs 37 and 38, mean and range over every register of the clock:
+Insertion delay in runs 39 and 40, mean and range over every register of the clock:
 
 ========  ============  ================  ================  ================
 Revision  Clock         SS                TT                FF
 ========  ============  ================  ================  ================
-base      ``clk``       436 (412 to 482)  328 (310 to 361)  266 (249 to 293)
-base      ``ring_clk``  263 (258 to 265)  202 (200 to 204)  167 (165 to 169)
-strip     ``clk``       442 (427 to 484)  333 (320 to 372)  270 (258 to 308)
-strip     ``ring_clk``  262 (258 to 264)  200 (197 to 201)  164 (162 to 165)
+base      ``clk``       430 (408 to 474)  324 (305 to 354)  262 (246 to 291)
+base      ``ring_clk``  264 (259 to 265)  204 (201 to 205)  169 (167 to 170)
+strip     ``clk``       525 (491 to 555)  396 (372 to 423)  322 (303 to 346)
+strip     ``ring_clk``  302 (296 to 303)  231 (229 to 232)  191 (190 to 192)
 ========  ============  ================  ================  ================
 
 Port registers
@@ -84,76 +84,76 @@ func, so only shift has the ``scan_en`` rows. The 13 tied AXI outputs (``axi_awl
 
 Ports whose register is inside a partition are given at the partition's clock pin. Its registers
 take the clock a further 166 to 292 ps (base setup partition), 164 to 291 ps (strip setup
-partition) or 233 to 310 ps (bin partition) later at SS, by the minimum and maximum clock tree path
+partition) or 233 to 312 ps (bin partition) later at SS, by the minimum and maximum clock tree path
 of its timing view (table below).
 
-Port registers of ``binner-base``, run 37, arrival in ps:
+Port registers of ``binner-base``, run 39, arrival in ps:
 
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
 Ports                                                           Clock         Launched or captured by  SS               TT               FF               From mean, SS
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
-``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    271              202              162              -
-``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    271              202              162              -
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             437 to 443 (7)   331 to 338 (6)   270 to 277 (6)   8
-``axi_wready``                                                  ``clk``       AXI beat clock gate      328              253              209              -
-other ``axi_*`` outputs                                         ``clk``       180 registers            425 to 442 (17)  324 to 336 (12)  264 to 275 (10)  11
-``cp_credit_*``                                                 ``clk``       9 registers              427 to 428 (1)   326 to 327 (1)   267 to 268 (1)   8
-``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             427 to 428 (1)   326 to 327 (1)   267 to 268 (1)   9
-``scan_in[21:20]``                                              ``clk``       2 registers              420 to 445 (26)  314 to 338 (23)  254 to 276 (22)  16
-``scan_out[21:20]``                                             ``clk``       2 registers              420 to 431 (12)  314 to 324 (10)  254 to 263 (9)   16
-``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   213 to 271 (59)  154 to 202 (48)  120 to 162 (42)  -
-``rst_n``                                                       ``clk``       1 register               429              325              264              7
-``ring_in_*``                                                   ``ring_clk``  124 registers            262 to 265 (3)   201 to 204 (3)   165 to 169 (3)   2
-``ring_out_*``                                                  ``ring_clk``  49 registers             262 to 265 (2)   202 to 204 (2)   166 to 169 (2)   2
-``scan_in[22]``                                                 ``ring_clk``  1 register               261              202              168              2
-``scan_out[22]``                                                ``ring_clk``  1 register               258              200              166              5
-``ring_rst_n``                                                  ``ring_clk``  1 register               261              202              168              2
-``scan_en``                                                     ``clk``       6,809 registers          412 to 482 (70)  310 to 361 (51)  249 to 293 (44)  46
-``scan_en``                                                     ``clk``       176 clock gates          287 to 379 (92)  222 to 289 (67)  182 to 237 (55)  -
-``scan_en``                                                     ``ring_clk``  136 registers            258 to 265 (6)   200 to 204 (4)   165 to 169 (3)   5
+``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    267              199              159              -
+``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    267              199              159              -
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             428 to 438 (10)  323 to 332 (10)  262 to 272 (10)  7
+``axi_wready``                                                  ``clk``       AXI beat clock gate      320              246              203              -
+other ``axi_*`` outputs                                         ``clk``       180 registers            422 to 436 (13)  320 to 330 (10)  260 to 270 (11)  8
+``cp_credit_*``                                                 ``clk``       9 registers              425 to 426 (2)   324 to 326 (2)   266 to 267 (1)   6
+``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             425 to 426 (1)   324 to 325 (1)   266              6
+``scan_in[21:20]``                                              ``clk``       2 registers              414 to 431 (17)  310 to 324 (14)  250 to 263 (14)  17
+``scan_out[21:20]``                                             ``clk``       2 registers              414 to 434 (21)  309 to 327 (18)  249 to 266 (16)  17
+``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   213 to 267 (54)  154 to 199 (44)  120 to 159 (38)  -
+``rst_n``                                                       ``clk``       1 register               423              320              260              7
+``ring_in_*``                                                   ``ring_clk``  124 registers            262 to 265 (3)   202 to 205 (3)   167 to 170 (3)   2
+``ring_out_*``                                                  ``ring_clk``  49 registers             263 to 265 (2)   203 to 205 (2)   168 to 170 (2)   1
+``scan_in[22]``                                                 ``ring_clk``  1 register               262              204              170              2
+``scan_out[22]``                                                ``ring_clk``  1 register               259              201              168              5
+``ring_rst_n``                                                  ``ring_clk``  1 register               262              204              170              2
+``scan_en``                                                     ``clk``       6,809 registers          408 to 474 (66)  305 to 354 (49)  246 to 291 (46)  43
+``scan_en``                                                     ``clk``       176 clock gates          285 to 376 (91)  218 to 286 (69)  179 to 235 (56)  -
+``scan_en``                                                     ``ring_clk``  136 registers            259 to 265 (6)   201 to 205 (4)   167 to 170 (3)   5
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
 
-Port registers of ``binner-strip``, run 38, arrival in ps:
+Port registers of ``binner-strip``, run 40, arrival in ps:
 
 ==============================================================  ============  =======================  ================  ===============  ===============  =============
 Ports                                                           Clock         Launched or captured by  SS                TT               FF               From mean, SS
 ==============================================================  ============  =======================  ================  ===============  ===============  =============
-``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    274               204              163              -
-``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    274               204              163              -
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             441 to 448 (7)    337 to 345 (7)   274 to 286 (12)  5
-``axi_wready``                                                  ``clk``       AXI beat clock gate      324               246              202              -
-other ``axi_*`` outputs                                         ``clk``       180 registers            433 to 446 (13)   324 to 342 (19)  260 to 284 (24)  9
-``cp_credit_*``                                                 ``clk``       9 registers              430 to 432 (1)    330 to 332 (1)   272 to 274 (1)   12
-``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             430 to 433 (3)    330 to 333 (3)   272 to 276 (4)   12
-``scan_in[21:20]``                                              ``clk``       2 registers              456 to 458 (2)    343              278              16
-``scan_out[21:20]``                                             ``clk``       2 registers              447 to 457 (10)   335 to 343 (8)   271 to 278 (7)   14
-``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   212 to 274 (62)   160 to 204 (44)  129 to 163 (34)  -
-``rst_n``                                                       ``clk``       1 register               435               331              272              8
-``ring_in_*``                                                   ``ring_clk``  124 registers            261 to 264 (3)    198 to 201 (3)   162 to 165 (3)   2
-``ring_out_*``                                                  ``ring_clk``  49 registers             262 to 264 (1)    200 to 201 (1)   164 to 165 (1)   1
-``scan_in[22]``                                                 ``ring_clk``  1 register               258               198              163              4
-``scan_out[22]``                                                ``ring_clk``  1 register               258               197              162              5
-``ring_rst_n``                                                  ``ring_clk``  1 register               258               198              163              4
-``scan_en``                                                     ``clk``       6,809 registers          427 to 484 (57)   320 to 372 (52)  258 to 308 (50)  42
-``scan_en``                                                     ``clk``       176 clock gates          280 to 380 (100)  218 to 289 (71)  180 to 238 (58)  -
-``scan_en``                                                     ``ring_clk``  136 registers            258 to 264 (6)    197 to 201 (4)   162 to 165 (3)   5
+``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    323               238              188              -
+``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    323               238              188              -
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             515 to 530 (16)   390 to 403 (13)  319 to 330 (11)  10
+``axi_wready``                                                  ``clk``       AXI beat clock gate      415               317              260              -
+other ``axi_*`` outputs                                         ``clk``       180 registers            515 to 529 (14)   390 to 401 (11)  316 to 328 (12)  10
+``cp_credit_*``                                                 ``clk``       9 registers              512 to 513 (1)    388 to 389 (1)   316 to 317 (1)   13
+``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             509 to 514 (5)    386 to 389 (4)   315 to 318 (3)   16
+``scan_in[21:20]``                                              ``clk``       2 registers              545 to 546 (1)    415 to 416 (1)   339 to 341 (1)   21
+``scan_out[21:20]``                                             ``clk``       2 registers              545 to 554 (10)   415 to 422 (8)   339 to 346 (7)   29
+``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   261 to 323 (62)   193 to 238 (45)  154 to 188 (34)  -
+``rst_n``                                                       ``clk``       1 register               517               392              321              8
+``ring_in_*``                                                   ``ring_clk``  124 registers            301 to 303 (2)    230 to 232 (2)   190 to 192 (2)   1
+``ring_out_*``                                                  ``ring_clk``  49 registers             301 to 303 (2)    230 to 232 (2)   190 to 192 (2)   1
+``scan_in[22]``                                                 ``ring_clk``  1 register               296               229              190              6
+``scan_out[22]``                                                ``ring_clk``  1 register               296               229              190              6
+``ring_rst_n``                                                  ``ring_clk``  1 register               296               229              190              6
+``scan_en``                                                     ``clk``       6,809 registers          491 to 555 (63)   372 to 423 (50)  303 to 346 (43)  34
+``scan_en``                                                     ``clk``       176 clock gates          362 to 480 (118)  277 to 369 (92)  228 to 305 (78)  -
+``scan_en``                                                     ``ring_clk``  136 registers            296 to 303 (7)    229 to 232 (3)   190 to 192 (2)   6
 ==============================================================  ============  =======================  ================  ===============  ===============  =============
 
-Partition clock pins in runs 37 and 38, arrival at the pin and at the partition's registers, in ps:
+Partition clock pins in runs 39 and 40, arrival at the pin and at the partition's registers, in ps:
 
 ========  ===========  ===============  ===============  ===============
 Revision  Partition    SS               TT               FF
 ========  ===========  ===============  ===============  ===============
-base      ``u_bin0``   213, 446 to 523  154, 323 to 378  120, 252 to 295
-base      ``u_bin1``   227, 460 to 537  175, 344 to 399  144, 276 to 319
-base      ``u_bin2``   240, 472 to 549  178, 347 to 402  142, 274 to 317
-base      ``u_bin3``   230, 463 to 540  175, 344 to 399  142, 275 to 318
-base      ``u_setup``  271, 438 to 564  202, 324 to 407  162, 257 to 318
-strip     ``u_bin0``   212, 445 to 522  160, 329 to 384  129, 262 to 305
-strip     ``u_bin1``   245, 477 to 554  183, 352 to 407  147, 280 to 322
-strip     ``u_bin2``   264, 497 to 574  196, 366 to 421  156, 289 to 332
-strip     ``u_bin3``   259, 492 to 569  197, 366 to 422  160, 293 to 336
-strip     ``u_setup``  274, 438 to 564  204, 324 to 408  163, 257 to 318
+base      ``u_bin0``   213, 446 to 523  154, 324 to 379  120, 253 to 296
+base      ``u_bin1``   234, 466 to 543  180, 349 to 404  149, 281 to 324
+base      ``u_bin2``   235, 468 to 545  175, 344 to 399  139, 272 to 315
+base      ``u_bin3``   233, 466 to 543  177, 347 to 402  145, 278 to 321
+base      ``u_setup``  267, 433 to 559  199, 320 to 404  159, 254 to 315
+strip     ``u_bin0``   261, 494 to 571  193, 362 to 417  154, 286 to 329
+strip     ``u_bin1``   293, 525 to 602  216, 385 to 440  172, 304 to 347
+strip     ``u_bin2``   293, 528 to 605  215, 385 to 440  169, 303 to 346
+strip     ``u_bin3``   297, 532 to 609  221, 391 to 446  176, 310 to 353
+strip     ``u_setup``  323, 487 to 614  238, 357 to 442  188, 282 to 343
 ========  ===========  ===============  ===============  ===============
 
 Note that ``scan_en`` reaches the partitions, but their timing views carry no check on it, because
@@ -248,7 +248,7 @@ Pins (``scan_in``, ``scan_out``)  Level                     Chain    Clock      
 ================================  ========================  =======  ============  ========  ========
 
 The lengths are those of the chain files that scan stitching writes for each level
-(``5_stitch.chains``, for the top those of runs 37 and 38), and are the same in both revisions. The
+(``5_stitch.chains``, for the top those of runs 39 and 40), and are the same in both revisions. The
 order of the flops within a chain follows placement, so it differs between the revisions. In the
 top's chains the flops behind one clock gate follow each other within 10 um of a placement band,
 so that few shift paths run between two gated trees, whose arrivals can move apart in routing. The
@@ -256,8 +256,8 @@ longest chain takes 3,405 shift cycles, 34.1 us at 100 MHz.
 
 The scan flush (``scripts/scan_flush``, as ``make scan-flush-hierarchy-final-binner-REVISION`` runs
 it) shifted 128 random bits through all 23 pin pairs of each revision, on the final netlists of runs
-37 and 38 and of every partition, and every bit came out right in both (``23 passed, 0 failed``,
-in the release's ``make signoff``).
+39 and 40 and of every partition, and every bit came out right in both (``23 passed, 0 failed``,
+in the ``make signoff`` of commit ``b3fcac5``).
 
 Supply
 ------
@@ -275,23 +275,23 @@ memory draws 1.4 mW and each 64x64 memory 0.8 mW (binner specification, section 
 
 Static drop, from the IR reports of each level's sign-off:
 
-======================  =====  =============================================  =====================================================  ==========
-Level                   Limit  VDD                                            VSS                                                    Run
-======================  =====  =============================================  =====================================================  ==========
-top, ``binner-base``    1.5%   0.98% (6.87 mV at ``u_staging.g_wide.u_low``)  1.12% (7.81 mV at ``partition_clock_1_buffer`` in C1)  37
-top, ``binner-strip``   1.5%   1.34% (9.36 mV at ``load_slew1270`` in C1)     0.98% (6.83 mV at ``load_slew1605`` in C2)             38
-bin partition           1.0%   0.30%                                          0.23%                                                  22f
-setup partition, base   1.0%   0.35%                                          0.41%                                                  22g
-setup partition, strip  1.0%   0.38%                                          0.46%                                                  22g, again
-======================  =====  =============================================  =====================================================  ==========
+======================  =====  =====================================================  =====================================================  ==========
+Level                   Limit  VDD                                                    VSS                                                    Run
+======================  =====  =====================================================  =====================================================  ==========
+top, ``binner-base``    1.5%   1.04% (7.25 mV at ``partition_clock_4_buffer`` in C1)  1.15% (8.08 mV at ``partition_clock_1_buffer`` in C1)  39
+top, ``binner-strip``   1.5%   1.49% (10.43 mV at ``clkbuf_1_0_0_clk`` in C1)         0.78% (5.45 mV at ``u_staging.g_wide.u_high``)         40
+bin partition           1.0%   0.30%                                                  0.23%                                                  22f
+setup partition, base   1.0%   0.35%                                                  0.41%                                                  22g
+setup partition, strip  1.0%   0.38%                                                  0.46%                                                  22g, again
+======================  =====  =====================================================  =====================================================  ==========
 
 The strip setup partition's figures are from its sign-off run again on its current GDS.
 
 Power
 -----
 
-The block draws an estimated 76.1 mW at TT (``binner-base``, run 37) or 76.8 mW (``binner-strip``,
-run 38) with the activity of the testbench's sustained workload (``test=workload``, 2,864 ns of
+The block draws an estimated 76.1 mW at TT (``binner-base``, run 39) or 76.5 mW (``binner-strip``,
+run 40) with the activity of the testbench's sustained workload (``test=workload``, 2,864 ns of
 simulation without cell delays at ``clk`` 0.943 ns and ``ring_clk`` 5 ns, in func mode), by the
 whole sign-off of each. It is an estimate, because the SRAM views are typical-only scaled abstracts
 and glitch power is left out. Each partition counts with the figure of its own sign-off at the same
@@ -300,38 +300,40 @@ workload.
 Power at the workload, in mW:
 
 ========================================  =======================  ========================
-Part                                      ``binner-base``, run 37  ``binner-strip``, run 38
+Part                                      ``binner-base``, run 39  ``binner-strip``, run 40
 ========================================  =======================  ========================
-top's clock tree                                             1.78                      1.95
+top's clock tree                                             1.78                      1.99
 top's registers                                              2.26                      2.26
-top's logic                                                  3.07                      3.42
+top's logic                                                  3.03                      3.13
 four bin partitions (4 x 14.03, run 22f)                    56.10                     56.10
 setup partition (run 22g)                                   10.74                     10.92
 staging memories                                             2.15                      2.15
-total                                                       76.10                     76.80
+total                                                       76.05                     76.55
 ========================================  =======================  ========================
 
-The workload's energy is 218.0 nJ (``binner-base``) and 220.0 nJ (``binner-strip``).
+The workload's energy is 217.8 nJ (``binner-base``) and 219.3 nJ (``binner-strip``).
 
 Differences between the revisions
 ---------------------------------
 
 ==================  ==============================  ======================================================================
-Item                ``binner-base``, run 37         ``binner-strip``, run 38
+Item                ``binner-base``, run 39         ``binner-strip``, run 40
 ==================  ==============================  ======================================================================
 die                 338.634 x 172.53 um             331.83 x 172.53 um
 east edge           x = 338.634 um                  x = 331.83 um, the same pins in the same order and at the same heights
 setup partition     33.642 um wide                  30.618 um wide, its own layout and timing view
-bin partitions      at x = 44.928 and 196.56 um     the same layout, 5.184 um and 6.912 um further west
-channels C1 and C2  9.99 and 9.666 um               7.83 and 7.938 um
-added M7 straps     VSS in C1, VSS and VDD in C2    VDD in C1, VSS in C2
-``clk`` at SS       436 ps mean insertion delay     442 ps mean insertion delay
+bin partitions      at x = 44.928 and 196.56 um     the same layout, 4.752 um and 6.912 um further west
+channels C1 and C2  9.99 and 9.666 um               8.262 and 7.506 um
+added M7 straps     VSS in C1, VSS and VDD in C2    two VDD in C1, VSS in C2
+``clk`` at SS       430 ps mean insertion delay     525 ps mean insertion delay
 sign-off            ``SIGNOFF PASS``, 29 checks     ``SIGNOFF PASS``, 29 checks
 ==================  ==============================  ======================================================================
 
 The west, south and north pins, the clock and reset pins, the scan pins and the M9 straps are
 identical in the two revisions, so a chip floorplan can take either block in the same place with
-only its east neighbour moved.
+only its east neighbour moved. Their clock insertion delays differ, though: the strip's tree came out
+of the tree builder 58 ps deeper than run 38's, and its mean at SS is 525 ps against 430 ps for the
+base, so the chip's tree must be balanced to the revision that it takes.
 
 Both revisions are built from one RTL, so the strip's record merge and header logic are the same
 RTL as the base's. That RTL changed for both at once: the merge now selects its word a stage after
@@ -351,23 +353,23 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions are signed off. One ``make signoff`` from a clean checkout of commit ``5520b5f``
-rebuilt every level byte for byte as runs 37 and 38 and gave ``SIGNOFF PASS`` for each of the five
-configurations, and the release bars (``signoff run --release``) then passed on each of them
-(Release 1.0 record). The figures below are those runs'.
+Both revisions are signed off. One ``make signoff`` from a clean checkout of commit ``b3fcac5``
+rebuilt every level, with the tops as runs 39 and 40, gave ``SIGNOFF PASS`` for each of the five
+configurations and passed the project's scripts. The release bars (``signoff run --release``) have
+not been run on runs 39 and 40. The figures below are those of that sign-off.
 
 ===================================================  =======================  ========================
-Check                                                ``binner-base``, run 37  ``binner-strip``, run 38
+Check                                                ``binner-base``, run 39  ``binner-strip``, run 40
 ===================================================  =======================  ========================
-setup, func, SS                                      +19.3 ps                 +16.5 ps
-hold, FF                                             +16.2 ps                 +6.5 ps
-port skew at SS, ``clk`` (at most 47.15 ps in func)  14.7 ps                  14.5 ps
-clock slew at TT (at most 60 ps)                     26.6 ps                  41.7 ps
-slew (at most 0.32 ns)                               0.294 ns                 0.303 ns
-static drop (at most 1.5%)                           0.98% VDD, 1.12% VSS     1.34% VDD, 0.98% VSS
+setup, func, SS                                      +14.3 ps                 +15.2 ps
+hold, FF                                             +15.9 ps                 +8.3 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  15.5 ps                  28.2 ps
+clock slew at TT (at most 60 ps)                     27.3 ps                  33.7 ps
+slew (at most 0.32 ns)                               0.232 ns                 0.291 ns
+static drop (at most 1.5%)                           1.04% VDD, 1.15% VSS     1.49% VDD, 0.78% VSS
 DRC deck (123 of 612 windows)                        passes                   passes
-levels and record                                    pass                     pass
-power at TT, workload                                76.1 mW                  76.8 mW
+levels and record                                    pass and not applicable  pass and not applicable
+power at TT, workload                                76.1 mW                  76.5 mW
 ===================================================  =======================  ========================
 
 Hand-off views

@@ -189,6 +189,11 @@ that run, run 37 and 38's from the fourth pass.
      - +6.7 ps, +9.7 ps
      - +2.5 ps, +8.3 ps
      - +7.6 ps, +7.1 ps
+   * - mean ``clk`` insertion delay at SS
+     - 436 ps
+     - 430 ps
+     - 442 ps
+     - 525 ps
    * - clock slew at TT
      - 26.6 ps
      - 27.3 ps
@@ -217,7 +222,15 @@ that run, run 37 and 38's from the fourth pass.
 
 The base's worst setup path is now ``u_reset.core_reset`` to ``u_header.bank_id[43]`` (+14.3 ps),
 and the strip's ``cp_credit_valid`` to ``u_registers.returned_count[5]`` (+15.2 ps). The strip's
-VDD drop of 1.49% at ``clkbuf_1_0_0_clk`` in C1 is 0.01 points inside its share of 1.5%.
+VDD drop of 1.49% at ``clkbuf_1_0_0_clk`` in C1 is 0.01 points inside its share of 1.5%. The strip's
+tree came out of the tree builder one level deeper at its shortest path, with latencies of 475 to
+507 ps where run 38 had 417 to 454 ps::
+
+   [INFO CTS-0102]  Path depth 9 - 11
+   [INFO CTS-0901]  Latency 475.2 - 506.8 ps, skew 31.5 ps, largest slew at a register 56.3 ps, wire 19400 um
+
+so its mean insertion delay at SS is 525 ps against 430 ps for the base, which the chip's tree must
+follow.
 
 Not done
 --------

@@ -77,6 +77,9 @@ Open, none of them a failed check:
   tracks between runs 39g and 39i, which differ only in how one repair was legalized). C1 and C2 of
   run 40 are free of overflow, but not by a margin that such a change is sure to keep.
 - The strip top's VDD drop is 1.49% against its share of 1.5% (run 40).
+- The strip's clock tree is deeper than run 38's: its mean insertion delay at SS is 525 ps against
+  430 ps for the base, so the two revisions no longer take the same place in the chip's tree
+  (integration notes, section Differences between the revisions).
 - The header's bank read grew by about a fifth in cells (design review M1, T2), and its held or
   stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
 
@@ -108,7 +111,7 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `bb2feba`, `make ci` passed its 29 steps in 15 minutes from a clean checkout with an
+On commit `6cb2377`, `make ci` passed its 29 steps in 15 minutes from a clean checkout with an
 empty environment, on 8 cores.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
