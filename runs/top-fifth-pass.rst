@@ -240,4 +240,7 @@ in how the tree stage's repair was legalized, and ended at 27 and 4,619 tracks. 
 strip from 4,676 tracks to 206, more than the 5.5% more tracks in C1 explain. C1 and C2 are free of
 overflow in runs 39d, 39g and 40, but not by a margin that a small change of placement is sure to
 keep. For the same reason no route of the strip that differs only in a change that touches no
-timing was made in this pass to show its slack's spread. The strip's VDD drop is at its limit.
+timing was made in this pass to show its slack's spread. The strip's VDD drop is at its limit. The
+release bars (``signoff run --release``) were not run on runs 39 and 40. Without the layout tool's
+hook the ECO stage still runs its own hold repair, but the layout tool then times without the
+extracted wires, so that branch was seen to run and not to repair; the flow always passes the hook.

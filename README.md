@@ -80,6 +80,8 @@ Open, none of them a failed check:
 - The strip's clock tree is deeper than run 38's: its mean insertion delay at SS is 525 ps against
   430 ps for the base, so the two revisions no longer take the same place in the chip's tree
   (integration notes, section Differences between the revisions).
+- The release bars (`signoff run --release`) were not run on runs 39 and 40, and the ECO stage's
+  branch for a flow without the layout tool's hooks runs but does not see the extracted wires.
 - The header's bank read grew by about a fifth in cells (design review M1, T2), and its held or
   stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
 
