@@ -5,8 +5,8 @@ The plan was reviewed before design work from the requirements alone, by working
 through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second reading of the plan
 added S1 to S5, and the top's first global routes added L1 to L3, which changed the floorplan, the
-partitions' layer plan and the top's clock tree. M1 is the review of a change to the merge and the
-header that the top's routed timing called for.
+partitions' layer plan and the top's clock tree. M1 and M2 are the reviews of changes that the top's
+routed timing called for, to the merge and the header, and to the top's reset.
 Each row gives the failing case, the fix that the plan and the specification now carry, and the
 test or run that covers it. A cover marked planned has not run yet.
 
@@ -175,8 +175,8 @@ test or run that covers it. A cover marked planned has not run yet.
      - The record merge's compare fed the 64-bit word select and its clock gate in one cycle
        (862 ps of 943 after routing, 568 ps of it logic), met only with 50 to 60 ps of useful
        skew, and the header's bank read waited on the last-beat compare and the window adder
-       (946 ps, 571 ps of logic), 99 ps short in the strip. The change that cures both was read
-       against the specification by an engineer with no part in it, who worked word order, loss
+       (946 ps, 571 ps of logic), 99 ps short in the strip. The change that cures both was reviewed
+       against the specification apart from its writing. The review worked word order, loss
        and duplication, raw and end words, back-to-back batches, packer stalls, entry reuse
        against the credit loop, the header's beats cycle by cycle against the old RTL, reset, X
        and scan, and throughput, and found no functional fault. Findings: the take still enters
@@ -191,6 +191,35 @@ test or run that covers it. A cover marked planned has not run yet.
        routed tops, where the take is not on the worst path. T5: listed with the mutants.
      - testbench (11 runs, ``FIGURE triangles_per_kcycle`` 1000.0), four-state run, side-by-side
        simulation of old and new merge and header, runs/top-fourth-pass.rst (runs 37 and 38)
+   * - M2
+     - The base top's worst sign-off setup path ran from ``u_reset.core_reset`` to
+       ``u_header.bank_id[43]`` (+14.3 ps, run 39), and missed by 104 ps when routed in probe 39d:
+       one register reached every top unit through a 235 um repeater chain along the south strip,
+       and the header's reset terms passed through its 128-slot read. The change gives each top unit
+       and each record queue a copy of the core reset and takes the reset out of the bank read. It
+       was reviewed against the interface document and the earlier RTL apart from its writing. The
+       review worked the reset edges at the ports, the AXI master's drain window, the ring node's
+       view of the reset, the header from any state with resets from one cycle up and with a take or
+       a last beat in the first reset cycle, the first batch after a reset, the queues against the
+       merge, scan, synthesis and mutants, and found no functional fault. Findings: without its
+       register keep setting, synthesis joins 8 of the 12 copies and feeds the ring node's reset
+       synchronizer from ``u_master`` through an inverter (T6); ``report_enable`` into the master's
+       done registers and ``cp_ready`` into ``returned_valid`` still cross the top within a cycle
+       (T7); the copies of ``u_broadcast`` and ``u_header_slice`` held at 0 change no port for a
+       reset of legal length (T8); the verification document still listed the removed reset terms
+       as mutants (T9).
+     - high
+     - Each top unit and record queue registers the core reset beside its logic one stage after
+       ``u_reset``, so every reset edge at the ports is unchanged, and the bank read has no reset
+       term. T6: the setting is named in the microarchitecture as needed by the copies. T7: both
+       paths are named there, one gate each. T8: argued with the mutants. T9: the table row is
+       replaced by this change.
+     - testbench (12 runs in both simulators, ``FIGURE triangles_per_kcycle`` 1000.0), four-state
+       run, coverage (1,069 of 1,074 lines), side-by-side simulation of the earlier and the changed
+       RTL (11 seeds, 592 core resets of 1 to 330 cycles, every copy equal to the earlier second
+       stage in every cycle), an induction proof that the header's beats equal the earlier RTL's
+       from any state, synthesis with and without the keep setting, the 12 copies held at 0 (10
+       caught), equivalence of the top's stitched netlist
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.

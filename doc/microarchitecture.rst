@@ -178,9 +178,17 @@ Top
 ---
 
 **Reset.** ``rst_n`` and ``ring_rst_n`` each pass a ``synchronizer`` in their own domain. The core
-reset is registered once more for the top's logic and once more for each partition, whose ports
-then see a synchronous ``rst_n``. Inside each level the ready outputs fall from the earlier
-stage, one cycle before the reset reaches the logic behind them.
+reset is registered once more in ``u_reset``, and then a second time by each top unit and each
+record queue, whose own copy (``unit_reset``) is placed with its logic, and by each partition's
+input register, whose ports see a synchronous ``rst_n``. No reset wire therefore reaches a unit's
+logic across the top within a cycle. Two enables still cross from ``u_reset`` within a cycle, each
+through one gate into registers: ``report_enable`` into the AXI master's done registers, and
+``cp_ready`` into the credit return of ``u_registers``. The copies are equal registers, so synthesis
+must keep every register apart (tools/README.rst, section Synthesis). Without that setting it joins
+most of them and feeds the ring node's reset synchronizer through logic. Inside each level the
+ready outputs fall from the earlier stage, one cycle before the reset reaches the logic behind
+them. The header's bank read has no reset term: it is taken again every cycle and is not used
+until a batch length has been found, cycles after the reset ends.
 
 **Broadcast.** One register stage next to ``u_setup``, then a fan-out to the four bin partitions.
 Credits return through one register stage.

@@ -535,13 +535,18 @@ checkers).
    * - the next batch's first window leaves out the beat, or the held read compares the lane with
        ``<=``
      - every run but ``ring``
-   * - the held read in reset takes the window or the step, or the next batch's read is chosen in
-       reset
-     - none
 
-The last three change ``bank_id`` only while the header logic is in reset. ``bank_id`` is read
-again in every cycle, and no beat is valid until a batch length has been found after the reset,
-so what it took in reset never reaches a port.
+Three further changes, which took the reset terms out of the header's bank read, failed no run.
+They changed ``bank_id`` only while the header logic was in reset, and ``bank_id`` is read again
+in every cycle and used only once a batch length has been found after the reset. The header now
+has no reset term ahead of its read (design review, M2), so those changes are the design.
+
+Each top unit's copy of the core reset was also held at 0, one at a time, through all twelve runs.
+Ten of the twelve copies are caught, by ``reset_core`` and ``reset_min`` and, for the registers and
+the ring node, by ``ring``. The copies of ``u_broadcast`` and ``u_header_slice`` held at 0 fail no
+run, and no port can show them for a reset of legal length: the broadcast's registers take inputs
+that the setup partition already holds at 0 through the same two reset stages, and the packer
+drains the header's beat slice within the shortest core reset.
 
 Coverage
 --------

@@ -18,6 +18,13 @@ module ring_node
   input  logic [2:0]            reg_status
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= core_reset;
+  end
+
   localparam logic [2:0]  STATUS_OKAY = 3'd0;
   localparam logic [2:0]  STATUS_ADDRESS = 3'd1;
   localparam logic [2:0]  STATUS_RESET = 3'd3;
@@ -88,7 +95,7 @@ module ring_node
   // crossings from the core domain
   synchronizer u_core_reset_sync (
     .clk(ring_clk),
-    .d(core_reset),
+    .d(unit_reset),
     .q(core_in_reset)
   );
 
@@ -144,7 +151,7 @@ module ring_node
 
   ring_core_access u_core_access (
     .clk(clk),
-    .core_reset(core_reset),
+    .core_reset(unit_reset),
     .request(request),
     .request_write(held_write),
     .request_address(held_address),

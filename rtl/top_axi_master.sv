@@ -49,6 +49,13 @@ module top_axi_master
   output logic                          cp_done_error
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   localparam int LINE_SLOTS = 16;
   localparam int MAX_BURSTS = 8;
   localparam int FETCH_DEPTH = 4;
@@ -60,7 +67,7 @@ module top_axi_master
   logic [3:0] outstanding;
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!unit_reset) begin
       drain_timer <= '0;
     end else if (drain_timer != 8'hff) begin
       drain_timer <= drain_timer + 1'b1;
@@ -68,7 +75,7 @@ module top_axi_master
   end
 
   always_ff @(posedge clk) begin
-    master_reset <= reset && (outstanding == '0 || drain_timer == 8'hff);
+    master_reset <= unit_reset && (outstanding == '0 || drain_timer == 8'hff);
   end
 
   // line descriptors, from the packer until the write response
@@ -99,7 +106,7 @@ module top_axi_master
   logic [23:0] line_base;
   logic address_settle;
 
-  assign issue = !reset && !ring_restart && !axi_awvalid && !address_taken && !address_settle && line_address != line_write
+  assign issue = !unit_reset && !ring_restart && !axi_awvalid && !address_taken && !address_settle && line_address != line_write
                  && outstanding != 4'(MAX_BURSTS) && credit_available;
 
   always_ff @(posedge clk) begin
@@ -143,7 +150,7 @@ module top_axi_master
   assign line_taken = address_taken && !address_stale;
 
   always_ff @(posedge clk) begin
-    if (reset || ring_restart) begin
+    if (unit_reset || ring_restart) begin
       ring_line <= '0;
     end else if (line_taken) begin
       ring_line <= ring_line + 1'b1 == ring_size ? '0 : ring_line + 1'b1;
@@ -159,7 +166,7 @@ module top_axi_master
   logic fetch_pop;
   logic [FETCH_DEPTH-1:0][AXI_DATA_WIDTH-1:0] fetch_data;
 
-  assign stage_read = !reset && stage_write_pointer != stage_read_pointer
+  assign stage_read = !unit_reset && stage_write_pointer != stage_read_pointer
                       && fetch_count + 3'(fetch_stage1) + 3'(fetch_stage2) < 3'(FETCH_DEPTH);
   assign stage_read_address = stage_read_pointer[5:0];
 
@@ -210,7 +217,7 @@ module top_axi_master
 
   assign active_last_beat = entry_last_beat[line_data[3:0]];
   assign line_active = line_data != line_address;
-  assign beat_real = !reset && data_beat <= active_last_beat;
+  assign beat_real = !unit_reset && data_beat <= active_last_beat;
   assign beat_ready = line_active && (!beat_real || fetch_count != '0);
   assign beat_load = beat_ready && (!axi_wvalid || axi_wready);
   assign fetch_pop = beat_load && beat_real;
@@ -295,7 +302,7 @@ module top_axi_master
   logic [BATCH_NUMBER_WIDTH-1:0] done_batch;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       done_valid <= 1'b0;
       done_error <= 1'b0;
       done_batch <= '0;

@@ -14,6 +14,13 @@ module top_beat_slice #(
   input  logic             out_take
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   // two entries, so the slice passes one beat a cycle with registered data on both sides
   logic             main_valid;
   logic             spare_valid;
@@ -50,7 +57,7 @@ module top_beat_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin

@@ -24,10 +24,17 @@ module top_broadcast
   output logic [PARTITIONS-1:0] setup_pkt_credit
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   logic packet_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       cfg_enable <= 1'b0;
       cfg_cull_back <= 1'b0;
       cfg_front_cw <= 1'b0;

@@ -19,6 +19,13 @@ module top_header
   input  logic                          beat_take
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   localparam int SLOT_WIDTH = $clog2(PRIM_SLOTS);
   localparam int LANES = 8;
   localparam int LANE_WIDTH = $clog2(LANES);
@@ -33,7 +40,7 @@ module top_header
   logic arrival_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       arrival_valid <= 1'b0;
     end else begin
       arrival_valid <= prim_valid;
@@ -59,7 +66,7 @@ module top_header
   logic [PRIM_SLOTS-1:0] slot_found;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       write_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + (SLOT_WIDTH+1)'(arrival_valid);
@@ -86,7 +93,7 @@ module top_header
 
     // the scan clears the flag that it finds, so slots ahead of the write pointer read 0
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (unit_reset) begin
         slot_last[slot] <= 1'b0;
       end else if (slot_write) begin
         slot_last[slot] <= arrival_last;
@@ -147,7 +154,7 @@ module top_header
   assign slot_found = length_push ? PRIM_SLOTS'(1) << {scan_pointer[SLOT_WIDTH-1:SCAN_BITS], scan_first} : '0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       scan_pointer <= '0;
       scan_length <= '0;
     end else if (length_push) begin
@@ -160,7 +167,7 @@ module top_header
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       length_valid <= '0;
     end else if (length_push && !length_pop) begin
       length_valid <= {length_valid[0], 1'b1};
@@ -205,7 +212,7 @@ module top_header
   assign first_window = window + SLOT_WIDTH'(count) - {beat[SLOT_WIDTH-4:0], 3'b000};
 
   always_comb begin
-    if (reset) begin
+    if (unit_reset) begin
       window_next = SLOT_WIDTH'(-4);
     end else if (length_pop) begin
       window_next = first_window;
@@ -218,7 +225,7 @@ module top_header
 
   always_ff @(posedge clk) begin
     window <= window_next;
-    if (reset) begin
+    if (unit_reset) begin
       beat <= '0;
     end else if (length_pop) begin
       beat <= '0;
@@ -233,9 +240,6 @@ module top_header
   localparam int ROW_WIDTH = SLOT_WIDTH - LANE_WIDTH;
 
   logic [LANE_WIDTH-1:0] window_lane;
-  logic [SLOT_WIDTH-1:0] stay_window;
-  logic stay_step;
-  logic jump;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] first_read;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] stay_read;
   logic [LANES-1:0][PRIM_ID_WIDTH-1:0] bank_id;
@@ -243,23 +247,22 @@ module top_header
 
   // The next batch's first window and the held or stepped one are read side by side, and length_pop only
   // picks a finished read. A step keeps the lane and adds a row, so beat_take enters the row sum alone.
-  // In reset the held window is the reset window, as window_next is.
+  // The reset acts on window and beat alone and not ahead of the read. bank_id is read again every cycle and
+  // is used only while beat_valid is high, which comes cycles after the reset ends, by when the banks show
+  // the reset window.
   assign window_lane = window[LANE_WIDTH-1:0];
-  assign stay_window = reset ? SLOT_WIDTH'(-4) : window;
-  assign stay_step = beat_take && !reset;
-  assign jump = length_pop && !reset;
 
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
       first_read[bank] = slot_id[{first_window[SLOT_WIDTH-1:LANE_WIDTH]
                                   + ROW_WIDTH'(LANE_WIDTH'(bank) < first_window[LANE_WIDTH-1:0]), LANE_WIDTH'(bank)}];
-      stay_read[bank] = slot_id[{stay_window[SLOT_WIDTH-1:LANE_WIDTH] + ROW_WIDTH'(stay_step)
-                                 + ROW_WIDTH'(LANE_WIDTH'(bank) < stay_window[LANE_WIDTH-1:0]), LANE_WIDTH'(bank)}];
+      stay_read[bank] = slot_id[{window[SLOT_WIDTH-1:LANE_WIDTH] + ROW_WIDTH'(beat_take)
+                                 + ROW_WIDTH'(LANE_WIDTH'(bank) < window[LANE_WIDTH-1:0]), LANE_WIDTH'(bank)}];
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_id <= jump ? first_read : stay_read;
+    bank_id <= length_pop ? first_read : stay_read;
   end
 
   always_comb begin
@@ -272,7 +275,7 @@ module top_header
   logic [BATCH_NUMBER_WIDTH-1:0] batch_number;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       batch_number <= '0;
     end else if (length_pop) begin
       batch_number <= batch_number + 1'b1;
@@ -289,7 +292,7 @@ module top_header
   logic [SLOT_WIDTH:0] credits_owed;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       credits_owed <= '0;
       prim_credit <= 1'b0;
     end else begin

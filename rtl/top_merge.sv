@@ -17,6 +17,13 @@ module top_merge
   input  logic                                  merge_take
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   localparam int KEY_WIDTH = 11;
 
   logic [PARTITIONS-1:0] head_valid;
@@ -94,7 +101,7 @@ module top_merge
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       raw_pending <= 1'b0;
     end else if (fire) begin
       raw_pending <= !raw_pending && !all_end && winner_raw;
@@ -108,7 +115,7 @@ module top_merge
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       select_valid <= 1'b0;
     end else begin
       select_valid <= fire;
@@ -123,7 +130,7 @@ module top_merge
   assign spare_load = select_valid && merge_valid && !merge_take;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       merge_valid <= 1'b0;
       spare_valid <= 1'b0;
       merge_end <= 1'b0;

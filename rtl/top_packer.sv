@@ -32,6 +32,13 @@ module top_packer
   input  logic                          line_space
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   localparam int WORD_COUNT_WIDTH = 12;
 
   logic [BATCH_NUMBER_WIDTH-1:0] batch_number;
@@ -80,7 +87,7 @@ module top_packer
   assign line_batch_end = end_write;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       records_phase <= 1'b0;
       residual_valid <= 1'b0;
       words <= '0;

@@ -15,6 +15,13 @@ module top_record_queue
   output logic [REC_WIDTH-1:0] popped
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   localparam int INDEX_WIDTH = $clog2(REC_QUEUE_DEPTH);
 
   logic arrival_valid;
@@ -27,7 +34,7 @@ module top_record_queue
 
   // boundary register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       arrival_valid <= 1'b0;
     end else begin
       arrival_valid <= rec_valid;
@@ -66,7 +73,7 @@ module top_record_queue
 
   // pointers and credits
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       write_index <= '0;
       read_index <= '0;
       occupancy <= '0;

@@ -33,6 +33,13 @@ module top_registers
   output logic [BATCH_NUMBER_WIDTH-1:0] batches_reported
 );
 
+  // reset copy beside this unit's logic
+  logic unit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   localparam logic [7:0] ADDRESS_CONTROL = 8'h10;
   localparam logic [7:0] ADDRESS_RING_BASE = 8'h11;
   localparam logic [7:0] ADDRESS_RING_SIZE = 8'h12;
@@ -91,7 +98,7 @@ module top_registers
   assign ring_restart = write_ok && (reg_address == ADDRESS_RING_BASE || reg_address == ADDRESS_RING_SIZE);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       control_enable <= 1'b0;
       control_cull_back <= 1'b0;
       control_front_cw <= 1'b0;
@@ -117,7 +124,7 @@ module top_registers
   logic [CREDIT_COUNT_WIDTH-1:0] returned_count;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       returned_valid <= 1'b0;
     end else begin
       returned_valid <= cp_credit_valid && cp_ready;
@@ -142,7 +149,7 @@ module top_registers
   assign credit_available = credits != '0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       credits <= 16'(MIN_RING_LINES);
       room <= '0;
       sticky_credit_overflow <= 1'b0;
@@ -163,7 +170,7 @@ module top_registers
 
   // batches reported and response errors
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       batches_reported <= '0;
       sticky_response_error <= 1'b0;
     end else begin

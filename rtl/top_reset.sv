@@ -25,17 +25,16 @@ module top_reset (
     .q(ring_rst_sync_n)
   );
 
-  logic reset_early;
-
-  // two stages for the top's logic and one for each partition, whose own input register makes the second
+  // One stage here and a second in each unit beside the logic that it resets, so that no reset wire
+  // reaches a unit's logic across the top within a cycle. Each partition's input register is its
+  // second stage.
   always_ff @(posedge clk) begin
-    reset_early <= !core_rst_sync_n;
-    core_reset <= reset_early;
+    core_reset <= !core_rst_sync_n;
     partition_rst_n <= {5{core_rst_sync_n}};
   end
 
-  // cp_ready is a register that falls one cycle before core_reset rises and rises once it has fallen
-  assign report_enable = core_rst_sync_n && !reset_early;
+  // cp_ready is a register that falls one cycle before the units' reset rises and rises once it has fallen
+  assign report_enable = core_rst_sync_n && !core_reset;
 
   always_ff @(posedge clk) begin
     cp_ready <= report_enable;

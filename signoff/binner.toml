@@ -128,8 +128,8 @@ reason = "the register handshake's request into the core and acknowledge back, e
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.core_reset"]
-reason = "the core's reset state passes a two-stage synchronizer into the ring domain"
+from = ["u_ring_node.unit_reset"]
+reason = "the ring node's own copy of the core reset passes a two-stage synchronizer into the ring domain"
 
 [[crossing]]
 scheme = "qualified"
