@@ -313,11 +313,12 @@ signoff:
 	@rm -rf $(SIGNOFF_PARTS)
 	@mkdir -p $(SIGNOFF_PARTS)
 	@date +%s > $(SIGNOFF_PARTS)/start
+	@scripts/checkout_state.sh record > $(SIGNOFF_PARTS)/checkout
 	$(if $(filter 1,$(SIGNOFF_REBUILD)),@$(call signoff_part,layouts,$(PIN) $(MAKE) -k $(DESIGNS:%=%-final),$(SIGNOFF_DIR)/layouts.log))
 	@$(MAKE) -k -j$(words $(SIGNOFF_FIRST) checks) $(addprefix $(SIGNOFF_PARTS)/,$(SIGNOFF_FIRST) checks $(SIGNOFF_SECOND)) || true
 	@hms() { printf '%d:%02d:%02d' $$(($$1 / 3600)) $$(($$1 % 3600 / 60)) $$(($$1 % 60)); }; \
 	start=$$(cat $(SIGNOFF_PARTS)/start); seconds=$$(($$(date +%s) - start)); failed=0; parts=0; \
-	{ echo "make signoff, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$([ -z "$$(git status --porcelain 2>/dev/null)" ] || echo ' with uncommitted changes'), from $$(date -d @$$start '+%Y-%m-%d %H:%M')"; \
+	{ scripts/checkout_state.sh describe $(SIGNOFF_PARTS)/checkout "$$(date -d @$$start '+%Y-%m-%d %H:%M')"; \
 	  echo; \
 	  printf '%-30s %-7s %9s  %s\n' part result 'wall time' 'verdict or log'; \
 	  for part in layouts $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) $(SIGNOFF_CHECKS); do \
@@ -414,10 +415,11 @@ doc/floorplan-%.rst: $(BUILD_DIR)/binner-%/final.def $(BUILD_DIR)/binner-base/fi
 	  --picture runs/binner-$*-routed.png -o $@ $<
 
 # the routed picture, cut down to 32 colours to stay small
-runs/binner-%-routed.png: $(BUILD_DIR)/binner-%/final.def scripts/layout_picture.tcl
+runs/binner-%-routed.png: $(BUILD_DIR)/binner-%/final.def flow/picture.tcl scripts/picture_palette.py
 	mkdir -p $(NOTES_DIR)
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(NOTES_DIR)/binner-$*-routed.png WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(NOTES_DIR)/binner-$*-routed.png WIRING_ONLY=1 \
 	  ABSTRACTS="$(call partition_lefs,binner-$*)" \
-	  $(PIN) openroad -no_splash -gui -threads 1 -exit scripts/layout_picture.tcl > $(NOTES_DIR)/binner-$*-picture.log 2>&1 \
+	  $(PIN) openroad -no_splash -gui -threads 1 -exit flow/picture.tcl > $(NOTES_DIR)/binner-$*-picture.log 2>&1 \
 	  || { tail -20 $(NOTES_DIR)/binner-$*-picture.log; exit 1; }
-	$(PIN) convert $(NOTES_DIR)/binner-$*-routed.png +dither -colors 32 PNG8:$@
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd source=$(NOTES_DIR)/binner-$*-routed.png -rd target=$@ \
+	  -rd colours=32 -r scripts/picture_palette.py

@@ -19,25 +19,34 @@ if {[info exists ::env(ABSTRACTS)]} {
 read_def $def_file
 
 # cells, macros, the grid from M5 to M7, and pins
+set hidden_layers {M1 V1 M2 V2 M3 V3 M4 V4 V7 M8 V8 M9}
+set hidden_nets {}
+set largest 1600
+
+# a smaller picture without the grid shows the placement alone
+if {[info exists ::env(PLACEMENT_ONLY)]} {
+  set hidden_nets {Power Ground}
+  set largest 900
+}
+
+# a routed layout's signal wiring on M3 to M7, without the grid, the vias and the cells' own metal
+if {[info exists ::env(WIRING_ONLY)]} {
+  set hidden_layers {M1 V1 M2 V2 V3 V4 V5 V6 V7 M8 V8 M9}
+  set hidden_nets {Power Ground}
+  set largest 1000
+}
+
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Highlight selected" visible false
-foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 V7 M8 V8 M9} {
+foreach layer $hidden_layers {
   gui::set_display_controls "Layers/$layer" visible false
 }
-
-# a smaller picture without the grid shows the placement alone
-set largest 1600
-if {[info exists ::env(PLACEMENT_ONLY)]} {
-  set largest 900
-  foreach control {Nets/Power Nets/Ground} {
-    gui::set_display_controls $control visible false
-  }
+foreach net $hidden_nets {
+  gui::set_display_controls "Nets/$net" visible false
 }
 
 # the offscreen view has no size of its own, so the area is given

@@ -1,48 +1,9 @@
-# sta leaves with status 0 after an error in its script, so the body runs under catch and exits 1 itself
-if {![info exists flat_timing_body]} {
-  set flat_timing_body 1
-  if {[catch {source [info script]} message]} {
-    puts stderr "Error: $message"
-    puts "flat timing: fail"
-    exit 1
-  }
-  puts "flat timing: pass"
-  exit 0
-}
+set check_name "flat timing"
+set check_script [info script]
+set check_corners {ss ff}
+source [file join [file dirname [file normalize $check_script]] timing_session.tcl]
 
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach name {DESIGN CORNER SIGNOFF_MODE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-}
-set design $::env(DESIGN)
-set corner $::env(CORNER)
-set sdc_mode $::env(SIGNOFF_MODE)
-if {$corner ni {ss ff}} {
-  error "corner $corner is neither ss nor ff"
-}
-if {$sdc_mode ni {func shift}} {
-  error "mode $sdc_mode is neither func nor shift"
-}
-lassign [split $design -] level variant
-if {$variant eq ""} {
-  set variant base
-}
-
-proc path_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return [file normalize $::env($name)]
-  }
-  return $default
-}
-set build_dir [path_setting BUILD_DIR $project_dir/build]
-set design_dir $build_dir/$design
 set report_dir [path_setting REPORT_DIR $design_dir/flat_timing]
-
-# the top's own netlist and SPEF can be named apart, to time a trial netlist
-set netlist [path_setting NETLIST $design_dir/final.v]
-set top_spef [path_setting SPEF $design_dir/final.spef]
 
 # hardened partitions of a top, by module
 set partition_dirs {}
@@ -51,17 +12,12 @@ if {$level eq "binner"} {
     bin_partition $build_dir/bin_partition \
     setup_partition $build_dir/setup_partition-$variant]
 }
-set inputs [list $netlist $top_spef $design_dir/reports/10_final.rpt]
+set inputs [list $netlist $spef $design_dir/reports/10_final.rpt]
 dict for {module folder} $partition_dirs {
   lappend inputs $folder/final.v $folder/final.spef $folder/reports/10_final.rpt
 }
-foreach file $inputs {
-  if {![file readable $file]} {
-    error "$file is missing"
-  }
-}
+require_files $inputs
 file mkdir $report_dir
-set run ${sdc_mode}_$corner
 
 # time of each step
 proc elapsed {step} {
@@ -71,22 +27,7 @@ proc elapsed {step} {
 }
 set step_start [clock milliseconds]
 
-# the kit's libraries put timing groups on some output pins, which OpenSTA reports for every cell
-suppress_msg 1212
-
-# one corner a session
-set lib_dir [path_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set process [string toupper $corner]
-foreach flavor {R L SL} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}VT_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${process}_nldm_220123.lib
-}
-foreach file [lsort [glob $project_dir/macros/*_$corner.lib]] {
-  read_liberty $file
-}
+read_libraries
 
 # netlists, linked flat
 dict for {module folder} $partition_dirs {
@@ -96,18 +37,7 @@ read_verilog $netlist
 link_design $level
 elapsed "netlists"
 
-# only physical cells may lack a timing view
-set black_boxes {}
-foreach cell [get_cells -hierarchical *] {
-  if {[$cell liberty_cell] eq "NULL" && ![get_property $cell is_hierarchical]} {
-    dict incr black_boxes [get_property $cell ref_name]
-  }
-}
-dict for {master count} $black_boxes {
-  if {![regexp {^(FILLER|FILLERxp5|TAPCELL|DECAP)} $master]} {
-    error "$count instances of $master have no timing view"
-  }
-}
+check_timing_views [get_cells -hierarchical *]
 elapsed "cell check"
 
 # partition instances, found by their module
@@ -135,32 +65,8 @@ proc level_of {name} {
   return top
 }
 
-# parasitics
-proc read_parasitics {file module args} {
-  set channel [open $file]
-  set header [read $channel 4096]
-  close $channel
-  if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $header -> name]} {
-    error "$file has no *DESIGN line"
-  }
-  if {$name ne $module} {
-    error "$file is the SPEF of $name, not of $module"
-  }
-  sta::redirect_string_begin
-  set failed [catch {read_spef {*}$args $file} message]
-  set messages [sta::redirect_string_end]
-  if {$failed} {
-    error "$file: $message"
-  }
-  set warnings [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}]
-  if {[llength $warnings] > 0} {
-    puts [join [lrange $warnings 0 9] "\n"]
-    error "$file does not match the netlist: [llength $warnings] warnings"
-  }
-}
-
-# the top's SPEF goes first: read after a partition's, it leaves the nets across that partition's pins partly annotated
-read_parasitics $top_spef $level
+# parasitics, the top's SPEF first: read after a partition's, it leaves the nets across that partition's pins partly annotated
+read_parasitics $spef $level
 dict for {instance module} $partitions {
   read_parasitics [dict get $partition_dirs $module]/final.spef $module -path $instance
 }
@@ -385,7 +291,7 @@ proc signoff_figure {name key} {
 set lines {}
 lappend lines "flat timing of $design, mode $sdc_mode, corner $corner"
 lappend lines "netlist $netlist"
-lappend lines "parasitics $top_spef at the top"
+lappend lines "parasitics $spef at the top"
 dict for {instance module} $partitions {
   lappend lines "parasitics [dict get $partition_dirs $module]/final.spef at $instance"
 }

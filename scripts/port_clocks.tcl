@@ -1,58 +1,19 @@
-# sta leaves with status 0 after an error in its script, so the body runs under catch and exits 1 itself
-if {![info exists port_clocks_body]} {
-  set port_clocks_body 1
-  if {[catch {source [info script]} message]} {
-    puts stderr "Error: $message"
-    puts "port clocks: fail"
-    exit 1
-  }
-  puts "port clocks: pass"
-  exit 0
-}
+set check_name "port clocks"
+set check_script [info script]
+set check_corners {ss tt ff}
+source [file join [file dirname [file normalize $check_script]] timing_session.tcl]
 
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach name {DESIGN CORNER SIGNOFF_MODE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-}
-set design $::env(DESIGN)
-set corner $::env(CORNER)
-set sdc_mode $::env(SIGNOFF_MODE)
-if {$corner ni {ss tt ff}} {
-  error "corner $corner is none of ss, tt and ff"
-}
-if {$sdc_mode ni {func shift}} {
-  error "mode $sdc_mode is neither func nor shift"
-}
-lassign [split $design -] level variant
-if {$level ne "binner" || $variant ni {base strip}} {
+if {![regexp {^binner-(base|strip)$} $design]} {
   error "$design is not a revision of the top"
 }
-
-proc path_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return [file normalize $::env($name)]
-  }
-  return $default
-}
-set build_dir [path_setting BUILD_DIR $project_dir/build]
-set design_dir $build_dir/$design
 set report_dir [path_setting REPORT_DIR $design_dir/port_clocks]
-set netlist [path_setting NETLIST $design_dir/final.v]
-set spef [path_setting SPEF $design_dir/final.spef]
 set sdc [path_setting SDC $project_dir/constraints/$level.sdc]
-set run ${sdc_mode}_$corner
 
 # partitions by their timing views at this corner
 set views [dict create \
   bin_partition $build_dir/bin_partition/abstract/bin_partition_$corner.lib \
   setup_partition $build_dir/setup_partition-$variant/abstract/setup_partition_$corner.lib]
-foreach file [concat $netlist $spef $sdc $design_dir/10_final.odb [dict values $views]] {
-  if {![file readable $file]} {
-    error "$file is missing"
-  }
-}
+require_files [concat $netlist $spef $sdc $design_dir/10_final.odb [dict values $views]]
 file mkdir $report_dir
 
 # OpenROAD here can't read the layout tool's database (schema revision 0.139 against 0.129), so the session reads
@@ -61,21 +22,9 @@ if {[file mtime $netlist] < [file mtime $design_dir/10_final.odb]} {
   error "$netlist is older than $design_dir/10_final.odb"
 }
 
-# libraries, one corner a session
-# the kit's libraries put timing groups on some output pins, and the two clocks have no common period
-suppress_msg 1212 1010
-set lib_dir [path_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set process [string toupper $corner]
-foreach flavor {R L SL} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${process}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}VT_${process}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${process}_nldm_220123.lib
-}
-foreach file [lsort [glob $project_dir/macros/*_$corner.lib]] {
-  read_liberty $file
-}
+# libraries, with the partitions' views. The two clocks have no common period
+suppress_msg 1010
+read_libraries
 dict for {module file} $views {
   read_liberty $file
 }
@@ -83,30 +32,8 @@ dict for {module file} $views {
 # netlist, with the partitions as their views
 read_verilog $netlist
 link_design $level
-set black_boxes {}
-foreach cell [get_cells *] {
-  if {[$cell liberty_cell] eq "NULL"} {
-    dict incr black_boxes [get_property $cell ref_name]
-  }
-}
-dict for {master count} $black_boxes {
-  if {![regexp {^(FILLER|FILLERxp5|TAPCELL|DECAP)} $master]} {
-    error "$count instances of $master have no timing view"
-  }
-}
-
-# parasitics
-sta::redirect_string_begin
-set failed [catch {read_spef $spef} message]
-set messages [sta::redirect_string_end]
-if {$failed} {
-  error "$spef: $message"
-}
-set warnings [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}]
-if {[llength $warnings] > 0} {
-  puts [join [lrange $warnings 0 9] "\n"]
-  error "$spef does not match the netlist: [llength $warnings] warnings"
-}
+check_timing_views [get_cells *]
+read_parasitics $spef $level
 
 # constraints, read as the flow reads them
 source $project_dir/flow/read_constraints.tcl
