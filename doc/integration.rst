@@ -262,9 +262,10 @@ in the ``make signoff`` of commit ``b3fcac5``).
 Supply
 ------
 
-The block's supply pins are its M9 straps, 1.6 um wide and running north to south over the full
-height: 15 of VDD at x = 16.2 um and every 21.6 um up to 318.6 um, and 16 of VSS at x = 5.4 um and
-every 21.6 um up to 329.4 um. They stand at the same places in both revisions. The chip's grid must
+The block's supply pins are its M9 straps, 1.6 um wide and running north to south between the
+outermost M8 straps of their net: 15 of VDD at x = 16.2 um and every 21.6 um up to 318.6 um, from
+y = 10.0 to 162.8 um, and 16 of VSS at x = 5.4 um and every 21.6 um up to 329.4 um, from y = 4.6 to
+168.2 um. They stand at the same places in both revisions. The chip's grid must
 connect to every one of them. The ends of the M8 straps and M1 rails at the block's edges are
 supply pins too, but serve only abutment.
 

@@ -169,9 +169,13 @@ a repeater every 100 um toward the pin, and delay buffers at the pin. A partitio
 the mean arrival at the top's registers less the partition's insertion delay (``max_clock_tree_path``
 at SS in its timing view). Delay buffers are then added until hold at FF on the paths out of the
 partition is within 15 ps of hold on the paths into it, because a partition's boundary registers
-sit early in its own tree (its ``min_clock_tree_path``). The staging memories' clock pins are aimed
-60 ps ahead of the register mean at SS, since their inputs need 60 ps of hold at FF. The top's hold
-repair may use the delay cells HB1 to HB4, which the platform otherwise keeps out.
+sit early in its own tree (its ``min_clock_tree_path``). The top's tree takes no buffer smaller than
+BUFx8, because a BUFx4 leaf had left the clock slew at some of the header's registers over the limit
+at TT, and a tree built for a tighter slew was 60 ps deeper (runs 37f and 37i), which every port
+budget pays for (Fourth pass of the top, section Clock slew and the tree). The staging memories'
+clock pins are aimed 60 ps ahead of the register mean at SS, since their inputs need 60 ps of hold
+at FF. The top's hold repair may use the delay cells HB1 to HB4, which the platform otherwise keeps
+out.
 
 The record merge's word registers are clocked with the rest of the tree. Their select now follows
 the compare by a register stage (binner microarchitecture, section Merge), so they need none of the
@@ -303,10 +307,10 @@ grid) in x, each down from the channel before it, so that no channel grows:
 
 Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (8.262 and
 7.506 um in the strip), the middle channel 8.076 um and the south strip 9.984 um, which holds the
-6.75 um staging macros east of C2 with 3.24 um of rows above their pins. The 1.296 um gap west of
-the setup partition holds the wires from the triangle ports to the setup partition's pins, which face
-them at the same heights, because a port cannot be placed on an edge that a block covers. Its rows
-take the hold cells of those inputs.
+6.75 um staging macros east of C2 with 3.234 um between their pins and the bin partitions. The
+1.296 um gap west of the setup partition holds the wires from the triangle ports to the setup
+partition's pins, which face them at the same heights, because a port cannot be placed on an edge
+that a block covers. Its rows take the hold cells of those inputs.
 
 Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
 The middle channel west of C2 has no rows and carries only the packet to ``u_bin1`` and ``u_bin3``.
@@ -314,8 +318,8 @@ The top's header logic and the broadcast are placed west, in C1 and the south st
 partition and the west end of ``u_bin2``, and the rest of the top's logic east of them, so that only
 the header's ID beats cross the south strip. The staging macros stand east of C2, beside the
 record merge, and the AXI ports 53 um west of them (x = 104 to 151 um), under the AXI master. The
-bottom row under the AXI ports has no cells, because the ports' M5 pins on the die's edge keep that
-row's rail from its vias.
+bottom row under the AXI ports and the top row under the north pins have no cells, because the
+pins' M5 shapes on the die's edge keep those rows' rails from their vias.
 The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
 reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records leave each bin partition
 on its south edge, and the north row's records cross the middle channel and the south row on M7.
@@ -324,11 +328,18 @@ edges with write pins toward the crossbar and read pins toward the coders, and t
 is at the south-east corner. The clock, reset and scan pins stand on the north edge where C1 of
 both revisions overlaps.
 
+A partition's signal pins are on M4 on its west and east edges and on M5 on its south edge. The
+setup partition takes triangles on its west edge, sends the packet and takes its clock, reset and
+scan on its east edge, and on its south edge sends the primitive IDs to the header and takes the
+cull settings from the registers. A bin partition takes the packet, its clock, reset, scan and
+partition index on its west edge and sends records on its south edge.
+
 Partitions route on M1 to M6, with signal pins on M4 and M5 and supply pins on M6. A partition routes
 signals on M6 only over its memories and within 3 um of their pin edges (1 um above and below them),
-where the memories' pins need it, and its M6 straps run every 2.7 um. The top routes signals on M1
-to M7 and its grid on M8 and M9. Over a partition it has M7 and the partition's M6 between the
-straps and outside the memories' boxes, which the partitions' abstracts leave open. Each blocked
+where the memories' pins need it, and its M6 straps run every 2.7 um. The top routes signals on M2
+to M7, and its grid has M1 rails, M7 straps and an M8 and M9 mesh (section Power). Over a partition
+it has M7 and the partition's M6 between the straps and outside the memories' boxes, which the
+partitions' abstracts leave open. Each blocked
 layer of an abstract carries its minimum width as design rule width, so the top keeps minimum
 spacing from the blockage between a partition's pins. With M7 alone
 over the partitions, every horizontal top net had to run in a channel or the south strip, and the
@@ -358,10 +369,15 @@ M7 straps every 5.4 um to the partitions' M6 straps and to the M1 rails of the c
 strip. The stacks from the rails to the M7 straps keep their metal at minimum width, so that their
 pads take one track beside each rail, their V6 cuts stand 78 nm apart (the deck wants 45 nm of
 space), and their V1 arrays leave 41 nm of M2 beyond the outer cuts (5 nm wanted). The staging memories' M4 rails meet the M7 straps through such stacks alone, since straps of
-their own on M5 crossed the signal pins on the memories' north edges. The top's M9 straps are its supply pins,
-where the chip's grid meets the block. The static drop limit of 2.5% per rail is shared out because the drops of the levels
-add: 1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV
-and 10.5 mV. The macros draw 16 x 1.4 + 4 x 0.8 = 25.6 mW of the block's static IR load.
+their own on M5 crossed the signal pins on the memories' north edges. A channel between partitions
+that holds a single M7 strap of one net gets a second strap of that net, because the rails at the
+channel's far end would otherwise run up to 4.5 um from their only stack, and the strip top's static
+drop had missed its share at such rail ends (Fourth pass of the top, section Static drop). The added
+strap keeps 2 um from the partitions' edges, since a column of stacks beside their pins made the
+global route overflow. The top's M9 straps are its supply pins, where the chip's grid meets the
+block. The static drop limit of 2.5% per rail is shared out because the drops of the levels add:
+1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV and
+10.5 mV. The macros draw 16 x 1.4 + 4 x 0.8 = 25.6 mW of the block's static IR load.
 
 Sign-off
 --------

@@ -8,33 +8,20 @@ import re
 import subprocess
 import sys
 
-from pin_order import (EDGES, INTERFACES, PROJECT_DIR, LayoutError, heading, listed, paragraph, read_pins,
-                       signal_rows, table)
+from pin_order import (PROJECT_DIR, LayoutError, heading, listed, paragraph, read_pins, signal_rows,
+                       supply_rows, table)
 
 PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-TECH_LEF = os.path.join(PLATFORM_DIR, "lef", "asap7_tech_1x_201209.lef")
 CELL_LEFS = os.path.join(PLATFORM_DIR, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")
 ROTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 CLOCK_CELLS = ("BUF", "INV", "HB", "ICG")
 SUPPLY_USES = ("POWER", "GROUND")
-
-
-def read_layer_directions(path):
-    directions, layer = {}, None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER":
-                layer = words[1]
-            elif layer and words[:1] == ["DIRECTION"]:
-                directions[layer] = words[1].lower()
-            elif words[:1] == ["END"] and len(words) > 1 and words[1] == layer:
-                layer = None
-    return directions
+SHORT_INTERFACES = {"Command processor sideband": "Sideband", "Clocks": "Clock, reset, scan",
+                    "Resets": "Clock, reset, scan", "Scan": "Clock, reset, scan"}
 
 
 def read_lef_masters(paths):
-    """Size, pins (direction, use, layers and the box of their shapes) and blocked layers of each macro."""
+    """Size, pins (direction, use and layers) and blocked layers of each macro."""
     masters = {}
     for path in paths:
         name = master = pin = None
@@ -61,7 +48,7 @@ def read_lef_masters(paths):
                     master["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = master["pins"].setdefault(words[1], dict(name=words[1], direction=None, use="SIGNAL",
-                                                                   layers=set(), box=None))
+                                                                   layers=set()))
                 elif words[0] == "OBS":
                     pin, in_obstruction = None, True
                 elif words[0] == "LAYER" and in_obstruction:
@@ -72,11 +59,6 @@ def read_lef_masters(paths):
                     pin["direction"] = words[1]
                 elif pin and words[0] == "USE":
                     pin["use"] = words[1]
-                elif pin and words[0] == "RECT":
-                    x0, y0, x1, y1 = (float(value) for value in words[-4:])
-                    box = pin["box"]
-                    pin["box"] = (x0, y0, x1, y1) if box is None else \
-                        (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
     return masters
 
 
@@ -159,25 +141,6 @@ def read_layout(path):
     return layout
 
 
-def read_block_places(path, names):
-    """Origins in um of some instances of a DEF, read from its COMPONENTS section alone."""
-    units, places = None, {}
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("END COMPONENTS"):
-                break
-            words = line.split()
-            if len(words) > 2 and words[0] == "-" and words[1] in names:
-                place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                places[words[1]] = (float(place.group(1)) / units, float(place.group(2)) / units)
-    missing = sorted(set(names) - set(places))
-    if missing:
-        raise LayoutError(f"{path} does not place {', '.join(missing)}")
-    return places
-
-
 def block_box(layout, masters, name):
     component = layout["components"][name]
     width, height = masters[component["master"]]["size"]
@@ -185,36 +148,6 @@ def block_box(layout, masters, name):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
-
-
-def bus_groups(names):
-    """Pin names folded into buses, such as pkt_data[261:0]."""
-    groups = {}
-    for name in names:
-        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
-        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
-        groups.setdefault(base, []).append(index)
-    folded = []
-    for base, indices in groups.items():
-        numbers = [index for index in indices if index is not None]
-        folded.append(f"{base}[{max(numbers)}:{min(numbers)}]" if numbers else base)
-    return folded
-
-
-def pin_edges(master):
-    """Signal pins and their layers on each edge of a macro's outline, by the edge nearest each pin."""
-    width, height = master["size"]
-    names = {edge: [] for edge in EDGES}
-    layers = {edge: set() for edge in EDGES}
-    for name, pin in sorted(master["pins"].items()):
-        if pin["use"] in SUPPLY_USES or pin["box"] is None:
-            continue
-        x0, y0, x1, y1 = pin["box"]
-        gaps = {"west": x0, "south": y0, "east": width - x1, "north": height - y1}
-        edge = min(gaps, key=gaps.get)
-        names[edge].append(name)
-        layers[edge] |= pin["layers"]
-    return {edge: (bus_groups(names[edge]), sorted(layers[edge])) for edge in EDGES if names[edge]}
 
 
 def top_blocks(layout, masters):
@@ -230,20 +163,18 @@ def top_blocks(layout, masters):
     return setup[0], sorted(bins, key=lambda name: (-block_box(layout, masters, name)[1], block_box(layout, masters, name)[0])), memories
 
 
-def channel_rows(layout, masters, setup, bins):
-    left, bottom, right, top = layout["die"]
+def channel_gaps(layout, masters, setup, bins):
+    """Widths in um of the gaps between the blocks, with the bin partitions ordered north-west to south-east."""
+    left, bottom = layout["die"][:2]
     boxes = {name: block_box(layout, masters, name) for name in [setup] + bins}
     north_west, north_east, south_west, south_east = (boxes[name] for name in bins)
-    partitions = list(boxes.values())
-    return [
-        ("west gap", f"die edge and {setup}", boxes[setup][0] - left),
-        ("C1", f"{setup} and {bins[0]}, {bins[2]}", min(north_west[0], south_west[0]) - boxes[setup][2]),
-        ("C2", f"{bins[0]}, {bins[2]} and {bins[1]}, {bins[3]}", min(north_east[0], south_east[0]) - max(north_west[2], south_west[2])),
-        ("middle channel", f"{bins[2]}, {bins[3]} and {bins[0]}, {bins[1]}", min(north_west[1], north_east[1]) - max(south_west[3], south_east[3])),
-        ("south strip", "die edge and the partitions", min(box[1] for box in partitions) - bottom),
-        ("north margin", "partitions and die edge", top - max(box[3] for box in partitions)),
-        ("east margin", "partitions and die edge", right - max(box[2] for box in partitions)),
-    ]
+    return {
+        "west gap": boxes[setup][0] - left,
+        "C1": min(north_west[0], south_west[0]) - boxes[setup][2],
+        "C2": min(north_east[0], south_east[0]) - max(north_west[2], south_west[2]),
+        "middle channel": min(north_west[1], north_east[1]) - max(south_west[3], south_east[3]),
+        "south strip": min(box[1] for box in boxes.values()) - bottom,
+    }
 
 
 def output_pins(masters, master):
@@ -317,57 +248,21 @@ def feed_of(layout, masters, index, block):
         net = inputs[owner].get("A")
 
 
-def stripe_rows(layout):
-    """Supply straps by layer and net: direction, width, count and pitch."""
-    groups = {}
+def grid_layers(layout):
+    """Pitch of each net's supply straps by layer, or None for rails."""
     units = layout["units"]
-    for net, layer, width, points, shape in layout["stripes"]:
+    centres = {}
+    for net, layer, _, points, shape in layout["stripes"]:
         (x0, y0), (x1, y1) = points[0][:2], points[1][:2]
-        x1 = x0 if x1 == "*" else x1
-        y1 = y0 if y1 == "*" else y1
-        vertical = x0 == x1
-        centre = float(x0) / units if vertical else float(y0) / units
-        group = groups.setdefault((layer, net), dict(vertical=vertical, widths=set(), centres=set(), shape=shape))
-        group["widths"].add(round(width / units, 4))
-        group["centres"].add(round(centre, 4))
-    rows = []
-    for (layer, net), group in sorted(groups.items(), key=lambda item: (int(re.sub(r"\D", "", item[0][0])), item[0][1])):
-        centres = sorted(group["centres"])
-        steps = [round(b - a, 3) for a, b in zip(centres, centres[1:])]
-        pitch = max(set(steps), key=steps.count) if steps else None
-        rows.append(dict(layer=layer, net=net, direction="north-south" if group["vertical"] else "east-west",
-                         widths=sorted(group["widths"]), count=len(centres), pitch=pitch, first=centres[0],
-                         last=centres[-1], rails=group["shape"] == "FOLLOWPIN"))
-    return rows
-
-
-def channel_straps(layout, boxes, setup, bins):
-    """Full-height M7 straps off their net's regular pitch, by the channel that holds them."""
-    units = layout["units"]
-    height = layout["die"][3] - layout["die"][1]
-    straps = {}
-    for net, layer, width, points, shape in layout["stripes"]:
-        (x0, y0), (x1, y1) = points[0][:2], points[1][:2]
-        if layer != "M7" or x1 not in ("*", x0) or y1 == "*" or abs(float(y1) - float(y0)) / units < height / 2:
-            continue
-        straps.setdefault(net, set()).add((round(float(x0) / units, 3), round(width / units, 3)))
-    channels = [("C1", boxes[setup][2], min(boxes[bins[0]][0], boxes[bins[2]][0])),
-                ("C2", max(boxes[bins[0]][2], boxes[bins[2]][2]), min(boxes[bins[1]][0], boxes[bins[3]][0]))]
-    added = []
-    for net, group in sorted(straps.items()):
-        width = max(strap_width for _, strap_width in group)
-        centres = sorted(x for x, strap_width in group if strap_width == width)
-        steps = [round(b - a, 3) for a, b in zip(centres, centres[1:])]
-        pitch = max(set(steps), key=steps.count)
-        phases = [round(x % pitch, 2) for x in centres]
-        phase = max(set(phases), key=phases.count)
-        for x, x_phase in zip(centres, phases):
-            if x_phase == phase:
-                continue
-            for name, west, east in channels:
-                if west < x < east:
-                    added.append((x, net, name))
-    return sorted(added)
+        vertical = x1 in ("*", x0)
+        centres.setdefault(layer, {}).setdefault(net, set()).add(
+            None if shape == "FOLLOWPIN" else round(float(x0 if vertical else y0) / units, 3))
+    pitches = {}
+    for layer, nets in centres.items():
+        steps = [round(b - a, 3) for group in nets.values() if None not in group
+                 for a, b in zip(sorted(group), sorted(group)[1:])]
+        pitches[layer] = max(set(steps), key=steps.count) if steps else None
+    return dict(sorted(pitches.items(), key=lambda item: int(re.sub(r"\D", "", item[0]))))
 
 
 def head_commit():
@@ -379,139 +274,83 @@ def head_commit():
     return result.stdout.strip()
 
 
-def write_note(arguments, layout, masters, directions, pins_die, pins, base):
+def write_note(arguments, layout, masters, pins_die, pins, base):
     design = arguments.design
     revision = design.split("-", 1)[-1]
     left, bottom, right, top = layout["die"]
     width, height = right - left, top - bottom
     components = layout["components"]
     setup, bins, memories = top_blocks(layout, masters)
-    boxes = {name: block_box(layout, masters, name) for name in [setup] + bins + memories}
+    blocks = [setup] + bins + memories
+    boxes = {name: block_box(layout, masters, name) for name in blocks}
     rows = signal_rows(pins_die, pins)
 
     out = heading(f"Floorplan of {design}", "=")
     source = os.path.relpath(os.path.abspath(arguments.def_file), PROJECT_DIR)
     run = f" of {arguments.run}" if arguments.run else ""
     out += paragraph(f"Generated by scripts/floorplan_facts.py with ``{arguments.command}`` at commit {head_commit()} "
-                     f"from the final layout {source}{run}. The sizes are derived in the binner specification, "
-                     "section Floorplan, and are only quoted here.")
-    out += paragraph(f"The {revision} revision of the binner top holds the setup partition ({setup}), the four bin "
-                     f"partitions ({', '.join(sorted(bins))}) and the two record staging memories as fixed blocks. "
-                     "The top's own logic is placed in the channels between them and in the south strip.")
+                     f"from {source}{run}. The sizes are derived in the binner specification, section Floorplan.")
     if arguments.picture:
         picture = os.path.relpath(os.path.abspath(arguments.picture), os.path.dirname(os.path.abspath(arguments.output or ".")))
-        out += [f".. figure:: {picture}", f"   :width: 1000", "",
+        out += [f".. figure:: {picture}", "   :width: 1000", "",
                 f"   The routed {revision} top, signal wiring on M3 to M7 with the grid hidden.", ""]
 
     # outline
     out += heading("Outline", "-")
-    site_count = round(width / 0.054)
-    row_count = round(height / 0.27)
-    text = (f"The die is {width:.3f} x {height:.3f} um, an aspect ratio of {width / height:.2f}:1, and the core is the "
-            f"whole die: {site_count} sites of 0.054 um across and {row_count} rows of 0.27 um. ")
+    text = f"The die and the core are {width:.3f} x {height:.3f} um, an aspect ratio of {width / height:.2f}:1."
     if base and revision == "strip":
         cut = (base["die"][2] - base["die"][0]) - width
-        text += (f"The east edge lies {cut:.3f} um ({round(cut / 0.054)} sites) west of the base revision's, over the "
-                 "full height (binner specification, section Strip revision).")
-    else:
-        text += "The outline is that of the binner specification, section Floorplan."
+        text += (f" Its east edge lies {cut:.3f} um ({round(cut / 0.054)} sites) west of the base revision's, over "
+                 "the full height.")
     out += paragraph(text)
 
     # blocks
     out += heading("Blocks", "-")
-    blocks = [setup] + bins + memories
-    if all(components[name]["status"] == "FIXED" and components[name]["place"][2] == "N" for name in blocks):
-        out += paragraph("Every block is fixed and unturned. Origins are the lower-left corners in um.")
-    else:
-        out += paragraph("Origins are the lower-left corners in um.")
+    orients = {ROTATIONS.get(components[name]["place"][2], components[name]["place"][2]) for name in blocks}
+    same = len(orients) == 1
+    fixed = all(components[name]["status"] == "FIXED" for name in blocks)
+    out += paragraph(("Every block is fixed" if fixed else "The blocks are placed")
+                     + (f" and placed {next(iter(orients))}" if same else "") + ".")
     body = []
-    for name in [setup] + bins + memories:
-        component = components[name]
-        x, y, orient = component["place"]
-        size = masters[component["master"]]["size"]
-        body.append((f"``{name}``", f"``{component['master']}``", f"{x:.3f}, {y:.3f}",
-                     f"{size[0]:.3f} x {size[1]:.3f}", ROTATIONS.get(orient, orient)))
-    out += table(("Instance", "Master", "Origin (um)", "Size (um)", "Orientation"), body) + [""]
-    if base and revision == "strip":
-        moves = {}
-        for name in blocks:
-            x, y, _ = components[name]["place"]
-            base_x, base_y = base["places"][name]
-            moves.setdefault((round(base_x - x, 3), round(base_y - y, 3)), []).append(name)
-        parts = []
-        for (west, south), names in sorted(moves.items()):
-            subject = listed(names)
-            if west == 0 and south == 0:
-                parts.append(f"{subject} keep{'s' if len(names) == 1 else ''} {'its' if len(names) == 1 else 'their'} origin")
-            else:
-                parts.append(f"{subject} move{'s' if len(names) == 1 else ''} {west:.3f} um west"
-                             + (f" and {south:.3f} um south" if south else ""))
-        out += paragraph("Against the base revision, " + listed(parts) + ".")
-    out += paragraph("The blocks' signal pins stand on these edges of their outlines:")
-    body = []
-    for master_name in sorted({components[name]["master"] for name in [setup] + bins + memories}):
-        for edge, (groups, layers) in pin_edges(masters[master_name]).items():
-            body.append((f"``{master_name}``", edge, ", ".join(layers), ", ".join(groups)))
-    out += table(("Master", "Edge", "Layer", "Pins"), body) + [""]
-    memory_top = max(boxes[name][3] for name in memories)
-    out += paragraph(f"The staging memories stand in the south strip at x = {boxes[memories[0]][0]:.3f} and "
-                     f"{boxes[memories[-1]][0]:.3f} um, east of C2, with their pins on the north edge facing the "
-                     f"{min(boxes[name][1] for name in bins) - memory_top:.3f} um of rows above them, beside the record "
-                     "merge. The bin partitions' banks and the setup partition's FIFO "
-                     "memories are inside the partitions' own layouts.")
+    for name in blocks:
+        x, y, orient = components[name]["place"]
+        size = masters[components[name]["master"]]["size"]
+        body.append((name, f"{x:.3f}, {y:.3f}", f"{size[0]:.3f} x {size[1]:.3f}")
+                    + (() if same else (ROTATIONS.get(orient, orient),)))
+    out += table(("Block", "Lower left (um)", "Size (um)") + (() if same else ("Orientation",)), body) + [""]
 
     # channels
     out += heading("Channels", "-")
-    channels = channel_rows(layout, masters, setup, bins)
-    out += paragraph("Each channel between blocks may be at most 10 um wide (binner specification, section Floorplan). "
-                     "The middle channel west of C2 has no rows and carries the packet to the east column of bin "
-                     "partitions. The west gap keeps its rows for the hold cells of the triangle inputs.")
-    out += table(("Gap", "Between", "Width (um)"), [(name, between, f"{gap:.3f}") for name, between, gap in channels],
-                 "llr") + [""]
+    gaps = channel_gaps(layout, masters, setup, bins)
+    out += paragraph(f"C1 lies between {setup} and the west bin partitions, C2 between the bin columns and the middle "
+                     f"channel between the bin rows. They are {gaps['C1']:.3f}, {gaps['C2']:.3f} and "
+                     f"{gaps['middle channel']:.3f} um wide, and the south strip {gaps['south strip']:.3f} um, within "
+                     f"the 10 um limit. The west gap is {gaps['west gap']:.3f} um.")
 
     # pins
     out += heading("Pins", "-")
-    summary = []
-    for edge in EDGES:
-        for interface in [title for title, _, _ in INTERFACES]:
-            group = [row for row in rows if row["edge"] == edge and row["interface"] == interface]
-            if group:
-                along = [row["along"] for row in group]
-                summary.append((edge, interface, len(group), ", ".join(sorted({row["layer"] for row in group})),
-                                f"{min(along):.3f} to {max(along):.3f}"))
-    out += table(("Edge", "Interface", "Pins", "Layer", "Along the edge (um)"), summary, "llrll") + [""]
-    west_gap = channels[0][2]
+    summary = {}
+    for row in rows:
+        interface = SHORT_INTERFACES.get(row["interface"], row["interface"])
+        summary.setdefault((row["edge"], interface), []).append(row)
+    body = [(edge, interface, len(group), ", ".join(sorted({row["layer"] for row in group})),
+             f"{min(row['along'] for row in group):.3f} to {max(row['along'] for row in group):.3f}")
+            for (edge, interface), group in summary.items()]
+    out += table(("Edge", "Interface", "Pins", "Layer", "Along (um)"), body, "llrll") + [""]
     axi = [row["along"] for row in rows if row["interface"] == "AXI4 write master"]
-    east = [row for row in rows if row["edge"] == "east"]
-    ring_top = max(row["along"] for row in east if row["interface"] == "Register ring")
-    sideband = [row["along"] for row in east if row["interface"] == "Command processor sideband"]
-    north = [row["along"] for row in rows if row["edge"] == "north"]
+    east = [row["along"] for row in rows if row["edge"] == "east"]
     c1 = (boxes[setup][2], min(boxes[bins[0]][0], boxes[bins[2]][0]))
-    south_strip = channels[4][2]
-    out += paragraph(f"The triangle pins enter on M4 at the heights of the setup partition's own triangle pins, "
-                     f"across the {west_gap:.3f} um west gap, because data flows from west to east and a port cannot "
-                     "stand on an edge that a block covers. The AXI pins stand on the south edge under the AXI master, "
-                     f"at x = {min(axi):.3f} to {max(axi):.3f} um, {boxes[memories[0]][0] - max(axi):.3f} um west of "
-                     "the staging memories. Right beside the memories, the master, their pins and the mouth of C2 "
-                     "had met in the same routing cells.")
-    out += paragraph(f"The east pins stay within the south strip ({south_strip:.3f} um high), with the register ring "
-                     "below the sideband, so that the strip revision can keep their heights: the register ring from "
-                     f"{min(row['along'] for row in east):.3f} "
-                     f"to {ring_top:.3f} um and the command processor sideband from {min(sideband):.3f} to "
-                     f"{max(sideband):.3f} um. The clock, reset and scan pins stand on the north edge at x = "
-                     f"{min(north):.3f} to {max(north):.3f} um, over C1 ({c1[0]:.3f} to {c1[1]:.3f} um), where C1 of "
-                     "both revisions overlaps, so both keep them at one place. The top row under them has no cells, "
-                     "because the pins' M5 shapes on the die's edge keep that row's rail from its vias, and the same "
-                     "holds for the bottom row under the AXI pins.")
-    out += paragraph(f"Every pin, in order along its edge, is listed in the pin order of {design}.")
+    out += paragraph("Each interface faces its neighbour: the geometry front end (west), the memory fabric (south), "
+                     "the command processor and register ring (east), and clock and test distribution (north). The triangle pins face the setup partition's own across the west gap, since no port "
+                     "can stand on a block's edge. The AXI pins stand under the AXI master, "
+                     f"{boxes[memories[0]][0] - max(axi):.3f} um west of the staging memories, away from their pins and the "
+                     "mouth of C2, which had crowded the same routing cells. The east pins "
+                     f"stay below the partitions, in the south strip (up to {max(east):.3f} um), so that the strip "
+                     f"revision keeps their heights. The north pins stand over C1 ({c1[0]:.3f} to {c1[1]:.3f} um), "
+                     f"where C1 of both revisions overlaps. The pin order of {design} lists every pin.")
 
-    # routing layers
-    out += heading("Routing layers", "-")
-    lengths = {}
-    for net in layout["nets"].values():
-        kind = "clock" if net["use"] == "CLOCK" else "signal"
-        for layer, length in net["lengths"].items():
-            lengths.setdefault(layer, {"signal": 0.0, "clock": 0.0})[kind] += length
+    # layers
+    out += heading("Layers", "-")
     partition_masters = sorted({components[name]["master"] for name in [setup] + bins})
     partition_layers = sorted({layer for name in partition_masters for layer in masters[name]["blocked"]
                                if re.fullmatch(r"M\d", layer)}, key=lambda layer: int(layer[1:]))
@@ -520,88 +359,58 @@ def write_note(arguments, layout, masters, directions, pins_die, pins, base):
     partition_supply = sorted({layer for name in partition_masters for pin in masters[name]["pins"].values()
                                if pin["use"] in SUPPLY_USES for layer in pin["layers"] if layer.startswith("M")},
                               key=lambda layer: int(layer[1:]))
-    out += paragraph(f"The partitions route on {partition_layers[0]} to {partition_layers[-1]}, with their signal pins "
-                     f"on {listed(partition_pins)} and their supply pins up to {partition_supply[-1]}. Their abstracts "
-                     "leave the top the M6 tracks between their straps outside their memories. The top routes signals "
-                     "on M2 to M7 and keeps M8 and M9 for its grid (binner specification, section Floorplan). The top's "
-                     "routed wire, read from the layout:")
-    body = [(layer, directions.get(layer, "-"), f"{values['signal'] / 1000:.3f}", f"{values['clock'] / 1000:.3f}")
-            for layer, values in sorted(lengths.items(), key=lambda item: int(re.sub(r"\D", "", item[0])))
-            if values["signal"] + values["clock"] >= 0.5]
-    out += table(("Layer", "Direction", "Signal (mm)", "Clock (mm)"), body, "llrr") + [""]
+    signal_layers = sorted({layer for net in layout["nets"].values() for layer, length in net["lengths"].items()
+                            if length >= 0.5}, key=lambda layer: int(re.sub(r"\D", "", layer)))
+    grid = grid_layers(layout)
+    rails = [layer for layer, pitch in grid.items() if pitch is None]
+    straps = {layer: f"{pitch:.1f}" for layer, pitch in grid.items() if pitch is not None}
+    out += paragraph(f"The partitions route on {partition_layers[0]} to {partition_layers[-1]}, with signal pins on "
+                     f"{listed(partition_pins)} and supply pins on {partition_supply[-1]}. The top routes on {signal_layers[0]} to {signal_layers[-1]}, with {listed(rails)} "
+                     f"rails and each net's {listed(list(straps))} straps every {listed(list(straps.values()))} um.")
 
-    # power grid
-    out += heading("Power grid", "-")
-    straps = stripe_rows(layout)
-    text = ("The top has M1 rails in its channels and the south strip, M7 straps every 5.4 um that drop to the "
-            "rails and to the partitions' M6 straps, and an M8 and M9 mesh above them. ")
-    added = channel_straps(layout, boxes, setup, bins)
-    if added:
-        text += ("A channel between partitions that holds a single M7 strap of one net gets a second strap of that "
-                 "net, at least 2 um from the partitions' edges, because the rails at the channel's far end ran up to "
-                 "4.5 um from their only stack. This layout has " + listed([f"{net} at x = {x:.3f} um in {name}"
-                                                                         for x, net, name in added]) + ". ")
-    text += ("Positions are strap centres in um, x for straps that run north to south and y for those that run east "
-             "to west.")
-    out += paragraph(text)
-    body = [(row["layer"], row["net"], "rails" if row["rails"] else row["direction"], "/".join(f"{w:.3f}" for w in row["widths"]),
-             row["count"], f"{row['pitch']:.3f}" if row["pitch"] else "-", f"{row['first']:.3f}", f"{row['last']:.3f}")
-            for row in straps]
-    out += table(("Layer", "Net", "Runs", "Width (um)", "Count", "Pitch (um)", "First", "Last"), body, "lllrrrrr") + [""]
-    top_layer = max((row["layer"] for row in straps), key=lambda layer: int(layer[1:]))
-    feeds = [row for row in straps if row["layer"] == top_layer]
-    out += paragraph(f"The {top_layer} straps are the block's supply pins, and the chip's grid must feed every one of "
-                     "them: " + listed([f"{row['count']} of {row['net']} from x = {row['first']:.3f} to "
-                                        f"{row['last']:.3f} um every {row['pitch']:.3f} um" for row in feeds])
-                     + ". The block's static drop is measured from them, and its share of the drop limit is given in "
-                     "the binner specification, section Power.")
+    # supply
+    out += heading("Supply", "-")
+    feeds, _ = supply_rows(pins, pins_die)
+    out += paragraph(f"The block's supply pins are its {feeds[0]['layer']} straps, "
+                     + listed(sorted({f"{strap_width:.3f}" for strap in feeds for strap_width in strap["widths"]}))
+                     + " um wide every " + listed(sorted({f"{pitch:.3f}" for strap in feeds for pitch in strap["pitches"]}))
+                     + " um, and the chip's grid must feed every one of them: "
+                     + listed([f"{strap['count']} of {strap['net']} from x = {strap['first']:.3f} to {strap['last']:.3f} um "
+                               f"(y = {strap['bottom']:.3f} to {strap['top']:.3f} um)" for strap in feeds]) + ".")
 
     # clocks
     out += heading("Clock entry", "-")
     index = net_index(layout, masters, {row["name"] for row in rows if row["direction"] == "in"})
-    body = []
-    trees = {}
+    sentences = []
+    last = None
     for port in ("clk", "ring_clk"):
         pin = next(row for row in rows if row["name"] == port)
-        tree = trees[port] = clock_tree(layout, masters, index, port)
+        tree = clock_tree(layout, masters, index, port)
         root = next((owner for owner, _ in index[1].get(tree["net"], []) if owner.startswith("clkbuf_0")), None)
         if root is None:
             raise LayoutError(f"no root buffer on net {tree['net']}")
         x, y, _ = components[root]["place"]
-        pin_x, pin_y = (pin["along"], top - pin["offset"]) if pin["edge"] == "north" else (None, None)
-        distance = f"{abs(x - pin_x) + abs(y - pin_y):.1f}" if pin_x is not None else "-"
-        body.append((f"``{port}``", f"{pin['edge']}, {pin['layer']}, {pin['along']:.3f}", f"``{root}``",
-                     f"{x:.3f}, {y:.3f}", distance, tree["buffers"], tree["gates"], tree["sinks"], len(tree["blocks"]),
-                     tree["depth"]))
-    out += paragraph("Each tree starts at a root buffer near its clock pin. The pin is given by its edge, layer and "
-                     "place along the edge, and the distance to the root buffer is measured along x and y. The counts "
-                     "run from the pin to the sinks, through buffers and clock gates, and the blocks are the partitions "
-                     "and the staging memories:")
-    out += table(("Clock", "Pin (um)", "Root buffer", "Root at (um)", "Distance (um)", "Buffers", "Gates", "Sinks",
-                  "Blocks", "Levels"), body, "llllrrrrrr") + [""]
-    leaves = {}
-    for name, component in components.items():
-        if name.startswith("clkbuf_leaf_"):
-            leaves[component["master"]] = leaves.get(component["master"], 0) + 1
-    if leaves:
-        out += paragraph("The trees' leaf buffers, which drive the registers, are "
-                         + listed([f"{count} {master}" for master, count in sorted(leaves.items(), key=lambda item: -item[1])])
-                         + ". The tree builder is given nothing smaller than BUFx8 at the top, because a BUFx4 leaf had "
-                         "left the clock slew at its registers over the limit at TT.")
-    body = []
-    for block in [setup] + bins + memories:
-        source, cells = feed_of(layout, masters, index, block)
-        first = components[cells[0]]["place"] if cells else None
-        body.append((f"``{block}``", f"``{source}``", len(cells), f"{first[0]:.3f}, {first[1]:.3f}" if first else "-"))
-    text = ("Each partition's clock pin is fed by a chain of its own that starts beside a tree buffer or at the "
-            "clock port, with repeaters and delay buffers toward the pin (binner specification, section Clock trees).")
-    memory_feeds = {(row[1], row[3]) for row in body if row[0].strip("`") in memories}
+        pin_x, pin_y = {"north": (pin["along"], top - pin["offset"]), "south": (pin["along"], bottom + pin["offset"]),
+                        "west": (left + pin["offset"], pin["along"]), "east": (right - pin["offset"], pin["along"])}[pin["edge"]]
+        reached = [f"{tree['sinks']:,} registers"]
+        if tree["gates"]:
+            reached.append(f"{tree['gates']} clock gates")
+        if tree["blocks"]:
+            reached.append(f"{len(tree['blocks'])} blocks")
+        entry = (pin["edge"], pin["layer"])
+        where = f"on the {pin['edge']} edge at {pin['along']:.3f} um ({pin['layer']})" if entry != last else f"at {pin['along']:.3f} um"
+        last = entry
+        sentences.append(f"``{port}`` enters {where}, {abs(x - pin_x) + abs(y - pin_y):.1f} um from its root buffer at "
+                         f"({x:.3f}, {y:.3f}) um, and reaches {listed(reached)} through {tree['depth']} levels.")
+    cells = {block: feed_of(layout, masters, index, block) for block in [setup] + bins + memories}
+    partition_cells = sorted(len(chain) for name, (_, chain) in cells.items() if name not in memories)
+    text = (" ".join(sentences) + f" Each partition's clock pin has a feed of its own of {partition_cells[0]} to "
+            f"{partition_cells[-1]} cells")
+    memory_feeds = {(source, len(chain)) for name, (source, chain) in cells.items() if name in memories}
     if len(memory_feeds) == 1:
-        text += " The staging memories share one feed."
-    out += paragraph(text)
-    out += table(("Clock pin of", "Fed from", "Cells", "First cell (um)"), body, "llrl") + [""]
-    if not trees["ring_clk"]["blocks"]:
-        out += paragraph("No block sees ``ring_clk``, whose tree ends at the top's own ring node.")
+        source, count = memory_feeds.pop()
+        text += f", and the staging memories' pins share {count} cell{'s' if count != 1 else ''} behind ``{source}``"
+    out += paragraph(text + ".")
     return "\n".join(out).rstrip() + "\n"
 
 
@@ -622,15 +431,10 @@ def main():
             raise LayoutError("both partitions' abstracts are needed (--lef)")
         lefs = sorted(glob.glob(CELL_LEFS)) + sorted(glob.glob(os.path.join(PROJECT_DIR, "macros", "*.lef"))) + arguments.lef
         masters = read_lef_masters(lefs)
-        directions = read_layer_directions(TECH_LEF)
         layout = read_layout(arguments.def_file)
         pins_die, pins = read_pins(arguments.def_file)
-        base = None
-        if arguments.base:
-            setup, bins, memories = top_blocks(layout, masters)
-            base = dict(die=read_pins(arguments.base)[0],
-                        places=read_block_places(arguments.base, [setup] + bins + memories))
-        text = write_note(arguments, layout, masters, directions, pins_die, pins, base)
+        base = dict(die=read_pins(arguments.base)[0]) if arguments.base else None
+        text = write_note(arguments, layout, masters, pins_die, pins, base)
     except (LayoutError, OSError) as error:
         print(f"floorplan_facts: {error}", file=sys.stderr)
         return 1
