@@ -414,6 +414,18 @@ doc/floorplan-%.rst: $(BUILD_DIR)/binner-%/final.def $(BUILD_DIR)/binner-base/fi
 	  $(addprefix --lef ,$(call partition_lefs,binner-$*)) $(if $(filter strip,$*),--base $(word 2,$^)) \
 	  --picture runs/binner-$*-routed.png -o $@ $<
 
+# census of the cells that the flow added to a top, by net class and channel, at placement and after the ECO
+$(NOTES_DIR)/repair-census-%.rst: $(BUILD_DIR)/binner-%/6_place.def $(BUILD_DIR)/binner-%/final.def \
+    $(BUILD_DIR)/binner-%/1_synth.v scripts/repair_census.py scripts/check_floorplan.py
+	mkdir -p $(@D)
+	for def in $(word 1,$^) $(word 2,$^); do \
+	  $(PIN) python3 scripts/repair_census.py --variant $* $(addprefix --lef ,$(call partition_lefs,binner-$*)) \
+	    --netlist $(word 3,$^) $$def || exit 1; echo; done > $@.new
+	mv $@.new $@
+
+.PHONY: repair-census
+repair-census: $(NOTES_DIR)/repair-census-base.rst $(NOTES_DIR)/repair-census-strip.rst
+
 # the routed picture, cut down to 32 colours to stay small
 runs/binner-%-routed.png: $(BUILD_DIR)/binner-%/final.def flow/picture.tcl scripts/picture_palette.py
 	mkdir -p $(NOTES_DIR)
