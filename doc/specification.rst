@@ -179,8 +179,13 @@ out.
 
 The record merge's word registers are clocked with the rest of the tree. Their select now follows
 the compare by a register stage (binner microarchitecture, section Merge), so they need none of the
-useful skew that delay buffers once gave them. The top is repaired only at its clock tree stage,
-with 100 ps of setup and 30 ps of hold in hand for what routing costs.
+useful skew that delay buffers once gave them. The top's timing is repaired at its clock tree
+stage, with 100 ps of setup and 10 ps of hold in hand, and again on the routed and extracted layout
+in the ECO stage, with 5 ps of setup and 15 ps of hold in hand. Hold was once padded by 30 ps at the
+tree stage, which put about 7,000 hold cells into the top's rows (runs 39 and 40); the routed repair
+now mends what routing costs. In the strip the tree's trunk takes BUFx12 only and its root stands
+beside the clock pin, because its narrower channels had made the builder lay a trunk of BUFx8 on legs
+of 150 to 300 um, 50 ps later at the record queues' gates than the base's.
 
 Memories
 --------
@@ -374,7 +379,12 @@ that holds a single M7 strap of one net gets a second strap of that net, because
 channel's far end would otherwise run up to 4.5 um from their only stack, and the strip top's static
 drop had missed its share at such rail ends (Fourth pass of the top, section Static drop). The added
 strap keeps 2 um from the partitions' edges, since a column of stacks beside their pins made the
-global route overflow. The top's M9 straps are its supply pins, where the chip's grid meets the
+global route overflow. In the strip that rule leaves C1's VDD rails 2.27 um from their nearest stack
+at the west end, where the tree's top buffers stand, and C2's west VDD strap stops 0.11 um inside the
+channel, short of its rows, so C2's VDD rails run 5 um from their only stack. Once the tree is built,
+C1's westmost VDD column is therefore moved to 1 um from the setup partition, and C2's VDD column is
+copied to 1 um from the west bin partitions. Made in the grid stage, such a change moved every
+legalized repair and the global route overflowed C1. The top's M9 straps are its supply pins, where the chip's grid meets the
 block. The static drop limit of 2.5% per rail is shared out because the drops of the levels add:
 1.0% inside a partition and 1.5% at the top. At the typical corner (0.7 V) those are 7 mV and
 10.5 mV. The macros draw 16 x 1.4 + 4 x 0.8 = 25.6 mW of the block's static IR load.

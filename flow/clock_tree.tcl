@@ -94,7 +94,21 @@ if {$level eq "setup_partition"} {
 if {$level eq "binner"} {
   lappend tree_options -buf_list [list BUFx8_ASAP7_75t_L $clock_buffer]
 }
+# The strip's narrower channels put more of the top's sinks in the south strip, and the builder then
+# made its trunk of BUFx8 on legs of 150 to 300 um, which reached the record queues' gates 50 ps after
+# the base's and lost another 20 to 30 ps in routing. Its trunk takes BUFx12 only.
+if {$level eq "binner" && $variant eq "strip"} {
+  lappend tree_options -tree_buf $clock_buffer
+}
 clock_tree_synthesis {*}$tree_options
+
+# The builder leaves the strip's root 14 um south of the pin, on a wire that the port's own driver
+# takes, so the root goes back beside the pin.
+if {$level eq "binner" && $variant eq "strip"} {
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  [$block findInst clkbuf_0_clk] setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [ord::microns_to_dbu 1.0]}]
+  detailed_placement
+}
 
 dict for {iterm net} $memory_clock_pins {
   $iterm connect $net
@@ -216,10 +230,15 @@ if {$level eq "binner"} {
     }
   }
 
-  # the clock port's own net may feed a partition too, from beside the port
+  # The clock port's own net may feed a partition too, from beside the port. The strip's root stands
+  # beside the pin, and a feed there loads the port's own driver ahead of every register, so the
+  # strip's partitions are fed from the tree alone.
   set clock_net [[$block findBTerm clk] getNet]
   set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set sources [list [list $clock_net [$port_box xMin] [$port_box yMin] 0.0 clk]]
+  set sources {}
+  if {$variant ne "strip"} {
+    lappend sources [list $clock_net [$port_box xMin] [$port_box yMin] 0.0 clk]
+  }
   foreach driver $tree_drivers {
     lassign [$driver getLocation] x y
     lappend sources [list [[$driver findITerm Y] getNet] $x $y \
@@ -325,13 +344,12 @@ report_clock_tree $report_dir/7_clock_tree_built.rpt
 # timing repair, setup at ss and hold at ff
 # Hold is padded 10 ps past zero, because the memories' views are typical scaled and
 # flat timing at the top read hold inside a block some 5 ps worse than the block alone.
-# The top gets no repair after this stage, and routing cost its merge compare 50 to 100 ps, so
-# it keeps 100 ps of setup and 30 ps of hold in hand.
+# Routing cost the top's merge compare 50 to 100 ps, so it keeps 100 ps of setup in hand. Its hold
+# margin is the partitions', since the ECO stage repairs hold on the routed and extracted wires.
 set setup_options {}
 set hold_margin 10
 if {$level eq "binner"} {
   set setup_options {-setup_margin 100}
-  set hold_margin 30
 }
 repair_design -slew_margin 20 -cap_margin 20
 # the layout tool's own settings for the repair, where its make include gives them
@@ -348,11 +366,17 @@ if {$level eq "binner"} {
 repair_timing -hold -hold_margin $hold_margin
 
 # scan_en is held at 0 by the functional constraints, which hides its tree from slew and hold
-# repair, so both run again with the case lifted
+# repair, so both run again with the case lifted. At the top its setup is left out of that pass, since
+# shift mode gives it a 10 ns clock: timed at the functional period, its new hold cells read as setup
+# misses of over a nanosecond at the clock gates, and the repair chased them through the header's logic.
 unset_case_analysis [get_ports scan_en]
+if {$level eq "binner"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin
 if {$level eq "binner"} {
+  unset_path_exceptions -setup -from [get_ports scan_en]
   set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 set_case_analysis 0 [get_ports scan_en]
