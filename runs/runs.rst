@@ -991,6 +991,146 @@ markers a direction by the congestion report.
      - 0
      - 4,847
      - the same flow on the strip revision, with C1 8.262 um and C2 7.506 um
+   * - 41a
+     - binner-base
+     - ECO
+     - +6
+     - 0
+     - +8
+     - 1,633
+     - 0
+     - -
+     - the new reset RTL (design review M2) with the flow of run 39
+   * - 42a
+     - binner-strip
+     - detailed route
+     - -
+     - -
+     - -
+     - 9,951
+     - 10,200
+     - -
+     - the same on the strip; the tree stage's lifted hold pass chased scan_en's setup through the header (-337 ps)
+   * - 41b
+     - binner-base
+     - ECO
+     - +6
+     - 0
+     - +9
+     - 104
+     - 0
+     - 4,866
+     - scan_en's setup left out of the tree stage's lifted hold pass
+   * - 42b
+     - binner-strip
+     - ECO
+     - +9
+     - 0
+     - +9
+     - 1,109
+     - 0
+     - 4,912
+     - the same on the strip
+   * - 41c
+     - binner-base
+     - ECO
+     - +19
+     - 0
+     - +8
+     - 1,854
+     - 0
+     - 4,559
+     - the tree stage's hold margin at the top from 30 to 10 ps
+   * - 42c
+     - binner-strip
+     - ECO
+     - -62
+     - -0.370
+     - +8
+     - 1,153
+     - 0
+     - 4,630
+     - the same on the strip; sign-off setup -47 ps on the header's bank read
+   * - 42d
+     - binner-strip
+     - ECO
+     - +11
+     - 0
+     - +8
+     - 982
+     - 0
+     - 4,560
+     - the strip's trunk of BUFx12 with its root at the pin; sign-off VDD drop 1.66% at C2's west end
+   * - 42e
+     - binner-strip
+     - global route
+     - -860
+     - -
+     - -
+     - 1,594
+     - -
+     - -
+     - added channel straps 1 um from the partitions, counting only straps that land on the rows; stopped in detailed route
+   * - 42f
+     - binner-strip
+     - grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same rule at 2 um from the partitions; no room for a VSS strap in C2
+   * - 42g
+     - binner-strip
+     - ECO
+     - -2
+     - -0.002
+     - +2
+     - 599
+     - 0
+     - 4,570
+     - C1's VDD column moved and C2's copied after the tree
+   * - 41
+     - binner-base
+     - ECO
+     - +7
+     - 0
+     - +15
+     - 1,854
+     - 0
+     - 4,592
+     - the reset copies, scan_en's setup out of the lifted pass, tree-stage hold at 10 ps and the ECO's at 15 ps
+   * - 42
+     - binner-strip
+     - ECO
+     - +9
+     - 0
+     - +4
+     - 599
+     - 0
+     - 4,596
+     - the same with the strip's BUFx12 trunk and its C1 and C2 VDD columns placed after the tree
+   * - 41s
+     - binner-base
+     - ECO
+     - +25
+     - 0
+     - +15
+     - 1,975
+     - 0
+     - 4,628
+     - run 41 with the M7 straps 0.128 um further east, a change that touches no timing
+   * - 42s
+     - binner-strip
+     - ECO
+     - +5
+     - 0
+     - +1
+     - 2,730
+     - 0
+     - 4,658
+     - run 42 with the same change
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -1006,3 +1146,5 @@ to 37l are probes of the fourth pass on copies of the build, and runs 37 and 38,
 builds, its two tops (runs/top-fourth-pass.rst); from run 37 on the figures are after the hold ECO
 stage. Runs 39a to 39i are probes of the fifth pass on copies of the flow, and runs 39 and 40 its two
 tops (runs/top-fifth-pass.rst), after the ECO stage, whose routed repair now mends setup as well.
+Runs 41a to 42g are probes of the sixth pass on copies of the build with the new reset RTL, runs 41
+and 42 its two tops and runs 41s and 42s their stability runs (runs/top-sixth-pass.rst).
