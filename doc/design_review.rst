@@ -93,7 +93,10 @@ test or run that covers it. A cover marked planned has not run yet.
      - Strip global route: no overflow in C1 and C2 with the flow of commit ``1e932fd`` (run 33);
        with run 35's flow 20 gcells in C1 and 3 in C2 one or two tracks over. With the larger
        header of run 38 and C1 and C2 at 7.83 and 7.938 um, 426 gcells in C1 and 6 in C2 exceeded
-       the adjusted capacity. With C1 one 432 nm step wider (run 40), none in C1 or C2.
+       the adjusted capacity. With C1 one 432 nm step wider (run 40), none in C1 or C2. With the
+       sixth pass's reset copies, tree and grid (run 42), 20 gcells in C1 and none in C2, and 56 and
+       55 in its stability run (42s), all with free tracks: open, since the router stops once no
+       gcell edge is short of real tracks (Sixth pass of the top, section Not done).
    * - R12
      - Without a middle channel in the east column, ``u_bin1``'s record pins faced ``u_bin3`` and the
        heights did not add up.

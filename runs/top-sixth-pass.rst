@@ -94,7 +94,9 @@ are fed from the tree alone. The mean register arrival at SS (``make port-clocks
 run 42 against 448.1 ps in run 41, 28 ps apart where runs 39 and 40 stood 95 ps apart (430.5 and
 524.9 ps). The base's mean rose by 18 ps with the new placement. The strip's registers spread from
 449 to 548 ps against 434 to 485 ps in the base, and its mean stays 8 ps over the 20 ps aim. The
-late end of that spread was not read further.
+latest register of each is in the record queues (``u_merge.g_queue[2]``, 584 ps in the strip against
+517 ps in the base at the flow's own SS timing), behind the gated branches that were already the
+latest in run 40, 130 to 171 ps below their gates. Those branches were not rebuilt.
 
 The strip's static drop
 -----------------------
