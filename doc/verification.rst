@@ -500,8 +500,10 @@ kit's memory.
 
 The sign-off's function checks on the RTL of this revision (``signoff run signoff/binner.toml -D
 variant=base --only design,bench,coverage,mutants``) caught 29 of the 30 mutants of the draw and
-20 of the 20 in control logic, against bars of 26 and 14. The survivor is the ``ring_core_access``
-mutant above. A second draw (``--seed 2``, mutants alone) caught 28 of 30 and 18 of 20. Its four
+20 of the 20 in control logic, against bars of 26 and 14, and the whole sign-off of both tops
+gave the same figures on the RTL of commit ``2058c21``, with the top's reset copies, in the
+``make signoff`` of release 1.1.
+The survivor is the ``ring_core_access`` mutant above. A second draw (``--seed 2``, mutants alone) caught 28 of 30 and 18 of 20. Its four
 survivors are in the bin partition and the triangle FIFO (the stall count of a bank queue, the
 reset of a packet queue's entries and of a coder's slot flags, and the read register of
 ``ram_64x128``, which is argued above) and are not answered yet. No mutant of ``top_merge``,

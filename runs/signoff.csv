@@ -13,33 +13,33 @@ bin_partition,synth_cells,24636
 bin_partition,timed_endpoints,27043
 bin_partition,wire_length_um,148588
 binner-base,bench_triangles_per_kcycle,1000
-binner-base,cell_area_um2,4737.65
+binner-base,cell_area_um2,4472.94
 binner-base,core_area_um2,58424.5
 binner-base,die_area_um2,58424.5
 binner-base,excepted_endpoints,596
 binner-base,exceptions,7
-binner-base,hold_slack_ns,0.01593
+binner-base,hold_slack_ns,0.011834
 binner-base,max_delays_ns,10.943
 binner-base,period_ns,0.943
-binner-base,power_mw,76.0547
-binner-base,setup_slack_ns,0.014282
-binner-base,synth_cells,17254
-binner-base,timed_endpoints,38299
-binner-base,wire_length_um,422377
+binner-base,power_mw,76.2042
+binner-base,setup_slack_ns,0.021676
+binner-base,synth_cells,17226
+binner-base,timed_endpoints,38354
+binner-base,wire_length_um,428045
 binner-strip,bench_triangles_per_kcycle,1000
-binner-strip,cell_area_um2,4728.67
+binner-strip,cell_area_um2,4477.55
 binner-strip,core_area_um2,57250.6
 binner-strip,die_area_um2,57250.6
 binner-strip,excepted_endpoints,596
 binner-strip,exceptions,7
-binner-strip,hold_slack_ns,0.008288
+binner-strip,hold_slack_ns,0.003229
 binner-strip,max_delays_ns,10.943
 binner-strip,period_ns,0.943
-binner-strip,power_mw,76.5496
-binner-strip,setup_slack_ns,0.015176
-binner-strip,synth_cells,17254
-binner-strip,timed_endpoints,38299
-binner-strip,wire_length_um,467645
+binner-strip,power_mw,76.7467
+binner-strip,setup_slack_ns,0.025163
+binner-strip,synth_cells,17226
+binner-strip,timed_endpoints,38354
+binner-strip,wire_length_um,477822
 setup_partition-base,bench_triangles_per_kcycle,1000
 setup_partition-base,cell_area_um2,2438.49
 setup_partition-base,core_area_um2,5468.17
