@@ -9,8 +9,8 @@ register map are given in the binner interface document, the floorplan and budge
 specification, and every pin's place in the pin order documents of the two revisions (Pin order of
 binner-base, Pin order of binner-strip).
 
-Figures below come from the final layouts of run 39 (``binner-base``) and run 40
-(``binner-strip``) in the run table (Runs), both built by the flow of commit b3fcac5, and from the
+Figures below come from the final layouts of run 41 (``binner-base``) and run 42
+(``binner-strip``) in the run table (Runs), both built by the flow of commit 2058c21, and from the
 whole sign-off of each (see Sign-off state). Figures that rest on the SRAM views are estimates,
 because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
@@ -36,14 +36,14 @@ Clocks
 ============  ========================  ============  =============  ===========================  ==========================================================
 Clock         Pin                       Period, func  Period, shift  Uncertainty, setup and hold  Sinks
 ============  ========================  ============  =============  ===========================  ==========================================================
-``clk``       north, M5, x = 35.148 um  0.943 ns      10 ns          30 ps, 8 ps                  6,809 registers, 176 clock gates, 5 partitions, 2 memories
+``clk``       north, M5, x = 35.148 um  0.943 ns      10 ns          30 ps, 8 ps                  6,820 registers, 176 clock gates, 5 partitions, 2 memories
 ``ring_clk``  north, M5, x = 35.292 um  5 ns          10 ns          150 ps, 150 ps               136 registers of the ring node
 ============  ========================  ============  =============  ===========================  ==========================================================
 
 The two clocks are asynchronous, and every crossing between them is inside the ring node, behind
-synchronizers. Each clock enters only at its pin, and the block builds its own tree from a root
-buffer near the pin. The partitions and the staging memories are fed by chains of their own from
-that tree (Floorplan of binner-base, section Clock entry).
+synchronizers. Each clock enters only at its pin and drives a tree that the block builds from a
+root buffer of its own. The partitions and the staging memories are fed by chains of their own from
+that tree (Floorplan of binner-base and Floorplan of binner-strip, section Clock entry).
 
 Port budgets count from the mean clock arrival at the block's registers (the constraints name the
 register nearest that mean as the reference pin). The chip's tree must therefore treat ``clk`` and
@@ -51,15 +51,15 @@ register nearest that mean as the reference pin). The chip's tree must therefore
 register sees the edge when the chip's own registers do. The arrivals are the clock latency at a
 register's clock pin, midway between its early and late arrival with 5% on-chip variation.
 
-Insertion delay in runs 39 and 40, mean and range over every register of the clock:
+Insertion delay in runs 41 and 42, mean and range over every register of the clock:
 
 ========  ============  ================  ================  ================
 Revision  Clock         SS                TT                FF
 ========  ============  ================  ================  ================
-base      ``clk``       430 (408 to 474)  324 (305 to 354)  262 (246 to 291)
-base      ``ring_clk``  264 (259 to 265)  204 (201 to 205)  169 (167 to 170)
-strip     ``clk``       525 (491 to 555)  396 (372 to 423)  322 (303 to 346)
-strip     ``ring_clk``  302 (296 to 303)  231 (229 to 232)  191 (190 to 192)
+base      ``clk``       448 (434 to 485)  337 (326 to 374)  273 (261 to 311)
+base      ``ring_clk``  289 (281 to 291)  221 (215 to 222)  181 (177 to 183)
+strip     ``clk``       476 (449 to 548)  361 (338 to 410)  295 (274 to 331)
+strip     ``ring_clk``  254 (249 to 256)  194 (191 to 196)  159 (157 to 161)
 ========  ============  ================  ================  ================
 
 Port registers
@@ -84,76 +84,76 @@ func, so only shift has the ``scan_en`` rows. The 13 tied AXI outputs (``axi_awl
 
 Ports whose register is inside a partition are given at the partition's clock pin. Its registers
 take the clock a further 166 to 292 ps (base setup partition), 164 to 291 ps (strip setup
-partition) or 233 to 312 ps (bin partition) later at SS, by the minimum and maximum clock tree path
+partition) or 233 to 310 ps (bin partition) later at SS, by the minimum and maximum clock tree path
 of its timing view (table below).
 
-Port registers of ``binner-base``, run 39, arrival in ps:
+Port registers of ``binner-base``, run 41, arrival in ps:
 
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
 Ports                                                           Clock         Launched or captured by  SS               TT               FF               From mean, SS
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
-``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    267              199              159              -
-``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    267              199              159              -
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             428 to 438 (10)  323 to 332 (10)  262 to 272 (10)  7
-``axi_wready``                                                  ``clk``       AXI beat clock gate      320              246              203              -
-other ``axi_*`` outputs                                         ``clk``       180 registers            422 to 436 (13)  320 to 330 (10)  260 to 270 (11)  8
-``cp_credit_*``                                                 ``clk``       9 registers              425 to 426 (2)   324 to 326 (2)   266 to 267 (1)   6
-``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             425 to 426 (1)   324 to 325 (1)   266              6
-``scan_in[21:20]``                                              ``clk``       2 registers              414 to 431 (17)  310 to 324 (14)  250 to 263 (14)  17
-``scan_out[21:20]``                                             ``clk``       2 registers              414 to 434 (21)  309 to 327 (18)  249 to 266 (16)  17
-``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   213 to 267 (54)  154 to 199 (44)  120 to 159 (38)  -
-``rst_n``                                                       ``clk``       1 register               423              320              260              7
-``ring_in_*``                                                   ``ring_clk``  124 registers            262 to 265 (3)   202 to 205 (3)   167 to 170 (3)   2
-``ring_out_*``                                                  ``ring_clk``  49 registers             263 to 265 (2)   203 to 205 (2)   168 to 170 (2)   1
-``scan_in[22]``                                                 ``ring_clk``  1 register               262              204              170              2
-``scan_out[22]``                                                ``ring_clk``  1 register               259              201              168              5
-``ring_rst_n``                                                  ``ring_clk``  1 register               262              204              170              2
-``scan_en``                                                     ``clk``       6,809 registers          408 to 474 (66)  305 to 354 (49)  246 to 291 (46)  43
-``scan_en``                                                     ``clk``       176 clock gates          285 to 376 (91)  218 to 286 (69)  179 to 235 (56)  -
-``scan_en``                                                     ``ring_clk``  136 registers            259 to 265 (6)   201 to 205 (4)   167 to 170 (3)   5
+``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    287              213              169              -
+``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    287              213              169              -
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             442 to 447 (6)   331 to 337 (5)   267 to 273 (5)   6
+``axi_wready``                                                  ``clk``       AXI beat clock gate      336              256              209              -
+other ``axi_*`` outputs                                         ``clk``       180 registers            437 to 449 (13)  330 to 340 (10)  266 to 278 (12)  11
+``cp_credit_*``                                                 ``clk``       9 registers              454 to 455 (1)   344 to 345 (1)   281 to 283 (2)   7
+``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             445 to 455 (10)  336 to 345 (9)   272 to 282 (10)  7
+``scan_in[21:20]``                                              ``clk``       2 registers              451 to 452 (1)   338 to 341 (3)   273 to 277 (4)   4
+``scan_out[21:20]``                                             ``clk``       2 registers              451 to 452 (1)   338 to 341 (2)   273 to 277 (4)   4
+``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   228 to 287 (60)  169 to 213 (43)  136 to 169 (33)  -
+``rst_n``                                                       ``clk``       1 register               481              371              307              33
+``ring_in_*``                                                   ``ring_clk``  124 registers            287 to 291 (4)   218 to 222 (4)   178 to 183 (4)   2
+``ring_out_*``                                                  ``ring_clk``  49 registers             288 to 291 (3)   220 to 222 (2)   180 to 182 (2)   2
+``scan_in[22]``                                                 ``ring_clk``  1 register               281              215              177              9
+``scan_out[22]``                                                ``ring_clk``  1 register               285              217              177              4
+``ring_rst_n``                                                  ``ring_clk``  1 register               281              215              177              9
+``scan_en``                                                     ``clk``       6,820 registers          434 to 485 (51)  326 to 374 (48)  261 to 311 (49)  37
+``scan_en``                                                     ``clk``       176 clock gates          298 to 387 (90)  228 to 295 (67)  188 to 242 (54)  -
+``scan_en``                                                     ``ring_clk``  136 registers            281 to 291 (10)  215 to 222 (7)   177 to 183 (6)   9
 ==============================================================  ============  =======================  ===============  ===============  ===============  =============
 
-Port registers of ``binner-strip``, run 40, arrival in ps:
+Port registers of ``binner-strip``, run 42, arrival in ps:
 
 ==============================================================  ============  =======================  ================  ===============  ===============  =============
 Ports                                                           Clock         Launched or captured by  SS                TT               FF               From mean, SS
 ==============================================================  ============  =======================  ================  ===============  ===============  =============
-``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    323               238              188              -
-``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    323               238              188              -
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             515 to 530 (16)   390 to 403 (13)  319 to 330 (11)  10
-``axi_wready``                                                  ``clk``       AXI beat clock gate      415               317              260              -
-other ``axi_*`` outputs                                         ``clk``       180 registers            515 to 529 (14)   390 to 401 (11)  316 to 328 (12)  10
-``cp_credit_*``                                                 ``clk``       9 registers              512 to 513 (1)    388 to 389 (1)   316 to 317 (1)   13
-``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             509 to 514 (5)    386 to 389 (4)   315 to 318 (3)   16
-``scan_in[21:20]``                                              ``clk``       2 registers              545 to 546 (1)    415 to 416 (1)   339 to 341 (1)   21
-``scan_out[21:20]``                                             ``clk``       2 registers              545 to 554 (10)   415 to 422 (8)   339 to 346 (7)   29
-``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   261 to 323 (62)   193 to 238 (45)  154 to 188 (34)  -
-``rst_n``                                                       ``clk``       1 register               517               392              321              8
-``ring_in_*``                                                   ``ring_clk``  124 registers            301 to 303 (2)    230 to 232 (2)   190 to 192 (2)   1
-``ring_out_*``                                                  ``ring_clk``  49 registers             301 to 303 (2)    230 to 232 (2)   190 to 192 (2)   1
-``scan_in[22]``                                                 ``ring_clk``  1 register               296               229              190              6
-``scan_out[22]``                                                ``ring_clk``  1 register               296               229              190              6
-``ring_rst_n``                                                  ``ring_clk``  1 register               296               229              190              6
-``scan_en``                                                     ``clk``       6,809 registers          491 to 555 (63)   372 to 423 (50)  303 to 346 (43)  34
-``scan_en``                                                     ``clk``       176 clock gates          362 to 480 (118)  277 to 369 (92)  228 to 305 (78)  -
-``scan_en``                                                     ``ring_clk``  136 registers            296 to 303 (7)    229 to 232 (3)   190 to 192 (2)   6
+``tri_valid``, ``tri_data[124:0]``                              ``clk``       ``u_setup`` clock pin    295               218              173              -
+``tri_ready``                                                   ``clk``       ``u_setup`` clock pin    295               218              173              -
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``  ``clk``       19 registers             452 to 491 (39)   345 to 378 (33)  283 to 311 (28)  24
+``axi_wready``                                                  ``clk``       AXI beat clock gate      392               303              252              -
+other ``axi_*`` outputs                                         ``clk``       180 registers            459 to 489 (30)   350 to 373 (23)  287 to 306 (19)  17
+``cp_credit_*``                                                 ``clk``       9 registers              469 to 470 (1)    361 to 362 (1)   298 to 299 (1)   7
+``cp_ready``, ``cp_done_*``                                     ``clk``       19 registers             461 to 471 (10)   354 to 362 (8)   292 to 299 (7)   16
+``scan_in[21:20]``                                              ``clk``       2 registers              453 to 482 (29)   343 to 365 (22)  281 to 298 (17)  23
+``scan_out[21:20]``                                             ``clk``       2 registers              482 to 483 (1)    364 to 367 (2)   297 to 300 (3)   7
+``scan_in[19:0]``, ``scan_out[19:0]``                           ``clk``       5 partition clock pins   235 to 307 (73)   174 to 234 (60)  139 to 191 (52)  -
+``rst_n``                                                       ``clk``       1 register               468               358              295              9
+``ring_in_*``                                                   ``ring_clk``  124 registers            253 to 256 (3)    192 to 196 (3)   157 to 161 (3)   2
+``ring_out_*``                                                  ``ring_clk``  49 registers             253 to 256 (2)    193 to 195 (2)   159 to 160 (2)   1
+``scan_in[22]``                                                 ``ring_clk``  1 register               249               191              157              5
+``scan_out[22]``                                                ``ring_clk``  1 register               252               192              157              2
+``ring_rst_n``                                                  ``ring_clk``  1 register               249               191              157              5
+``scan_en``                                                     ``clk``       6,820 registers          449 to 548 (99)   338 to 410 (71)  274 to 331 (57)  71
+``scan_en``                                                     ``clk``       176 clock gates          303 to 407 (104)  236 to 311 (75)  196 to 257 (60)  -
+``scan_en``                                                     ``ring_clk``  136 registers            249 to 256 (8)    191 to 196 (5)   157 to 161 (4)   5
 ==============================================================  ============  =======================  ================  ===============  ===============  =============
 
-Partition clock pins in runs 39 and 40, arrival at the pin and at the partition's registers, in ps:
+Partition clock pins in runs 41 and 42, arrival at the pin and at the partition's registers, in ps:
 
 ========  ===========  ===============  ===============  ===============
 Revision  Partition    SS               TT               FF
 ========  ===========  ===============  ===============  ===============
-base      ``u_bin0``   213, 446 to 523  154, 324 to 379  120, 253 to 296
-base      ``u_bin1``   234, 466 to 543  180, 349 to 404  149, 281 to 324
-base      ``u_bin2``   235, 468 to 545  175, 344 to 399  139, 272 to 315
-base      ``u_bin3``   233, 466 to 543  177, 347 to 402  145, 278 to 321
-base      ``u_setup``  267, 433 to 559  199, 320 to 404  159, 254 to 315
-strip     ``u_bin0``   261, 494 to 571  193, 362 to 417  154, 286 to 329
-strip     ``u_bin1``   293, 525 to 602  216, 385 to 440  172, 304 to 347
-strip     ``u_bin2``   293, 528 to 605  215, 385 to 440  169, 303 to 346
-strip     ``u_bin3``   297, 532 to 609  221, 391 to 446  176, 310 to 353
-strip     ``u_setup``  323, 487 to 614  238, 357 to 442  188, 282 to 343
+base      ``u_bin0``   228, 460 to 537  169, 338 to 394  136, 268 to 311
+base      ``u_bin1``   278, 510 to 587  209, 378 to 433  169, 301 to 344
+base      ``u_bin2``   257, 490 to 567  190, 359 to 414  151, 283 to 326
+base      ``u_bin3``   255, 488 to 565  194, 363 to 418  157, 290 to 333
+base      ``u_setup``  287, 454 to 579  213, 334 to 418  169, 264 to 325
+strip     ``u_bin0``   235, 468 to 544  174, 343 to 398  139, 271 to 314
+strip     ``u_bin1``   307, 540 to 617  234, 403 to 458  191, 323 to 366
+strip     ``u_bin2``   282, 514 to 591  208, 377 to 432  165, 297 to 340
+strip     ``u_bin3``   277, 510 to 586  210, 379 to 434  171, 303 to 346
+strip     ``u_setup``  295, 459 to 586  218, 338 to 422  173, 267 to 328
 ========  ===========  ===============  ===============  ===============
 
 Note that ``scan_en`` reaches the partitions, but their timing views carry no check on it, because
@@ -233,31 +233,30 @@ held at 0. No chain crosses clocks. The top's pins ``scan_in[4 + 4 p + c]`` and
 top. Each flop passes its inverted output to the next, so a chain with an odd number of flops
 inverts.
 
-================================  ========================  =======  ============  ========  ========
-Pins (``scan_in``, ``scan_out``)  Level                     Chain    Clock         Flops     Polarity
-================================  ========================  =======  ============  ========  ========
-0                                 ``u_setup``               0        ``clk``       697       inverted
-1, 2, 3                           ``u_setup``               1, 2, 3  ``clk``       696 each  same
-4, 8, 12, 16                      ``u_bin0`` to ``u_bin3``  0        ``clk``       1,283     inverted
-5, 9, 13, 17                      ``u_bin0`` to ``u_bin3``  1        ``clk``       1,283     inverted
-6, 10, 14, 18                     ``u_bin0`` to ``u_bin3``  2        ``clk``       1,283     inverted
-7, 11, 15, 19                     ``u_bin0`` to ``u_bin3``  3        ``clk``       1,282     same
-20                                top                       20       ``clk``       3,405     inverted
-21                                top                       21       ``clk``       3,404     same
-22                                top                       22       ``ring_clk``  136       same
-================================  ========================  =======  ============  ========  ========
+================================  ========================  =======  ============  ==========  ========
+Pins (``scan_in``, ``scan_out``)  Level                     Chain    Clock         Flops       Polarity
+================================  ========================  =======  ============  ==========  ========
+0                                 ``u_setup``               0        ``clk``       697         inverted
+1, 2, 3                           ``u_setup``               1, 2, 3  ``clk``       696 each    same
+4, 8, 12, 16                      ``u_bin0`` to ``u_bin3``  0        ``clk``       1,283       inverted
+5, 9, 13, 17                      ``u_bin0`` to ``u_bin3``  1        ``clk``       1,283       inverted
+6, 10, 14, 18                     ``u_bin0`` to ``u_bin3``  2        ``clk``       1,283       inverted
+7, 11, 15, 19                     ``u_bin0`` to ``u_bin3``  3        ``clk``       1,282       same
+20, 21                            top                       20, 21   ``clk``       3,410 each  same
+22                                top                       22       ``ring_clk``  136         same
+================================  ========================  =======  ============  ==========  ========
 
 The lengths are those of the chain files that scan stitching writes for each level
-(``5_stitch.chains``, for the top those of runs 39 and 40), and are the same in both revisions. The
+(``5_stitch.chains``, for the top those of runs 41 and 42), and are the same in both revisions. The
 order of the flops within a chain follows placement, so it differs between the revisions. In the
 top's chains the flops behind one clock gate follow each other within 10 um of a placement band,
 so that few shift paths run between two gated trees, whose arrivals can move apart in routing. The
-longest chain takes 3,405 shift cycles, 34.1 us at 100 MHz.
+longest chains take 3,410 shift cycles, 34.1 us at 100 MHz.
 
 The scan flush (``scripts/scan_flush``, as ``make scan-flush-hierarchy-final-binner-REVISION`` runs
 it) shifted 128 random bits through all 23 pin pairs of each revision, on the final netlists of runs
-39 and 40 and of every partition, and every bit came out right in both (``23 passed, 0 failed``,
-in the ``make signoff`` of commit ``b3fcac5``).
+41 and 42 and of every partition, and every bit came out right in both (``23 passed, 0 failed``,
+in the ``make signoff`` of commit ``2058c21``).
 
 Supply
 ------
@@ -276,23 +275,23 @@ memory draws 1.4 mW and each 64x64 memory 0.8 mW (binner specification, section 
 
 Static drop, from the IR reports of each level's sign-off:
 
-======================  =====  =====================================================  =====================================================  ==========
-Level                   Limit  VDD                                                    VSS                                                    Run
-======================  =====  =====================================================  =====================================================  ==========
-top, ``binner-base``    1.5%   1.04% (7.25 mV at ``partition_clock_4_buffer`` in C1)  1.15% (8.08 mV at ``partition_clock_1_buffer`` in C1)  39
-top, ``binner-strip``   1.5%   1.49% (10.43 mV at ``clkbuf_1_0_0_clk`` in C1)         0.78% (5.45 mV at ``u_staging.g_wide.u_high``)         40
-bin partition           1.0%   0.30%                                                  0.23%                                                  22f
-setup partition, base   1.0%   0.35%                                                  0.41%                                                  22g
-setup partition, strip  1.0%   0.38%                                                  0.46%                                                  22g, again
-======================  =====  =====================================================  =====================================================  ==========
+======================  =====  =============================================  ==============================================  ==========
+Level                   Limit  VDD                                            VSS                                             Run
+======================  =====  =============================================  ==============================================  ==========
+top, ``binner-base``    1.5%   1.14% (7.97 mV at ``hold10141`` in C1)         0.92% (6.41 mV at ``clkbuf_0_clk`` in C1)       41
+top, ``binner-strip``   1.5%   0.99% (6.91 mV at ``u_staging.g_wide.u_low``)  1.05% (7.32 mV at ``clkbuf_leaf_2_clk`` in C2)  42
+bin partition           1.0%   0.30%                                          0.23%                                           22f
+setup partition, base   1.0%   0.35%                                          0.41%                                           22g
+setup partition, strip  1.0%   0.38%                                          0.46%                                           22g, again
+======================  =====  =============================================  ==============================================  ==========
 
 The strip setup partition's figures are from its sign-off run again on its current GDS.
 
 Power
 -----
 
-The block draws an estimated 76.1 mW at TT (``binner-base``, run 39) or 76.5 mW (``binner-strip``,
-run 40) with the activity of the testbench's sustained workload (``test=workload``, 2,864 ns of
+The block draws an estimated 76.2 mW at TT (``binner-base``, run 41) or 76.7 mW (``binner-strip``,
+run 42) with the activity of the testbench's sustained workload (``test=workload``, 2,864 ns of
 simulation without cell delays at ``clk`` 0.943 ns and ``ring_clk`` 5 ns, in func mode), by the
 whole sign-off of each. It is an estimate, because the SRAM views are typical-only scaled abstracts
 and glitch power is left out. Each partition counts with the figure of its own sign-off at the same
@@ -301,46 +300,56 @@ workload.
 Power at the workload, in mW:
 
 ========================================  =======================  ========================
-Part                                      ``binner-base``, run 39  ``binner-strip``, run 40
+Part                                      ``binner-base``, run 41  ``binner-strip``, run 42
 ========================================  =======================  ========================
-top's clock tree                                             1.78                      1.99
-top's registers                                              2.26                      2.26
-top's logic                                                  3.03                      3.13
+top's clock tree                                             1.85                      2.09
+top's registers                                              2.27                      2.28
+top's logic                                                  3.09                      3.21
 four bin partitions (4 x 14.03, run 22f)                    56.10                     56.10
 setup partition (run 22g)                                   10.74                     10.92
 staging memories                                             2.15                      2.15
-total                                                       76.05                     76.55
+total                                                       76.20                     76.75
 ========================================  =======================  ========================
 
-The workload's energy is 217.8 nJ (``binner-base``) and 219.3 nJ (``binner-strip``).
+The workload's energy is 218.3 nJ (``binner-base``) and 219.8 nJ (``binner-strip``).
 
 Differences between the revisions
 ---------------------------------
 
-==================  ==============================  ======================================================================
-Item                ``binner-base``, run 39         ``binner-strip``, run 40
-==================  ==============================  ======================================================================
-die                 338.634 x 172.53 um             331.83 x 172.53 um
-east edge           x = 338.634 um                  x = 331.83 um, the same pins in the same order and at the same heights
-setup partition     33.642 um wide                  30.618 um wide, its own layout and timing view
-bin partitions      at x = 44.928 and 196.56 um     the same layout, 4.752 um and 6.912 um further west
-channels C1 and C2  9.99 and 9.666 um               8.262 and 7.506 um
-added M7 straps     VSS in C1, VSS and VDD in C2    two VDD in C1, VSS in C2
-``clk`` at SS       430 ps mean insertion delay     525 ps mean insertion delay
-sign-off            ``SIGNOFF PASS``, 29 checks     ``SIGNOFF PASS``, 29 checks
-==================  ==============================  ======================================================================
+==================  ============================  ======================================================================
+Item                ``binner-base``, run 41       ``binner-strip``, run 42
+==================  ============================  ======================================================================
+die                 338.634 x 172.53 um           331.83 x 172.53 um
+east edge           x = 338.634 um                x = 331.83 um, the same pins in the same order and at the same heights
+setup partition     33.642 um wide                30.618 um wide, its own layout and timing view
+bin partitions      at x = 44.928 and 196.56 um   the same layout, 4.752 um and 6.912 um further west
+channels C1 and C2  9.99 and 9.666 um             8.262 and 7.506 um
+added M7 straps     VSS in C1, VSS and VDD in C2  two VDD in C1, VSS and VDD in C2
+``clk`` at SS       448 ps mean insertion delay   476 ps mean insertion delay
+``ring_clk`` at SS  289 ps mean insertion delay   254 ps mean insertion delay
+sign-off            ``SIGNOFF PASS``, 29 checks   ``SIGNOFF PASS``, 29 checks
+==================  ============================  ======================================================================
 
 The west, south and north pins, the clock and reset pins, the scan pins and the M9 straps are
 identical in the two revisions, so a chip floorplan can take either block in the same place with
-only its east neighbour moved. Their clock insertion delays differ, though: the strip's tree came out
-of the tree builder 58 ps deeper than run 38's, and its mean at SS is 525 ps against 430 ps for the
-base, so the chip's tree must be balanced to the revision that it takes.
+only its east neighbour moved. Their clock insertion delays differ, though. At SS the strip's mean
+``clk`` arrival is 476 ps against 448 ps for the base, 28 ps later, and its mean ``ring_clk``
+arrival 254 ps against 289 ps, 35 ps earlier. The chip's tree must therefore be balanced to the
+revision that it takes. Runs 39 and 40 stood 95 ps apart on ``clk``, before the strip's trunk was
+built of BUFx12 alone with its root beside the clock pin (binner specification, section Clock
+trees).
 
-Both revisions are built from one RTL, so the strip's record merge and header logic are the same
-RTL as the base's. That RTL changed for both at once: the merge now selects its word a stage after
-its compare, and the header reads the next batch's first window beside the held or stepped one
-(binner microarchitecture, section Top). Their logic differs between the revisions only in its
-placement, wiring and clock tree.
+Two of the strip's VDD straps are placed after the clock tree: C1's western added strap is moved to
+1 um from the setup partition, and a copy of a C2 strap is placed 1 um from the west bin
+partitions. Both shorten the rails from the channels' west ends to their stacks (binner
+specification, section Power).
+
+Both revisions are built from one RTL, so the strip's record merge, header and reset logic are the
+same RTL as the base's. The merge selects its word a stage after its compare, and the header reads
+the next batch's first window beside the held or stepped one. Since release 1.0 each top unit and
+record queue also registers its own copy of the core reset beside its logic, which leaves every
+reset edge at the ports where it was (binner microarchitecture, section Top). Their logic differs
+between the revisions only in its placement, wiring and clock tree.
 
 The integrator must keep:
 
@@ -354,23 +363,24 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions are signed off. One ``make signoff`` from a clean checkout of commit ``b3fcac5``
-rebuilt every level, with the tops as runs 39 and 40, gave ``SIGNOFF PASS`` for each of the five
-configurations and passed the project's scripts. The release bars (``signoff run --release``) have
-not been run on runs 39 and 40. The figures below are those of that sign-off.
+Both revisions are signed off, and release 1.1 is made from commit ``2058c21``. One ``make signoff``
+from a clean checkout of that commit rebuilt every level, gave ``SIGNOFF PASS`` for each of the
+five configurations and passed the project's scripts, in 1 h 4 min of wall time. The final layouts
+that it built of the two tops are byte for byte those of runs 41 and 42. ``signoff run --release``
+was then run on each configuration. The figures below are those of the whole sign-off.
 
 ===================================================  =======================  ========================
-Check                                                ``binner-base``, run 39  ``binner-strip``, run 40
+Check                                                ``binner-base``, run 41  ``binner-strip``, run 42
 ===================================================  =======================  ========================
-setup, func, SS                                      +14.3 ps                 +15.2 ps
-hold, FF                                             +15.9 ps                 +8.3 ps
-port skew at SS, ``clk`` (at most 47.15 ps in func)  15.5 ps                  28.2 ps
-clock slew at TT (at most 60 ps)                     27.3 ps                  33.7 ps
-slew (at most 0.32 ns)                               0.232 ns                 0.291 ns
-static drop (at most 1.5%)                           1.04% VDD, 1.15% VSS     1.49% VDD, 0.78% VSS
+setup, func, SS                                      +21.7 ps                 +25.2 ps
+hold, FF                                             +11.8 ps                 +3.2 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  9.5 ps                   22.7 ps
+clock slew at TT (at most 60 ps)                     32.3 ps                  37.6 ps
+slew (at most 0.32 ns)                               0.281 ns                 0.310 ns
+static drop (at most 1.5%)                           1.14% VDD, 0.92% VSS     0.99% VDD, 1.05% VSS
 DRC deck (123 of 612 windows)                        passes                   passes
 levels and record                                    pass and not applicable  pass and not applicable
-power at TT, workload                                76.1 mW                  76.5 mW
+power at TT, workload                                76.2 mW                  76.7 mW
 ===================================================  =======================  ========================
 
 Hand-off views
