@@ -367,7 +367,8 @@ Both revisions are signed off, and release 1.1 is made from commit ``2058c21``. 
 from a clean checkout of that commit rebuilt every level, gave ``SIGNOFF PASS`` for each of the
 five configurations and passed the project's scripts, in 1 h 4 min of wall time. The final layouts
 that it built of the two tops are byte for byte those of runs 41 and 42. ``signoff run --release``
-was then run on each configuration. The figures below are those of the whole sign-off.
+then gave ``SIGNOFF PASS`` on each configuration, with every figure within its bar of the recorded
+one. The figures below are those of the whole sign-off.
 
 ===================================================  =======================  ========================
 Check                                                ``binner-base``, run 41  ``binner-strip``, run 42

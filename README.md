@@ -8,36 +8,37 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 
 ![The base top after routing: the setup partition at the west edge, four bin partitions in two rows, the staging memories in the south strip](runs/binner-base-routed.png)
 
-Both revisions pass the sign-off at every level: one `make signoff` from a clean checkout of commit
-`b3fcac5` gives `SIGNOFF PASS` for the bin partition, both revisions of the setup partition and both
-revisions of the top, and every own check passes, in 58 min of wall time on 15 cores
-(runs/make-signoff.txt, runs/signoff-full.txt). No design review item is open: the strip top's
-channels C1 and C2 are now free of global-route overflow (design review R11). Release 1.0 was made
-from commit `5520b5f`, before that change (below).
+Both revisions pass the sign-off at every level, and release 1.1 is made of them: one `make signoff`
+from a clean checkout of commit `2058c21` gives `SIGNOFF PASS` for the bin partition, both revisions
+of the setup partition and both revisions of the top, and every own check passes, in 1 h 4 min of
+wall time on 15 cores, and `signoff run --release` then passes on each of the five
+(runs/release-1.1.rst, runs/make-signoff.txt, runs/signoff-full.txt). Design review R11 is open
+again: the strip top's channel C1 has 20 gcells over the global route's adjusted capacity, all with
+free tracks, and the layout routes clean (below).
 
 ## Targets and results
 
-Figures are from commit `b3fcac5`, on the runs named in the last column: run 39 is the base
-top and run 40 the strip top, and the partitions are the layouts of runs 22f and 22g, judged again
-on that commit. runs/runs.rst holds the table of every run, runs/top-fifth-pass.rst the record of
-runs 39 and 40, and runs/signoff-full.txt the check lines of the whole sign-off runs.
+Figures are from commit `2058c21`, on the runs named in the last column: run 41 is the base
+top and run 42 the strip top, and the partitions are the layouts of runs 22f and 22g, judged again
+on that commit. runs/runs.rst holds the table of every run, runs/top-sixth-pass.rst the record of
+runs 41 and 42, and runs/signoff-full.txt the check lines of the whole sign-off runs.
 
 | Target | Specification | Base | Strip | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps, top +14 ps | setup partition +7 ps, top +15 ps | 22f, 22g, 39, 40 |
-| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps, top +16 ps | setup partition +9 ps, top +8 ps | 22f, 22g, 39, 40 |
-| Flat timing across the levels' pins | met | setup +6.7 ps, hold +9.7 ps, both modes | setup +7.6 ps, hold +7.1 ps, both modes | flat timing of 39, 40 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps, top +21.7 ps | setup partition +7 ps, top +25.2 ps | 22f, 22g, 41, 42 |
+| Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps, top +11.8 ps | setup partition +9 ps, top +3.2 ps | 22f, 22g, 41, 42 |
+| Flat timing across the levels' pins | met | setup +7.0 ps, hold +9.7 ps, both modes | setup +9.9 ps, hold +3.9 ps, both modes | flat timing of 41, 42 |
 | Throughput | at least 1,000 triangles per 1,000 cycles | 1000 (batches of 64 and of 16) | same RTL | bench `workload` |
 | Bin partition utilization at placement | 56% within 0.5 points | 56.2% (59.3% routed, not judged) | same partition | 22f |
 | Setup partition utilization at placement | 51% base, 56% strip, within 0.5 points | 50.9% (55.5% routed) | 56.0% (61.3% routed) | 22g |
 | Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um | C1 8.262, C2 7.506 um | floorplan check |
-| Strip channels | C1 and C2 free of global-route overflow | | none in C1 or C2 (27 tracks over in the whole top, none short of free tracks) | 40 |
+| Strip channels | C1 and C2 free of global-route overflow (design review R11) | | not met: 20 gcells in C1, none in C2 (599 in the whole top, none short of free tracks) | 42 |
 | Outline | about 2:1 | 338.634 x 172.53 um (1.96:1) | 331.83 x 172.53 um (1.92:1) | floorplan |
-| Strip pins | west, south and north identical, east in order | | identical, east in order | pin comparison, 39 and 40 |
-| SLVT share | at most 25% per level | bin 12.0%, setup 7.6%, top 4.7% | setup 9.1%, top 8.3% | `make DESIGN-targets` |
-| Cells | bin 24,000 x 4, setup 20,000, top 10,000 (estimates; ceilings twice that) | 24,636 x 4, 13,138, top 17,254 (synthesis) | same netlists | synthesis |
+| Strip pins | west, south and north identical, east in order | | identical, east in order | pin comparison, 41 and 42 |
+| SLVT share | at most 25% per level | bin 12.0%, setup 7.6%, top 7.5% | setup 9.1%, top 7.7% | `make DESIGN-targets` |
+| Cells | bin 24,000 x 4, setup 20,000, top 10,000 (estimates; ceilings twice that) | 24,636 x 4, 13,138, top 17,226 (synthesis) | same netlists | synthesis |
 | Scan | 23 chains, full scan | 4 + 4 + 3 chains per level; all 23 pin pairs flushed through the hierarchy | same | `make scan-flush` |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin 0.30% / 0.23%, setup 0.35% / 0.41%, top 1.04% / 1.15% | setup 0.38% / 0.46%, top 1.49% / 0.78% | 22f, 22g, 39, 40 |
+| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | bin 0.30% / 0.23%, setup 0.35% / 0.41%, top 1.14% / 0.92% | setup 0.38% / 0.46%, top 0.99% / 1.05% | 22f, 22g, 41, 42 |
 | Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | same RTL | sign-off |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | same | floorplan check |
 
@@ -49,59 +50,81 @@ abstract, so every timing and power figure that involves a macro is an estimate.
 Closed: the specification (doc/), the reference model and its cases, the RTL of every level, the
 testbench (12 runs in Verilator and in the four-state simulator, with a checker of the record
 merge's stages bound in), mutants on every level (binner 29 of 30 and 20 of 20 in control logic,
-against bars of 26 and 14, with the survivors argued in doc/verification.rst), constraints of both
-modes, synthesis, floorplan, power grid, scan, and every level of both revisions to GDS. The record
-merge selects its word a register stage after its compare, and the header reads both next windows
-side by side (design review M1), so the merge's word path no longer needs useful skew and the two
-paths moved by tens of picoseconds between runs that differ only in the grid (runs 37 and 37l).
-The strip's C1 is one 432 nm step wider than its C2, which cleared both of global-route overflow
-and took the strip top from -163 ps to +45 ps at placement (runs/top-fifth-pass.rst). Timing misses
-left by routing, and registers that legalization moved far from their leaf buffer, are mended on
-the routed database by a stage of the flow (`9_eco`).
+against bars of 26 and 14, with the survivors argued in
+doc/verification.rst), constraints of both modes, synthesis, floorplan, power grid, scan, and every
+level of both revisions to GDS. The record merge selects its word a register stage after its
+compare, and the header reads both next windows side by side (design review M1). Each top unit now
+takes its own copy of the core reset beside its logic, and the header's bank read has no reset term
+(design review M2), so no reset path is among the tops' worst. The top's hold cells fell from about
+7,000 to 2,400 a revision, because the tree stage now pads hold by 10 ps and leaves the rest to the
+routed repair of the ECO stage, which keeps 15 ps. The strip's tree has a BUFx12 trunk with its root
+at the pin, and its C1 and C2 VDD columns are placed after the tree, which took its drop from 1.49%
+to 0.99% (runs/top-sixth-pass.rst). The ECO stage stops with an error that names a missing layout
+tool hook, instead of a repair that did not see the extracted wires.
 Own checks: utilization at placement, SLVT share, channel widths and clock-path slew
 (`make DESIGN-targets`), a four-state run of the top after reset, a scan flush of every chain on
 every level and of all 23 pin pairs through the hierarchy, flat timing of both tops over every
 level's netlist and SPEF, the pin comparison of the revisions, the hand-off's completeness and the
-clock arrival at the port registers; each is seen to fail on a bad input. Hand-off views of both
-revisions (`make handoff`), pin orders (doc/pins-base.rst, doc/pins-strip.rst), floorplan notes
-(doc/floorplan-base.rst, doc/floorplan-strip.rst) and integration notes (doc/integration.rst).
+clock arrival at the port registers; each is seen to fail on a bad input. Reports: the census of
+the cells that the flow added to a top, by net class and channel (`make repair-census`). Hand-off
+views of both revisions (`make handoff`), pin orders (doc/pins-base.rst, doc/pins-strip.rst),
+floorplan notes of one page each (doc/floorplan-base.rst, doc/floorplan-strip.rst) and integration
+notes (doc/integration.rst).
 
-The RTL was frozen at commit `7b19970`; the change to the merge and the header (commit `74327ff`)
-was called for by the routed timing reports and reviewed as design review M1. The outlines are
-fixed: bin partition 141.966 x 77.22 um, setup partition 33.642 x 162.54 um (strip 30.618 x
-162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
+The RTL was frozen at commit `7b19970`; the changes to the merge and the header (commit `74327ff`,
+design review M1) and to the top's reset (commit `74068af`, design review M2) were called for by the
+routed timing reports. The outlines are fixed: bin partition 141.966 x 77.22 um, setup partition
+33.642 x 162.54 um (strip 30.618 x 162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
 
-Open, none of them a failed check:
+Open, none of them a failed check of runs 41 and 42:
 
-- The top's global-route overflow swings widely with small changes of placement (27 against 4,619
-  tracks between runs 39g and 39i, which differ only in how one repair was legalized). C1 and C2 of
-  run 40 are free of overflow, but not by a margin that such a change is sure to keep.
-- The strip top's VDD drop is 1.49% against its share of 1.5% (run 40).
-- The strip's clock tree is deeper than run 38's: its mean insertion delay at SS is 525 ps against
-  430 ps for the base, so the two revisions no longer take the same place in the chip's tree
-  (integration notes, section Differences between the revisions).
-- The release bars (`signoff run --release`) were not run on runs 39 and 40, and the ECO stage's
-  branch for a flow without the layout tool's hooks runs but does not see the extracted wires.
+- The top's global route stops once no gcell edge is short of real tracks, so its overflow against
+  the adjusted capacity swings between layouts that differ in no timing: run 41 leaves 148 gcells
+  in C1 and 119 in C2, run 42 20 and none, and their stability runs 83 and 72, and 56 and 55. Every
+  one routes with no violation. Design review R11 is open again.
+- The strip's hold is thin: +3.2 ps at sign-off in run 42, and its stability run (M7 straps two
+  tracks east) misses by 3.6 ps on the setup partition's packet into `u_broadcast`, because C1's
+  rows (96.7% full) leave the ECO stage no room for hold cells there. The base's worst paths moved by
+  9 ps and 0.4 ps between its pair. The strip's worst data slew is 0.310 ns against the limit of
+  0.32 ns, in the header.
+- The strip's mean clock arrival at SS is 476 ps against 448 ps for the base, 28 ps apart (95 ps in
+  runs 39 and 40), against an aim of 20 ps: the chip's tree must be balanced to the revision that it
+  takes (integration notes, section Differences between the revisions).
+- The setup packet's repair buffers (about 2,200 a top, half of the added area in C1) were counted
+  but not cut.
 - The header's bank read grew by about a fifth in cells (design review M1, T2), and its held or
   stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
+- `report_enable` into the AXI master and `cp_ready` into the credit return still cross the top
+  within a cycle through one gate each (design review M2, T7), with 154 ps and 444 ps of slack.
+- Two pairs of six to twelve similar lines remain (a script's closing lines, and the library reads of
+  the hand-off and timing scripts), below what a shared file would save.
 
 ## Release
 
-Release 1.0 is commit `5520b5f`, both revisions. On one clean checkout of it, `make signoff`
-gave `SIGNOFF PASS` for all five configurations and passed every own check in 1 h 2 min, and
-`signoff run --release` then passed on each of the five in 50 min (runs/release-1.0.rst,
-runs/release-1.0-signoff.txt). `make handoff` builds the integrator's views of each revision into
-`build/handoff/REVISION/`; pin orders, floorplan notes and integration notes are in doc/. Still
-open at the release: the strip's channel overflow at global route (design review R11), which does
-not stop it routing clean. Timing and power that involve the SRAM macros are estimates. Main has
-moved on since: the strip's channels are closed (runs 39 and 40, commit `b3fcac5`), which has not
-been released.
+Release 1.1 is commit `2058c21`, both revisions, and supersedes release 1.0 (commit `5520b5f`,
+runs 37 and 38). On one clean checkout of it, `make signoff` gave `SIGNOFF PASS` for all five
+configurations and passed every own check in 1 h 4 min, and `signoff run --release` then passed on
+each of the five in 49 min, one at a time (runs/release-1.1.rst, runs/make-signoff.txt). The commits after it
+change only records and documents. The integrator takes `binner-base` of release 1.1 for the first
+stepping and `binner-strip` of release 1.1 for the next one; `make handoff` builds their views into
+`build/handoff/REVISION/`, and pin orders, floorplan notes and integration notes are in doc/.
+
+Changed since release 1.0, in both revisions: the top's reset copies and the header's bank read
+without reset terms (design review M2); the tree stage's setup repair priced for speed, with
+scan_en's setup left out of its hold pass with the case lifted, and its hold padding at 10 ps; and
+the `9_eco` stage, which hands far clock pins to a nearer leaf and repairs setup, hold and slew on
+the routed, extracted layout. So the base's layout changed too (run 41 against run 37). In the strip
+(run 42 against run 38) also: C1 one 432 nm step wider than C2 (8.262 and 7.506 um), the BUFx12
+trunk with its root at the pin, and the C1 and C2 VDD columns placed after the tree. Pins, outline,
+partitions and the M9 supply straps are unchanged. Open at the release: the items above. Timing and
+power that involve the SRAM macros are estimates.
 
 ## Using the repository
 
 The test command is `make ci` (what `.ci/run` calls). It needs the installed `signoff` command,
 which is the project's sign-off, the team's synthesis, layout, simulation and equivalence tools
-(see tools/README.rst), OpenROAD and OpenSTA, Verilator, KLayout's Python module and Python 3.
+(see tools/README.rst), OpenROAD and OpenSTA, Verilator, KLayout (the `klayout` program and its
+Python module) and Python 3.
 
 | Command | Does |
 |---|---|
@@ -111,9 +134,10 @@ which is the project's sign-off, the team's synthesis, layout, simulation and eq
 | `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base`, `make port-clocks-binner-base` | the own checks of a final layout, every scan flush, flat timing of a top, and the clock arrival at a top's port registers (integration notes) |
 | `make signoff` | every level of both revisions to GDS, the whole sign-off of the five configurations, scan flush, four-state run, flat timing of both tops, the targets of every level and the pin comparison, with a summary in `build/signoff/summary.txt` |
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
+| `make repair-census`, `make pin-order`, `make floorplan-notes` | the census of each top's added cells by net class and channel (in `build/notes/`), and the pin orders, floorplan notes and routed pictures, from the final layouts |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `6cb2377`, `make ci` passed its 29 steps in 15 minutes from a clean checkout with an
+On commit `2058c21`, `make ci` passed its 29 steps in 17 minutes from a clean checkout with an
 empty environment, on 8 cores.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
