@@ -435,3 +435,6 @@ runs/binner-%-routed.png: $(BUILD_DIR)/binner-%/final.def flow/picture.tcl scrip
 	  || { tail -20 $(NOTES_DIR)/binner-$*-picture.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd source=$(NOTES_DIR)/binner-$*-routed.png -rd target=$@ \
 	  -rd colours=32 -r scripts/picture_palette.py
+
+# release 1.2's ECO on the routed tops
+include eco/eco.mk

@@ -196,10 +196,25 @@ For each triangle, with differences in coordinate units::
 
     area2 = (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
 
-The triangle is culled when ``area2`` is 0, or when ``CONTROL.cull_back`` is 1 and the triangle is
-back-facing. It is front-facing when ``area2`` is positive and ``CONTROL.front_cw`` is 0, or when
-``area2`` is negative and ``CONTROL.front_cw`` is 1. A culled triangle keeps its position, its
-primitive ID in the header and its end of batch, and sets no bit.
+The triangle is culled when ``area2`` is 0, when ``CONTROL.cull_back`` is 1 and the triangle is
+back-facing, or when ``CONTROL.cull_front`` is 1 and the triangle is front-facing. It is
+front-facing when ``area2`` is positive and ``CONTROL.front_cw`` is 0, or when ``area2`` is negative
+and ``CONTROL.front_cw`` is 1, and back-facing when ``area2`` is not 0 and it is not front-facing. A
+culled triangle keeps its position, its primitive ID in the header and its end of batch, and sets no
+bit. ``CONTROL.cull_front`` is carried by the layouts of release 1.2 and later (Release 1.2 in the
+specification). Earlier layouts ignore CONTROL bit 3 and read it as 0.
+
+The cull bits (``cull_back``, ``front_cw`` and ``cull_front``) are read once for each triangle, as
+it leaves setup, and not when it is accepted. With the triangle FIFO empty and the bin partitions
+taking packets, a triangle leaves setup 9 ``clk`` cycles after it is accepted, and later when
+setup is stalled. A write to CONTROL is in force there 3 ``clk`` cycles after the core takes it,
+which is before the node sends the write's response. A change of the cull bits therefore applies to
+every triangle accepted after the response has reached the ring controller, in the open batch as in
+later ones. A triangle accepted before the write is culled under the old bits if it has left setup
+by then, and under the new bits otherwise. With ``tri_valid`` low for 9 ``clk`` cycles before the
+write request, and no packet waiting for credits, every earlier triangle has left setup. A change
+never splits or closes a batch: positions, primitive IDs and the end of batch are as they would be
+without it.
 
 Bounding box
 ------------
@@ -490,7 +505,7 @@ about 4 ``ring_clk`` cycles plus 4 ``clk`` cycles.
      - core
      - RW
      - 0
-     - [0] enable, [1] cull_back, [2] front_cw
+     - [0] enable, [1] cull_back, [2] front_cw, [3] cull_front
    * - 0x11
      - RING_BASE
      - core
@@ -516,7 +531,8 @@ about 4 ``ring_clk`` cycles plus 4 ``clk`` cycles.
      - 0
      - [15:0] batches reported, [16] response_error, [17] credit_overflow
 
-Writes to CONTROL bits [31:3] and RING_BASE bits [7:0] are ignored. A write to RING_BASE or RING_SIZE while
+Writes to CONTROL bits [31:4] and RING_BASE bits [7:0] are ignored. On the layouts of release 1.2
+and later, a write to CONTROL with bits [1] and [3] both 1 is refused with VALUE. A write to RING_BASE or RING_SIZE while
 ``CONTROL.enable`` is 1 is refused with VALUE. A write to RING_SIZE of less than 65 or of more
 than 65535 is refused with VALUE. STATUS bits 16 and 17 are sticky until a core reset.
 Clearing ``CONTROL.enable`` stops the intake of triangles only. Everything already accepted is

@@ -365,6 +365,25 @@ packet; C1 therefore keeps one 432 nm step of C2 (Fifth pass of the top, section
 pins keep their order. Both revisions come from one RTL, selected by ``variant`` = ``base`` or
 ``strip`` in the flow and in sign-off.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``CONTROL.cull_front`` (Binner interface, sections Culling and Registers) to both
+revisions, as a functional ECO on the routed tops of release 1.1 (commit 2058c21). The RTL,
+constraints and layout scripts of release 1.1 stay as they are, so that make still rebuilds its
+layouts. The change is a patch in ``eco/``, which make applies to a copy of the RTL, testbench and
+model under ``build/eco/``, and the copy is synthesized by the same script.
+
+The new bit is a register beside the other CONTROL bits in ``top_registers``. No partition port
+changes. The setup partition culls back faces by ``cfg_cull_back`` and ``cfg_front_cw``, and the
+broadcast registers present ``cull_back | cull_front`` on the first and ``front_cw ^ cull_front``
+on the second, so that a front-facing triangle reaches the cull as a back-facing one of the other
+winding. A write with bits 1 and 3 both set is refused by the same decode as the other VALUE
+checks, so CONTROL keeps its value. The cull bits take effect as the interface states. The figures
+there (3 ``clk`` cycles from the core taking the write to the setup partition's registers, 9 from
+acceptance to the cull) were measured on the RTL of release 1.1, and ``cull_front`` takes the same
+registers as ``cull_back``.
+
 Power
 -----
 
