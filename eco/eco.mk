@@ -25,3 +25,40 @@ $(ECO_DIR)/sources.stamp: $(ECO_DIR)/sources.hash
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_DIR)/sources.stamp
 eco-synth: $(ECO_SYNTH)
+
+# the copy is synthesized from its own root, which holds the constraints and the views that the script reads
+$(ECO_DIR)/synth.hash: $(ECO_DIR)/sources.stamp tools/synth.tcl constraints/binner.sdc $(MACRO_VIEWS) \
+    $(call abstract_views,bin_partition) $(call abstract_views,setup_partition-base) FORCE
+	@{ echo '$(SYNTH) threads $(THREADS)'; sha256sum $(filter-out FORCE $<,$^) $(ECO_DIR)/rtl/*.sv; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH): $(ECO_DIR)/synth.hash
+	rm -rf $(addprefix $(ECO_DIR)/,synth constraints macros build)
+	mkdir -p $(addprefix $(ECO_DIR)/,synth constraints macros build/bin_partition/abstract build/setup_partition-base/abstract)
+	cp constraints/binner.sdc $(ECO_DIR)/constraints/
+	cp $(MACRO_VIEWS) $(ECO_DIR)/macros/
+	cp $(filter %.lib,$(call abstract_views,bin_partition)) $(ECO_DIR)/build/bin_partition/abstract/
+	cp $(filter %.lib,$(call abstract_views,setup_partition-base)) $(ECO_DIR)/build/setup_partition-base/abstract/
+	$(call synth_copy,$(ECO_DIR),binner)
+
+# the ECO stage on each revision's routed top: build/binner-REV-eco from build/binner-REV
+# $(call eco_rules,TOP)
+define eco_rules
+$(BUILD_DIR)/$1-eco/1_synth.sdc: constraints/binner.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD_DIR)/$1-eco/eco.hash: $(BUILD_DIR)/$1/10_final.odb $(BUILD_DIR)/$1-eco/1_synth.sdc flow/functional_eco.tcl \
+    scripts/clock_tree_report.tcl scripts/stage_hold.tcl $(wildcard tools/hooks/extract.tcl) $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1-eco/10_final.odb $(BUILD_DIR)/$1-eco/final.def &: $(BUILD_DIR)/$1-eco/eco.hash
+	$$(call pnr_stage,functional_eco,$1-eco)
+
+$(BUILD_DIR)/$1-eco/final.gds: $(BUILD_DIR)/$1-eco/final.def $(MACRO_GDS) $(call partition_gds,$1) scripts/merge_gds.py
+	$$(call merge_gds,$1-eco)
+
+$1-eco: $(BUILD_DIR)/$1-eco/final.gds
+endef
+
+$(foreach top,$(TOPS),$(eval $(call eco_rules,$(top))))
+.PHONY: $(TOPS:%=%-eco)
