@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across bou
 corners, the clock and power plans, and the design's own hazards. A second reading of the plan
 added S1 to S5, and the top's first global routes added L1 to L3, which changed the floorplan, the
 partitions' layer plan and the top's clock tree. M1 and M2 are the reviews of changes that the top's
-routed timing called for, to the merge and the header, and to the top's reset.
+routed timing called for, to the merge and the header, and to the top's reset. M3 is the review
+of the release 1.2 change, front-face culling added as an ECO.
 Each row gives the failing case, the fix that the plan and the specification now carry, and the
 test or run that covers it. A cover marked planned has not run yet.
 
@@ -223,6 +224,42 @@ test or run that covers it. A cover marked planned has not run yet.
        stage in every cycle), an induction proof that the header's beats equal the earlier RTL's
        from any state, synthesis with and without the keep setting, the 12 copies held at 0 (10
        caught), equivalence of the top's stitched netlist
+   * - M3
+     - Release 1.2 adds ``CONTROL.cull_front`` as a patch to the released RTL: a register in
+       ``u_registers``, a refusal of bits 1 and 3 together in the write decode, and
+       ``cull_back | cull_front`` and ``front_cw ^ cull_front`` into the broadcast registers. It was
+       reviewed against the interface document and the specification apart from its writing. The
+       review worked both bits in one write (with and without enable, and with bits [31:4]), every
+       kind of cull change in mid-batch, a core reset in every cycle around a CONTROL write, enable
+       cleared and set again with ``cull_front`` set, the reset value, the read multiplexer, scan
+       and the partitions' ports, and found no fault in the RTL. A refused write leaves CONTROL and
+       the intake as they were. A change is in force 3 cycles after the core takes the write, about
+       20 before the node sends the response, and a triangle takes the old or the new bits whole,
+       because a swap of ``cull_back`` for ``cull_front`` flips only ``cfg_front_cw`` and both bits
+       pass the same registers. Positions and batches are unchanged. Findings: a refused write that
+       the core takes just before the reset reaches its registers answers VALUE, which the
+       interface's section Resets does not allow, a gap in the text that the refusals of release 1.1
+       share (a write of 0xA with ``rst_n`` falling 8 cycles after the request is driven on
+       ``ring_in``: taken 1 cycle after the fall, VALUE 25 cycles after it) (T10); the new register
+       makes one of the top's ``clk`` chains 3,411 flops long and so inverting, which neither the
+       specification nor the integration notes state (T11); the new gates lie on the top's own paths
+       from ``u_registers`` to ``u_broadcast`` and into ``write_ok``, and no partition port or
+       boundary path changes (T12).
+     - medium
+     - The patch changes no partition port and gives ``cull_front`` the registers of ``cull_back``,
+       so the interface's 3 and 9 cycles hold as measured. T10: the section Resets must let an
+       access that the core completed before the reset return the status that the core gave it (OKAY
+       with its read value, ADDRESS or VALUE), and Requests that meet must list a refused write
+       against a core reset. The RTL stays. T11: the specification's Release 1.2 section must name
+       the chain that takes the flop, and the integration notes its length, polarity and the 6,821
+       ``scan_en`` registers, from the ECO's chain file. T12: both paths are timed in the ECO's
+       sign-off.
+     - Directed simulation of the patched RTL, written for this review, in both simulators with no
+       failure: 10 writes to CONTROL (6 refused), each read back, and the other core registers; 8
+       cull changes, each in a stream of 200 triangles; enable cleared and set again; 45 reset
+       offsets for each of 0x9 and 0xA (25 VALUE answers after the fall for 0xA); a write in each of
+       the first 12 ring cycles after ``rst_n`` rises. Bench cases for the cull changes and T10, the
+       scan shift simulation of the ECO's chains and the ECO's sign-off: planned.
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.

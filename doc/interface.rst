@@ -586,8 +586,9 @@ reset acted, and is otherwise lost with the node's state; the ring controller, w
 
 **Access in flight at a core reset.** The handshake between the clocks completes every access
 once. A core reset during an access gives the response RESET, except that an access that the core
-had already completed before the reset may return OKAY and its read value. In either case the
-access is performed at most once and is never replayed after the reset.
+had already completed before the reset may return the status that the core gave it (OKAY, ADDRESS
+or VALUE) and its read value. In either case the access is performed at most once and
+is never replayed after the reset.
 
 After its own reset each side of the handshake waits until it sees the other side idle before it
 acts, so a request that was raised before a reset is never taken as a new one.
@@ -637,10 +638,13 @@ Requests that meet
      - Both count.
    * - a write to RING_BASE or RING_SIZE while enabled
      - Refused with VALUE.
+   * - a write to CONTROL with bits 1 and 3 set (release 1.2 on)
+     - Refused with VALUE, CONTROL unchanged.
    * - a ring request for this node while one is served
      - Answered with BUSY.
    * - a ring access and a core reset
-     - See Resets: one response, RESET, or OKAY for an access completed before the reset.
+     - See Resets: one response, RESET, or the core's own status for an access completed before
+       the reset.
    * - a ring packet while the ring node is in reset
      - Dropped.
    * - write responses of two batches
