@@ -384,6 +384,36 @@ there (3 ``clk`` cycles from the core taking the write to the setup partition's 
 acceptance to the cull) were measured on the RTL of release 1.1, and ``cull_front`` takes the same
 registers as ``cull_back``.
 
+The layouts of release 1.2 are made from the routed tops of release 1.1 by one stage
+(``flow/functional_eco.tcl``, ``make eco-binner-base`` and ``make eco-binner-strip``), which writes
+``build/binner-REV-eco``. It finds every register that the change reads or feeds by name, and the
+CONTROL decode of address 0x10 as the one net of the address registers alone in the CONTROL
+registers' load, and adds the change as 26 new cells in front of the registers' D pins, mapped by
+hand onto the registers' inverted outputs:
+
+- a CONTROL access and write from that decode, and the test of bits 1 and 3,
+- a hold of the three CONTROL registers on a refused write, and the VALUE bit of the response,
+- the new register (``u_registers.control_cull_front``, a scan flop) with its load and hold,
+- bit 3 of the read data,
+- the OR and the exclusive-or in front of ``u_broadcast.cfg_cull_back`` and ``cfg_front_cw``, with a
+  repeater halfway along the 240 um from the CONTROL registers to the broadcast registers.
+
+The address registers lead the top's worst path into the AXI master, so the decode is taken where
+it already is rather than formed again. Each new cell goes into the free site nearest the middle of
+the start cells that it connects to. Fill that a new cell covers is removed, and its rest is filled
+again. No start cell moves, changes size or is removed. The new register follows the nearest
+register of the top's chains (``u_registers.ring_size[3]`` in the base, ``u_registers.ring_size[4]``
+in the strip), both in chain 20, which therefore holds 3,411 flops and inverts.
+
+The touched nets are routed again incrementally. The router moves other nets' wires to make way,
+even under ``dont_touch``, so every other net with wire within 5 um of a touched net's pins is held
+as special wire while the touched nets are routed, and gets its own wire back afterwards. A held
+net whose M1 or M2 wire crosses a new cell is released, because the cell's own metal leaves it no
+room. The synthesized netlists of the frozen and the patched RTL bound the stage
+(``make eco-difference``, ``scripts/eco_difference.py``): on random simulation of both, 7
+endpoints change and one register is new, and a copy of their cones would add 60 cells and route
+115 nets, with the new register's clock leaf, scan enable and chain net.
+
 Power
 -----
 

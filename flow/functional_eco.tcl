@@ -105,14 +105,70 @@ proc take_over {key net} {
   dict set ::touched_nets [$old getName] $old
 }
 
-# address 0x10 with an access, and a write
-set address_high [new_cell address_high AND4x1_ASAP7_75t_R \
-  [list A [inverted address7] B [inverted address6] C [inverted address5] D [inverted address3]] Y]
-set address_low [new_cell address_low AND3x1_ASAP7_75t_R \
-  [list A [inverted address2] B [inverted address1] C [inverted address0]] Y]
-set access_a4 [new_cell access_a4 NOR2x1_ASAP7_75t_R [list A [inverted address4] B [inverted access]] Y]
-set control_access_n [new_cell control_access_n NAND3x1_ASAP7_75t_R \
-  [list A $address_high B $address_low C $access_a4] Y]
+# The CONTROL decode of address 0x10 is taken from the start netlist, where it feeds the CONTROL
+# registers' load, and not formed again from the address registers: their outputs lead the top's
+# worst path into the AXI master, and one more branch on reg_address[4] cost it 20 ps.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc leaves {net depth} {
+  set inst [driver $net]
+  if {$inst eq ""} {
+    return [list port]
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [list [$inst getName]]
+  }
+  if {$depth == 0} {
+    return [list deeper]
+  }
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend result {*}[leaves [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $result]
+}
+
+set address_registers [lsort [lmap bit {0 1 2 3 4 5 6 7} {[dict get $registers address$bit] getName}]]
+set decodes {}
+set frontier [list [dict get $old_next enable]]
+set seen [dict create]
+for {set level 0} {$level < 4} {incr level} {
+  set next_frontier {}
+  foreach net $frontier {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[leaves $net 3] eq $address_registers && [string match AND* [[[driver $net] getMaster] getName]]} {
+      lappend decodes $net
+    }
+    set inst [driver $net]
+    if {$inst eq "" || [string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next_frontier [$iterm getNet]
+      }
+    }
+  }
+  set frontier $next_frontier
+}
+if {[llength $decodes] != 1} {
+  error "found [llength $decodes] nets of the address registers alone in the CONTROL load, not one"
+}
+set is_control [lindex $decodes 0]
+dict set touched_nets [$is_control getName] $is_control
+puts "CONTROL decode: [$is_control getName], driven by [[driver $is_control] getName]"
+
+# a CONTROL access, and a CONTROL write
+set is_control_n [new_cell is_control_n INVx1_ASAP7_75t_R [list A $is_control] Y]
+set control_access_n [new_cell control_access_n OR2x2_ASAP7_75t_R [list A $is_control_n B [inverted access]] Y]
 set control_write [new_cell control_write NOR2x1_ASAP7_75t_R [list A $control_access_n B [inverted write]] Y]
 set control_write_n [new_cell control_write_n INVx1_ASAP7_75t_R [list A $control_write] Y]
 
@@ -148,8 +204,11 @@ set cull_front [new_cell cull_front INVx3_ASAP7_75t_R [list A $flop_out] Y]
 set read_front [new_cell read_front NOR2x1_ASAP7_75t_R [list A $flop_out B $control_access_n] Y]
 take_over read3 [new_cell data_front OR2x2_ASAP7_75t_R [list A [dict get $old_next read3] B $read_front] Y]
 
-# the setup partition culls front faces as back faces of the other winding
-set front_enable [new_cell front_enable AND2x2_ASAP7_75t_R [list A $cull_front B [inverted broadcast_reset]] Y]
+# The setup partition culls front faces as back faces of the other winding. The broadcast registers
+# stand 240 um west of the CONTROL registers, and that wire from one inverter gave 0.39 ns of slew at
+# SS against the limit of 0.32, so a buffer halfway repeats it.
+set front_west [new_cell front_repeater BUFx4_ASAP7_75t_R [list A $cull_front] Y]
+set front_enable [new_cell front_enable AND2x2_ASAP7_75t_R [list A $front_west B [inverted broadcast_reset]] Y]
 take_over cfg_cull_back [new_cell cull_any OR2x2_ASAP7_75t_R \
   [list A [dict get $old_next cfg_cull_back] B $front_enable] Y]
 take_over cfg_front_cw [new_cell winding XOR2x1_ASAP7_75t_R \
@@ -210,6 +269,11 @@ foreach inst $new_insts {
     dict set targets [$inst getName] $home
   }
 }
+
+set repeater [$block findInst eco_cull_front_front_repeater]
+lassign [dict get $targets eco_cull_front_cull_front] east_x east_y
+lassign [dict get $targets eco_cull_front_front_enable] west_x west_y
+dict set targets [$repeater getName] [list [expr {($east_x + $west_x) / 2}] [expr {($east_y + $west_y) / 2}]]
 
 set chain_register ""
 set chain_distance 0
@@ -359,8 +423,123 @@ foreach net [dict values $touched_nets] {
   }
 }
 global_route -end_incremental
+
+# The router moves wires of other nets to make way, even under dont_touch: 376 nets of the base top
+# were routed anew around the first ECO. Every other net with wire near the touched ones is therefore
+# held while they are routed: its wire is detached and stands in as special wire, which the router
+# cannot move, and is attached again afterwards.
+proc grown {box margin} {
+  return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set margin [ord::microns_to_dbu 5.0]
+set areas {}
+foreach net [dict values $touched_nets] {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    lappend areas [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $touched_nets [$net getName]] || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [$wire getBBox]
+  if {$box eq "NULL"} continue
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach area $areas {
+    lassign $area a0 b0 a1 b1
+    if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+      lappend held [list $net $wire]
+      break
+    }
+  }
+}
+# the wire of a held net as rectangles, by layer
+proc wire_rects {wire} {
+  set rects {}
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+    set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+    foreach part [$via getBoxes] {
+      lappend rects [list [$part getTechLayer] [expr {[$part xMin] + $origin_x}] [expr {[$part yMin] + $origin_y}] \
+        [expr {[$part xMax] + $origin_x}] [expr {[$part yMax] + $origin_y}]]
+    }
+  }
+  return $rects
+}
+
+# A net whose wire on M1 to M2 crosses a new cell must make way for it, so it is not held
+set cell_boxes {}
+set clearance [ord::microns_to_dbu 0.1]
+foreach inst $new_insts {
+  lappend cell_boxes [grown [$inst getBBox] $clearance]
+}
+set held_pairs {}
+set released 0
+foreach pair $held {
+  lassign $pair net wire
+  set rects [wire_rects $wire]
+  set crossing 0
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    if {[$layer getName] ni {M1 V1 M2}} continue
+    foreach box $cell_boxes {
+      lassign $box a0 b0 a1 b1
+      if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+        set crossing 1
+        break
+      }
+    }
+    if {$crossing} break
+  }
+  if {$crossing} {
+    incr released
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_pairs $pair
+}
+set held $held_pairs
+puts "released $released nets whose wire crosses a new cell"
+puts "held [llength $held] nets near the touched ones"
 set violation_report $report_dir/eco_route_drc.rpt
 detailed_route -output_drc $violation_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+foreach pair $held {
+  lassign $pair net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 if {[file exists $violation_report] && [regexp -line {^violation type:} [exec cat $violation_report]]} {
   write_db $design_dir/eco_violations.odb
   error "the ECO's routes leave violations, see $violation_report"
@@ -399,6 +578,26 @@ check_supplies
 write_db $design_dir/10_final.odb
 write_def $design_dir/final.def
 write_verilog $design_dir/final.v
+
+# the start's chain list with the new register in its place
+set chains_in [open $build_dir/binner-$variant/5_stitch.chains]
+set chains_out [open $design_dir/final.chains w]
+set placed_in_chain 0
+while {[gets $chains_in line] >= 0} {
+  puts $chains_out $line
+  set split [string first " " $line]
+  set chain [string range $line 0 [expr {$split - 1}]]
+  set name [string range $line [expr {$split + 1}] end]
+  if {$name eq [$chain_register getName]} {
+    puts $chains_out "$chain [$flop getName]"
+    incr placed_in_chain
+  }
+}
+close $chains_in
+close $chains_out
+if {$placed_in_chain != 1} {
+  error "[$chain_register getName] is on $placed_in_chain lines of the start's chain list"
+}
 
 # what the ECO added and took, for its record
 set record [open $report_dir/eco_cells.rpt w]

@@ -170,6 +170,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted({level for level, _ in TARGETS}))
     parser.add_argument("--variant", default="base", choices=["base", "strip"])
+    parser.add_argument("--design", help="name in the report and in signoff/pending (default: level-variant)")
     parser.add_argument("--lef", action="append", default=[],
                         help="partition abstract for the top (default: those under build/)")
     parser.add_argument("--sdc", action="append", default=[], help="SDC to read (default: constraints/*.sdc)")
@@ -184,7 +185,8 @@ def main():
 
     variant = "base" if arguments.level == "bin_partition" else arguments.variant
     target = TARGETS[(arguments.level, variant)]
-    design_name = arguments.level if arguments.level == "bin_partition" else f"{arguments.level}-{variant}"
+    design_name = arguments.design or (
+        arguments.level if arguments.level == "bin_partition" else f"{arguments.level}-{variant}")
     report = Report(design_name, script="check_targets", use_pending=not arguments.no_pending)
     print(f"{arguments.placed} and {arguments.def_file}: {design_name}")
 

@@ -54,6 +54,11 @@ for level in binner setup_partition bin_partition; do
     --out "build/signoff/ci-$level" -j "$SIGNOFF_CORES"
 done
 
+# release 1.2: the patches applied to copies, and the ECO configuration's function on them
+step eco_sources make eco-sources
+step signoff_binner_eco taskset -c "$CPUS" signoff run signoff/binner_eco.toml --only lock,design,bench \
+  --out build/signoff/ci-binner_eco -j "$SIGNOFF_CORES"
+
 # four-state run of the top, and the same on RTL that lacks one reset, which must fail on that output
 step four_state make four-state
 step four_state_bad make four-state-bad
@@ -71,6 +76,16 @@ step scan_flush_bin_partition make scan-flush-bin_partition
 # the flush of a copy with one chain cut must fail on that chain, not on anything else
 step scan_flush_bad bash -c '! make scan-flush-broken-bin_partition > build/ci/scan_flush_broken.out 2>&1 &&
   grep -q "1 of 4 chains failed" build/ci/scan_flush_broken.out'
+# chains of an ECO top: one chain one flop longer than the frozen top's passes, no chain longer fails,
+# and a chain cut at a scan input stops the trace on that chain
+step scan_chains_grown python3 scripts/scan_chains.py compare tests/cases/scan_chains_frozen.rpt \
+  tests/cases/scan_chains_grown.rpt
+step scan_chains_unchanged bash -c "! python3 scripts/scan_chains.py compare tests/cases/scan_chains_frozen.rpt \
+  tests/cases/scan_chains_frozen.rpt > $log_dir/scan_chains_unchanged.out 2>&1 &&
+  grep -q '^FAIL 0 chains are one flop longer' $log_dir/scan_chains_unchanged.out"
+step scan_chains_cut bash -c "! python3 scripts/scan_chains.py trace -o $log_dir/scan_chains_cut.rpt \
+  tests/cases/scan_chains_cut.v > $log_dir/scan_chains_cut.out 2>&1 &&
+  grep -q 'scan_out\[1\]: the chain is cut' $log_dir/scan_chains_cut.out"
 step_fails floorplan_check_bad python3 scripts/check_floorplan.py --level bin_partition --variant base \
   tests/cases/floorplan_bin_partition_bad.def
 # the pin order must stop at a port that belongs to no interface

@@ -22,6 +22,8 @@ CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 VECTORS = 1 << 16
+# a new register's clock leaf, scan enable and the chain net that it follows, which synthesis does not see
+SCAN_NETS = 3
 
 
 def liberty_functions(paths):
@@ -225,10 +227,11 @@ def main():
     print(f"new registers {len(new_registers)}")
     print(f"cone nets {len(cone_nets)}")
     print(f"support nets {len(leaf_nets)}")
-    print(f"cells_added bound {len(cone_cells) + len(new_registers)}")
-    print(f"nets_rerouted bound {len(cone_nets) + len(leaf_nets)}")
+    print(f"cells_added bound {len(cone_cells) + len(new_registers)} (cone cells and new registers)")
+    print(f"nets_rerouted bound {len(cone_nets) + len(leaf_nets) + SCAN_NETS * len(new_registers)} "
+          f"(cone nets, support nets and {SCAN_NETS} for each new register)")
     if not changed and not added:
-        sys.exit("the netlists have the same endpoints and support: no difference to bound")
+        sys.exit("the netlists have the same endpoints and functions: no difference to bound")
 
 
 if __name__ == "__main__":

@@ -321,7 +321,9 @@ dict for {name folder} $level_dirs {
       set key [dict get {setup wns_ss_ns hold whs_ff_ns} $check]
       set own [own_figure $folder/reports/10_final.rpt $key]
     }
-    set signed [signoff_figure [file tail $folder] ${check}_slack_${sdc_mode}_${process}_ns]
+    # an ECO top signs off under the ECO's configuration, binner_eco-REV
+    set signed [signoff_figure [regsub {^binner-(base|strip)-eco$} [file tail $folder] {binner_eco-\1}] \
+      ${check}_slack_${sdc_mode}_${process}_ns]
     set flat {}
     foreach class [list $name across_$name] {
       set paths [dict get $classes $check $class]

@@ -3,8 +3,8 @@ set check_script [info script]
 set check_corners {ss tt ff}
 source [file join [file dirname [file normalize $check_script]] timing_session.tcl]
 
-if {![regexp {^binner-(base|strip)$} $design]} {
-  error "$design is not a revision of the top"
+if {![regexp {^binner-(base|strip)(-eco)?$} $design]} {
+  error "$design is not a revision of the top or its ECO"
 }
 set report_dir [path_setting REPORT_DIR $design_dir/port_clocks]
 set sdc [path_setting SDC $project_dir/constraints/$level.sdc]

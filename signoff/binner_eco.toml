@@ -16,6 +16,25 @@ start = "build/binner-$variant/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 adds CONTROL.cull_front to the routed tops of release 1.1 (runs 41 and 42) by new cells alone"
 
+# The ECO's own targets. No start cell moves or goes. The bounds come from make eco-difference: the
+# patch changes 7 endpoints of the synthesized netlist and adds one register, whose cones hold 59 cells
+# and 112 nets, and the new register's clock leaf, scan enable and chain net make 3 more
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max = 115
+
 [[mode]]
 name = "func"
 sdc = ["constraints/binner.sdc"]
