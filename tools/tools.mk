@@ -64,7 +64,7 @@ $(CELL_MODELS): $(SLOW_LIBS)
 # scan shift through every chain: $(call scan_flush,DESIGN,NETLIST,OUTPUT,PARTITION_NETLISTS,OPTIONS)
 SCAN_FLUSH_FILES := $(CELL_MODELS) scripts/scan_flush scripts/scan_flush_tb.sv
 scan_flush = SIMULATE="$(PIN) $(SIM) sim --top scan_flush_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)" \
-	CELL_MODELS=$(CELL_MODELS) scripts/scan_flush $(5) build/$(1) $(2) build/$(1)/$(3) $(4) > $@.tmp 2>&1 \
+	CELL_MODELS=$(CELL_MODELS) scripts/scan_flush $(5) $(BUILD_DIR)/$(1) $(2) $(BUILD_DIR)/$(1)/$(3) $(4) > $@.tmp 2>&1 \
 	|| { tail -30 $@.tmp; exit 1; }; mv $@.tmp $@; grep -E '^(chain|shifted|[0-9]+ passed|flush)' $@
 
 # a level's own chains, partitions below it being empty shells
@@ -164,3 +164,7 @@ $(foreach design,$(SYNTH_DESIGNS),$(eval $(call equiv_design,$(design),$(call le
 .PHONY: equiv
 equiv-%: build/%/equiv.log ;
 equiv: equiv-bin_partition
+
+# a patched copy, synthesized by the same script from the copy's own root: $(call synth_copy,ROOT,LEVEL)
+synth_copy = cd $(1) && THREADS=$(THREADS) $(PIN) $(SYNTH) $(abspath tools/synth.tcl) $(2) synth > synth/synth.log 2>&1 \
+	|| { tail -30 synth/synth.log; exit 1; }; cat synth/synth_vt.txt
