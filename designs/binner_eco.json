@@ -79,14 +79,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=directed",
-      "+test=directed_cw",
+      "+test=directed +then=cull_front",
+      "+test=directed_cw +then=cull_front_cw",
       "+test=fullscreen",
       "+test=random",
       "+test=short_batches",
       "+test=backpressure",
       "+test=errors",
-      "+test=ring",
+      "+test=ring +then=control",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"

@@ -609,6 +609,251 @@ of the new ring, and that every later address is the new ring's next line from l
 cycle itself, with the old ring's address taking line 0 of the new ring; the master now issues
 no burst in that cycle.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``CONTROL.cull_front`` by a patch to a copy of the RTL (specification, Release
+1.2). The testbench, the reference model and the cases are changed the same way: ``eco/tb.patch``
+and ``eco/model.patch`` are applied with the RTL patch to copies under ``build/eco/`` by ``make
+eco-sources``, and ``tb/``, ``model/`` and ``tests/cases/`` stay as released. The patched testbench
+reads its cases from ``build/eco/tests/cases/``.
+
+The model gains ``cull_front``, the refusal of a write that sets bits 1 and 3 together
+(``control_write_refused``, ``write_control``) and ``controls_in_force``, the value in force for
+each triangle of a stream in which CONTROL is written between two triangles. A case with such writes
+has a sixth file, ``changes.hex``, with one 128-bit line for each write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [127:96]
+     - index of the first triangle that the write must reach
+   * - [95:64]
+     - window, the number of triangles from that index on that are offered while the write is in
+       flight
+   * - [63:32]
+     - status due (0 OKAY, 2 VALUE)
+   * - [31:0]
+     - value written to CONTROL
+
+``make_cases.py`` fails when a triangle next to a write sets the same bits under the value before it
+and under the value written (refused or not), and when a triangle in a window sets different bits
+under the two. Every write is therefore seen in the triangles on both sides of it, and no window
+can tell where a write took effect.
+
+Runs
+~~~~
+
+The sign-off takes at most twelve runs and release 1.1 already has twelve, so three runs go on with
+a test of release 1.2 after their own, named by a second plusarg. Each such test starts with a
+core reset of 300 cycles and the bench models at rest, so it does not depend on the run before it.
+The plusargs entries of ``designs/binner_eco.json`` are those of release 1.1 with these three
+changed:
+
+.. code-block:: text
+
+   +test=directed +then=cull_front
+   +test=directed_cw +then=cull_front_cw
+   +test=ring +then=control
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - What it checks
+   * - ``cull_front``
+     - Case ``cull_front`` beat by beat, 122 triangles in 9 batches, from CONTROL 0x9 (cull_front,
+       front_cw 0). Counter-clockwise front faces are culled and clockwise ones kept with negated
+       edges, over the same bins, with zero-area and empty triangles between them. One batch is
+       culled whole (front faces and a zero-area triangle), and one has full-screen triangles of
+       both windings. Six writes follow: 0xD between batches, then 0x5, a refused 0xE (which would
+       also clear enable), 0x3 and 0xD in mid-batch, and 0x9 with six zero-area and empty
+       triangles in flight. The last write falls at position 40 of a batch of 64 without an end
+       flag, which must still close at its 64th triangle.
+   * - ``cull_front_cw``
+     - Case ``cull_front_cw`` beat by beat, 51 triangles in 7 batches, from CONTROL 0xD (cull_front,
+       front_cw 1), with the same kinds of triangles for clockwise front faces. Writes of 0x9 in
+       mid-batch, a refused 0xFFFF_FFFF, 0x3 between batches, 0x1 with five front faces and a
+       zero-area triangle in flight, and 0xD in mid-batch.
+   * - ``control``
+     - CONTROL over the ring. It reads 0 after a core reset. Each of 0x8, 0x9, 0xC, 0xD, 0x2,
+       0x6, 0xFFFF_FFF8, 0xFFFF_FFF0 and 0xA5A5_A5A5 is accepted and reads back with bits 31:4 at 0.
+       Writes of 0xA, 0xB, 0xE, 0xF, 0xFFFF_FFFA, 0x8000_000A and 0xFFFF_FFFF are answered VALUE
+       and leave CONTROL at its value before (0x0, 0x8, 0x2, 0x5, 0xD, 0x3 and 0x9). The two cull
+       bits written one after the other are accepted, each write clearing the other bit. RING_SIZE
+       can still be written after a refused write that would have set enable, and a core reset
+       clears cull_front. A refused write cut by a core reset in each of 30 ``clk`` cycles from its
+       request must get one response, VALUE or RESET, and CONTROL reads 0 after the reset.
+
+Besides its own cases, every write in ``cull_front`` and ``cull_front_cw`` is read back over the
+ring, and each case ends with CONTROL compared over four bits.
+
+Writes in traffic
+~~~~~~~~~~~~~~~~~
+
+The Culling section of the interface document gives two limits for a write of the cull bits: a
+triangle taken with ``tri_valid`` low for 9 ``clk`` cycles before the request is culled under the
+old bits, and a triangle taken after the response has reached the ring controller under the new
+ones. A write without a window is placed at both limits. The source stops before the last triangle
+ahead of the write, the testbench waits until every batch closed so far has been reported and 20
+cycles more, and then releases that triangle so that it is taken at least 9 and less than 10
+``clk`` cycles before the ring edge at which the node samples the request. It offers the first
+triangle after the write so that it is taken at the first ``clk`` edge after the response was
+sampled. The run fails if either triangle is taken at another edge. With a window, the triangles of
+the window are offered one every four cycles from about the edge that takes the request, and the
+rest after the response.
+
+Note that a few idle cycles are not enough ahead of a write. A first version of the test waited
+only 20 cycles, and in ``cull_front_cw`` the write before triangle 47 reached triangle 43, taken
+about 100 cycles before it. The bin partitions were still held back by the records of earlier
+batches (batch 2 has a full-screen triangle), so triangle 43 had not left setup. The interface
+allows this, since its limit holds only while no packet waits for credits, and the test now waits
+for the reports. Which value a triangle of a window takes is left open by the interface and is not
+checked, and no write is sent while packets wait for credits.
+
+.. list-table:: Readings of the interface document for release 1.2
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Question
+     - Reading
+   * - When is "the write request" of "``tri_valid`` low for 9 ``clk`` cycles before the write
+       request"?
+     - The ring edge at which the node samples the request packet, which is the later of the two
+       edges that the packet spans and so the tighter limit.
+   * - How does the testbench know that no packet waits for credits?
+     - Every batch closed by the triangles taken so far has been reported, and the open batch holds
+       triangles of one bin each. A bin partition holds packets back only while its packet queue is
+       full or a bank buffer still waits to be read, and a reported batch has been read.
+
+The sign-off run's logs (``signoff run signoff/binner_eco.toml --only
+lock,design,bench,coverage,mutants``, below) give these figures for the nine writes without a
+window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Range
+   * - last triangle before a write, cycles before the request is sampled
+     - 9.00 to 9.02
+   * - first triangle after a write, ns after the response is sampled
+     - 0.153 to 0.172
+   * - refused write cut by a core reset, responses for offsets 0 to 29
+     - RESET for 0 to 9, VALUE for 10 to 29
+
+Release 1.1 testbench on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-frozen`` builds the unchanged ``tb/`` against the patched RTL in
+``build/eco/rtl/`` and runs the twelve runs of release 1.1 as ``make bench`` does. One run has a
+listed miss. The ring run of release 1.1 writes 0xFFFF_FFF8 to CONTROL and expects to read 0,
+since bits 31:3 were ignored. Bit 3 is now ``cull_front``, so CONTROL reads 0x8, and the run stops
+there with ``register 0x10 reads 0x00000008, 0x00000000 was due after a write of bits 31:3 alone``.
+The target passes only when every other run passes and each listed run fails with exactly its
+listed reason. In ``eco/tb.patch`` that one expectation reads 0x8, with a comment. The other
+changes to release 1.1's runs (the case folder, CONTROL compared over four bits, and a source that
+can hold back triangles) change nothing that those runs do.
+
+The figures below are from ``make eco-bench-frozen`` on the working tree of commit ``99f3398`` with
+the patches of this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Run
+     - Result
+     - Note
+   * - ``workload``
+     - pass
+     - ``FIGURE triangles_per_kcycle 1000.0``
+   * - ``directed``, ``directed_cw``, ``fullscreen``, ``random``, ``short_batches``,
+       ``backpressure``, ``errors``, ``reset_core``, ``reset_ring``, ``reset_min``
+     - pass
+     -
+   * - ``ring``
+     - listed miss
+     - ``register 0x10 reads 0x00000008, 0x00000000 was due after a write of bits 31:3 alone``
+
+The same target with the list of misses emptied (``make eco-bench-frozen ECO_FROZEN_MISSES=``)
+failed on ``ring`` with that reason, and the build of the patched testbench stopped on a first
+file list that still named the frozen ``tb/``, as it must.
+
+``make eco-bench`` builds the patched testbench against the patched RTL as ``make bench`` does
+(with the record path checkers) and runs the twelve runs with their second plusargs.
+``make eco-four-state`` runs ``scripts/four_state_check`` on a copy of the RTL with
+``eco/rtl.patch`` applied, in both of its runs, as ``make four-state`` does for release 1.1.
+``make eco-model`` runs the patched model's unit tests and compares the patched cases with a fresh
+generation.
+
+On the same tree ``make eco-bench`` passed all twelve runs (``workload`` at 1000.0 triangles per
+1,000 cycles), ``make eco-four-state`` passed both runs (696 ``clk`` and 179 ``ring_clk`` cycles
+judged after the power-up reset, 699 and 180 in the run after a few cycles out of reset), and
+``make eco-model`` passed its 35 unit tests with the cases matching a fresh generation.
+
+The new tests were also run on the RTL of release 1.1 (the patched testbench built against
+``rtl/``), where each must fail. ``cull_front`` failed at beat 2 of batch 0 (a counter-clockwise
+front face set its bit), ``cull_front_cw`` at beat 2 of batch 0, and ``control``, carried by
+``workload`` for this, read CONTROL as 0 after a write of 0x8.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/binner_eco.toml --only lock,design,bench,coverage,mutants`` on the working
+tree of commit ``99f3398`` with these patches gave SIGNOFF PARTIAL with every selected check passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - ``lock``
+     - 0 of 50 locked files changed
+   * - ``design``
+     - 14 of 14 items, 12 runs
+   * - ``bench``
+     - all 12 runs pass, 9.5 s of simulation together, ``triangles_per_kcycle`` 1000
+   * - ``coverage``
+     - lines 99.5% (1,073 of 1,078), branches 99.6% (474 of 476); the misses are the
+       ``bin_bank_queue`` arm of release 1.1
+   * - ``mutants``
+     - 29 of 30 caught and 20 of 20 in control logic; the survivor is the ``ring_core_access``
+       mutant argued under Mutants
+
+Two more draws (``--seed 2`` and ``--seed 3``, mutants alone) caught 28 of 30 and 18 of 20, and
+29 of 30 and 18 of 20. Their survivors lie outside the new logic: the four of release 1.1's second
+draw, the ``ring_core_access`` mutant again, the reset of a bin partition's packet register, and a
+case item of ``bin_record_coder`` (``2'd3``) stuck at 1, which is not answered yet. The three draws
+put three mutants in the new logic, and every one was caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Draw
+     - Mutant
+     - Run that caught it
+   * - 1
+     - ``top_broadcast``: ``control_cull_back`` inverted in ``control_cull_back | control_cull_front``
+     - ``errors``
+   * - 1
+     - ``top_registers``: the CONTROL address compare inverted, in the logic of ``control_cull_front``
+     - ``directed`` (``cull_front``)
+   * - 3
+     - ``top_broadcast``: ``control_cull_back | control_cull_front`` stuck at 0
+     - ``errors``
+
+No draw put a mutant on the refusal of bits 1 and 3 or on ``front_cw ^ cull_front``. A refusal that
+let such a write through, or refused another one, fails ``control`` on its first VALUE or OKAY
+check, and a stuck term of ``front_cw ^ cull_front`` culls the wrong winding in ``cull_front_cw``,
+whose first batch holds front faces of both windings under 0xD.
+
 Not checked
 -----------
 
