@@ -120,3 +120,88 @@ axi-restart: $(AXI_RESTART_DIR)/restart
 	  echo "axi-restart FAIL, exit status $$status, log $(AXI_RESTART_DIR)/run.log"; exit 1; \
 	fi; \
 	echo "axi-restart pass"
+
+# release 1.2: testbench runs on the patched copy that eco/eco.mk makes under build/eco
+ECO_COPY := $(BUILD_DIR)/eco
+ECO_BENCH_DIR := $(BUILD_DIR)/bench-eco
+
+# Frozen file lists point at the project's own rtl/ and tb/. The copies are read instead, and a list that
+# still names rtl/ or tb/ of the root stops the build, so that no run silently tests release 1.1's RTL.
+eco_file_list = sed -e 's|^rtl/|$(ECO_COPY)/rtl/|' -e 's|^-y rtl$$|-y $(ECO_COPY)/rtl|' \
+	$(if $(filter eco,$(1)),-e 's|^tb/|$(ECO_COPY)/tb/|') $(2) > $(3) && \
+	if grep -nE '^(-y +)?rtl\b$(if $(filter eco,$(1)),|^tb/)' $(3); then echo "$(3) still names the frozen sources"; exit 1; fi
+
+# the unchanged testbench of release 1.1 on the patched RTL
+$(ECO_BENCH_DIR)/frozen/bench: $(ECO_COPY)/sources.stamp tb/files.f tb/cells/icg_model.v $(wildcard tb/*.sv macros/*.v)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call eco_file_list,frozen,tb/files.f,$(@D)/files.f)
+	$(PIN) verilator $(VERILATOR_FLAGS) --Mdir $(@D) -o bench -f $(@D)/files.f tb/cells/icg_model.v > $(@D)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(@D)/build.log; exit 1; }
+
+# the testbench of release 1.2 on the patched RTL
+$(ECO_BENCH_DIR)/eco/bench: $(ECO_COPY)/sources.stamp $(wildcard macros/*.v)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call eco_file_list,eco,$(ECO_COPY)/tb/files.f,$(@D)/files.f)
+	$(PIN) verilator $(VERILATOR_FLAGS) --Mdir $(@D) -o bench -f $(@D)/files.f $(ECO_COPY)/tb/cells/icg_model.v \
+	  > $(@D)/build.log 2>&1 || { grep -m5 '%Error' $(@D)/build.log; exit 1; }
+
+# Bit 3 of CONTROL is cull_front from release 1.2 on, so the ring run of release 1.1 stops where it expects
+# a write of bits 31:3 to read back as 0. That run must fail there and nowhere else, and every other run must pass.
+ECO_FROZEN_MISSES := ring
+ECO_FROZEN_MISS_ring := register 0x10 reads 0x00000008, 0x00000000 was due after a write of bits 31:3 alone
+
+define listed_miss_verdict
+	reason="$$(grep -m1 -E 'BENCH FAIL|%Error|^FATAL' $(2) | sed -e 's/^BENCH FAIL //' -e 's/ (at [0-9.]* ns)$$//')"; \
+	if [ "$$reason" = "$(ECO_FROZEN_MISS_$(1))" ]; then \
+	  printf '%-14s miss  listed: %s\n' $(1) "$$reason"; \
+	elif [ -z "$$reason" ]; then \
+	  printf '%-14s FAIL  did not fail as listed, on: %s\n' $(1) "$(ECO_FROZEN_MISS_$(1))"; failed=1; \
+	else \
+	  printf '%-14s FAIL  %s\n' $(1) "$$(echo "$$reason" | cut -c1-160)"; failed=1; \
+	fi
+endef
+
+.PHONY: eco-bench-frozen eco-bench eco-four-state
+
+eco-bench-frozen: $(ECO_BENCH_DIR)/frozen/bench
+	@failed=0; \
+	$(foreach run,$(BENCH_RUNS), \
+	  timeout $(BENCH_SECONDS) $(PIN) $< +verilator+seed+$(BENCH_SEED) $(call bench_plusargs,$(run)) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(<D)/$(run).log 2>&1; \
+	  $(if $(filter $(run),$(ECO_FROZEN_MISSES)),$(call listed_miss_verdict,$(run),$(<D)/$(run).log),$(call bench_verdict,$(run),$(<D)/$(run).log));) \
+	if [ $$failed = 0 ]; then \
+	  echo "release 1.1 testbench on the patched RTL: $(words $(filter-out $(ECO_FROZEN_MISSES),$(BENCH_RUNS))) runs pass, and exactly the listed misses occur ($(ECO_FROZEN_MISSES))"; \
+	else \
+	  echo "release 1.1 testbench on the patched RTL: FAIL, a run failed or a listed miss did not occur as listed"; \
+	fi; \
+	exit $$failed
+
+# Runs of release 1.1 that go on with a test of release 1.2 (+then=NAME) after their own; designs/binner_eco.json
+# lists the same plusargs for the sign-off.
+ECO_THEN_directed := cull_front
+ECO_THEN_directed_cw := cull_front_cw
+ECO_THEN_ring := control
+
+eco-bench: $(ECO_BENCH_DIR)/eco/bench
+	@failed=0; \
+	$(foreach run,$(BENCH_RUNS), \
+	  timeout $(BENCH_SECONDS) $(PIN) $< +verilator+seed+$(BENCH_SEED) $(call bench_plusargs,$(run)) \
+	    $(if $(ECO_THEN_$(run)),+then=$(ECO_THEN_$(run))) +period_ns=$(BENCH_PERIOD_NS) > $(<D)/$(run).log 2>&1; \
+	  $(call bench_verdict,$(run)$(if $(ECO_THEN_$(run)),+$(ECO_THEN_$(run))),$(<D)/$(run).log);) \
+	exit $$failed
+
+# four-state run of the patched top, as four-state does for release 1.1
+eco-four-state: FOUR_STATE_DIR := $(ECO_BENCH_DIR)/four_state
+eco-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@failed=0; \
+	$(foreach run,$(FOUR_STATE_RUNS), \
+	  if $(call four_state,$(run),$(run),--patch eco/rtl.patch); then \
+	    printf '%-14s pass  %s\n' $(run) "$$(grep -m1 'cycles judged' $(FOUR_STATE_DIR)/$(run).log)"; \
+	  else \
+	    printf '%-14s FAIL\n' $(run); failed=1; \
+	    grep -E '^unknown: |FOUR-STATE FAIL|^FATAL|error' $(FOUR_STATE_DIR)/$(run).log | head -20 | sed 's/^/    /'; \
+	  fi;) \
+	exit $$failed
