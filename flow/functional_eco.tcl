@@ -634,3 +634,18 @@ report_checks -path_delay max -through $eco_pins -group_path_count 10 -format fu
   -fields {slew capacitance fanout} > $report_dir/eco_setup_paths.rpt
 report_checks -path_delay min -through $eco_pins -group_path_count 10 -format full_clock \
   -fields {slew capacitance fanout} > $report_dir/eco_hold_paths.rpt
+
+# The stage repairs nothing, so it stops where the change misses timing or the slew limit of the
+# specification (0.32 ns) anywhere
+set_max_transition 320 [current_design]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
+set misses {}
+foreach {file pattern} [list $report_dir/eco_setup_paths.rpt {VIOLATED} $report_dir/eco_hold_paths.rpt {VIOLATED} \
+    $report_dir/eco_electrical.rpt {VIOLAT}] {
+  if {[regexp $pattern [exec cat $file]]} {
+    lappend misses [file tail $file]
+  }
+}
+if {[llength $misses] > 0} {
+  error "the ECO misses in [join $misses {, }], which this stage does not repair"
+}
