@@ -2,11 +2,12 @@
 # those of the frozen tops, so their checks of release 1.1 stand
 ECO_TOP_DESIGNS := $(TOPS:%=%-eco)
 ECO_LAYOUT_FILES = $(foreach design,$(ECO_TOP_DESIGNS),$(addprefix $(BUILD_DIR)/$(design)/,10_final.odb final.def \
-  final.gds final.v final.spef reports/10_final.rpt))
+  final.gds final.v final.spef reports/10_final.rpt)) $(ECO_SYNTH) $(ECO_DIR)/difference.txt
 
-# both ECO layouts, and every file that the checks and the sign-off read from them
+# both ECO layouts, the patched RTL's netlist and the bounds drawn from it, and every file that the
+# checks and the sign-off read from them
 .PHONY: eco-layout-files
-eco-layout-files: eco-sources eco-layouts
+eco-layout-files: eco-sources eco-layouts eco-synth eco-difference
 	@missing=0; \
 	for file in $(ECO_LAYOUT_FILES); do [ -s $$file ] || { echo "$$file is missing or empty"; missing=1; }; done; \
 	exit $$missing
