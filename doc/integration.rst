@@ -14,6 +14,28 @@ Figures below come from the final layouts of run 41 (``binner-base``) and run 42
 whole sign-off of each (see Sign-off state). Figures that rest on the SRAM views are estimates,
 because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``CONTROL.cull_front`` (binner interface, sections Culling and Registers) to both
+revisions as an ECO on the routed tops of release 1.1. The integrator takes ``binner-base-eco``
+for the first stepping and ``binner-strip-eco`` for the next one: runs 43 and 44, which are runs 41
+and 42 with 26 cells added in the south strip and 54 or 55 nets routed again (binner specification,
+section Release 1.2). ``make handoff-eco`` builds their views into ``build/handoff/binner-REV-eco/``
+in the form of the table under Hand-off views. Nothing at the ports changed: every pin, the outline,
+the M9 supply straps, the partitions and the port budgets are those of runs 41 and 42, so every
+figure below for runs 41 and 42 holds for runs 43 and 44 except these:
+
+- The top's ``clk`` chain 20 (``scan_in[20]`` to ``scan_out[20]``) holds 3,411 flops and so inverts,
+  with ``u_registers.control_cull_front`` after ``u_registers.ring_size[3]`` (base) or
+  ``u_registers.ring_size[4]`` (strip).
+- ``clk`` and ``scan_en`` reach 6,821 registers.
+- The ``clk`` arrivals at SS of run 43 stand 1.6 ps later than run 41's (minimum, mean and maximum;
+  mean 449.7 ps), because the trunk net ``clknet_2_0_0_clk`` gained 1.3 fF (7%) of coupling from
+  the new wires in the south strip. Run 44's mean is 476.4 ps (476.3 ps in run 42).
+
+The sign-off figures of runs 43 and 44 are in section Sign-off state.
+
 Placement in the chip
 ---------------------
 

@@ -1131,6 +1131,76 @@ markers a direction by the congestion report.
      - 0
      - 4,658
      - run 42 with the same change
+   * - 43a
+     - binner-base
+     - functional ECO
+     - -52
+     - -0.16
+     - +15
+     -
+     - 0
+     -
+     - new cells aimed at the mean of all their neighbours, new ones included, which strung them 240 um along the south strip
+   * - 43b
+     - binner-base
+     - functional ECO
+     - +5
+     - 0
+     - +15
+     -
+     - 0
+     -
+     - cells aimed at the start cells that they connect to; sign-off: 430 nets routed again and 0.388 ns of slew on the wire to the broadcast registers
+   * - 43c
+     - binner-base
+     - functional ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - a repeater on that wire, and every other net under dont_touch while the touched ones route: 364 other nets moved
+   * - 43d
+     - binner-base
+     - functional ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - the touched nets routed first instead: 308 other nets moved
+   * - 43e
+     - binner-base
+     - functional ECO
+     - -15
+     - 0
+     - +14
+     -
+     - 0
+     -
+     - every other net near the touched ones held as special wire: 9 other nets moved, but the decode's branch on reg_address[4] slowed the worst path
+   * - 43
+     - binner-base
+     - functional ECO
+     - +7
+     - 0
+     - +14
+     -
+     - 0
+     - 4,595
+     - the CONTROL decode taken from the start netlist; release 1.2's base top
+   * - 44
+     - binner-strip
+     - functional ECO
+     - -27
+     - -0.13
+     - -6
+     -
+     - 0
+     - 4,599
+     - the same on run 42, which reads -27 and -6 ps at the same stage; release 1.2's strip top
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -1147,4 +1217,7 @@ builds, its two tops (runs/top-fourth-pass.rst); from run 37 on the figures are 
 stage. Runs 39a to 39i are probes of the fifth pass on copies of the flow, and runs 39 and 40 its two
 tops (runs/top-fifth-pass.rst), after the ECO stage, whose routed repair now mends setup as well.
 Runs 41a to 42g are probes of the sixth pass on copies of the build with the new reset RTL, runs 41
-and 42 its two tops and runs 41s and 42s their stability runs (runs/top-sixth-pass.rst).
+and 42 its two tops and runs 41s and 42s their stability runs (runs/top-sixth-pass.rst). Runs 43a to
+43e are probes of release 1.2's ECO on copies of its output folder, and runs 43 and 44 the ECO's
+two tops (runs/release-1.2-eco.rst). Their figures are the ECO stage's own at its end, on the final
+extraction, and they have no global route of their own, so no overflow.

@@ -8,6 +8,13 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 
 ![The base top after routing: the setup partition at the west edge, four bin partitions in two rows, the staging memories in the south strip](runs/binner-base-routed.png)
 
+Release 1.2 adds front-face culling (`CONTROL.cull_front`) to both revisions as an ECO on the routed
+tops of release 1.1: 26 new cells in the south strip of each, with no start cell moved, resized or
+removed, and every pin as before (runs 43 and 44, runs/release-1.2-eco.rst).
+Both ECO tops passed every check of a whole sign-off on the tree of commit `143755a`, but for the
+record check, which only a run with `--record` can pass; release 1.2 is being made from commit
+`dcec294` (Release, below).
+
 Both revisions pass the sign-off at every level, and release 1.1 is made of them: one `make signoff`
 from a clean checkout of commit `2058c21` gives `SIGNOFF PASS` for the bin partition, both revisions
 of the setup partition and both revisions of the top, and every own check passes, in 1 h 4 min of
@@ -42,6 +49,25 @@ runs 41 and 42, and runs/signoff-full.txt the check lines of the whole sign-off 
 | Coverage | 90% of lines and branches | binner 99.5% / 99.6%, setup 100% / 100%, bin 98.5% / 98.5% | same RTL | sign-off |
 | Layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions route M6 only over their memories; held by the floorplan check | same | floorplan check |
 
+The ECO tops of release 1.2 (runs 43 and 44, runs/release-1.2-eco.rst) are judged by
+`signoff/binner_eco.toml` with the same locked limits, a `[frozen]` table whose start is the frozen
+top's final layout, and the ECO's own targets. Every other figure of the table above stands for them
+unchanged.
+
+| Target | Specification | Base, run 43 | Strip, run 44 | Check |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.943 ns | sign-off +20.9 ps (run 41: +21.7) | +25.2 ps (run 42: +25.2) | sign-off |
+| Hold at FF | met | sign-off +10.9 ps (run 41: +11.8) | +3.2 ps (run 42: +3.2) | sign-off |
+| Flat timing | met | setup +7.0 ps, hold +9.7 ps | setup +9.9 ps, hold +3.9 ps | `make flat-timing-binner-base-eco` |
+| Static IR, top | 1.5% | 1.14% / 0.92% | 0.99% / 1.05% | sign-off |
+| Frozen: ports, pins, pin order, outline, placement | unchanged | 0 changes | 0 changes | sign-off `frozen` |
+| Cells moved, removed | 0 (ECO target) | 0, 0 | 0, 0 | sign-off `frozen` |
+| Cells added | at most 60 (ECO target, `make eco-difference`) | 26 | 26 | sign-off `frozen` |
+| Nets routed again | at most 115 (ECO target) | 54 | 55 | sign-off `frozen` |
+| Pins against the frozen top | every edge identical | 507 of 507 | 507 of 507 | `make pin-comparison-binner-base-eco` |
+| Scan | one chain one register longer | chain 20, 3,411 flops; 23 pin pairs flushed | same | `make scan-flush-eco` |
+| Function | testbench, 90% coverage, mutants | 12 runs (3 with a new test), 1,073 of 1,078 lines, mutants 29 of 30 and 20 of 20 | same RTL | sign-off |
+
 SRAM figures rest on the project's own views, which are scaled from the PDK's typical-only
 abstract, so every timing and power figure that involves a macro is an estimate.
 
@@ -71,12 +97,19 @@ views of both revisions (`make handoff`), pin orders (doc/pins-base.rst, doc/pin
 floorplan notes of one page each (doc/floorplan-base.rst, doc/floorplan-strip.rst) and integration
 notes (doc/integration.rst).
 
+Release 1.2 is closed as an ECO (runs/release-1.2-eco.rst): the RTL patch and the interface's new
+text on `cull_front`, the refused write and when cull bits take effect (measured on the RTL of
+release 1.1), the design review of the patch (M3, whose findings T10 and T11 changed the interface's
+Resets text and the integration notes), new tests from that text in three of the twelve runs, the
+ECO stage with its own targets, both ECO tops through the whole sign-off, and every own check on
+them. `rtl/`, `constraints/` and `tb/` stay as in commit `2058c21`, held by the lock.
+
 The RTL was frozen at commit `7b19970`; the changes to the merge and the header (commit `74327ff`,
 design review M1) and to the top's reset (commit `74068af`, design review M2) were called for by the
 routed timing reports. The outlines are fixed: bin partition 141.966 x 77.22 um, setup partition
 33.642 x 162.54 um (strip 30.618 x 162.54 um), top 338.634 x 172.53 um (strip 331.83 x 172.53 um).
 
-Open, none of them a failed check of runs 41 and 42:
+Open, none of them a failed check of runs 41 to 44:
 
 - The top's global route stops once no gcell edge is short of real tracks, so its overflow against
   the adjusted capacity swings between layouts that differ in no timing: run 41 leaves 148 gcells
@@ -96,6 +129,17 @@ Open, none of them a failed check of runs 41 and 42:
   stepped read still takes the packer's take in its row sum (T1); neither limits the routed tops.
 - `report_enable` into the AXI master and `cp_ready` into the credit return still cross the top
   within a cycle through one gate each (design review M2, T7), with 154 ps and 444 ps of slack.
+- Release 1.2: the release 1.1 testbench, unchanged, misses on the patched RTL at one expectation
+  of the ring run (CONTROL read as 0 after a write of 0xFFFF_FFF8), because bit 3 is now
+  `cull_front`; it stays a listed miss of `make eco-bench-frozen`, and the ECO's testbench expects
+  0x8 there. No mutant draw so far fell on the refusal of bits 1 and 3 or on `front_cw ^ cull_front`,
+  whose catching tests are argued in the verification document, and a draw with `--seed 3` leaves
+  a survivor outside the change (a case item of `bin_record_coder` stuck at 1) with no test yet.
+  The value that a triangle offered while a write is in flight takes is left open by the interface
+  and not checked, and no write is tested while packets wait for credits.
+- The ECO stage holds other nets near the touched ones while it routes, by a 5 um margin around
+  the touched nets' pins; a net farther out could still be moved. Run 43's `clk` arrivals stand
+  1.6 ps later than run 41's, from the new wires' coupling to a trunk net.
 - Two pairs of six to twelve similar lines remain (a script's closing lines, and the library reads of
   the hand-off and timing scripts), below what a shared file would save.
 
@@ -128,28 +172,33 @@ Python module) and Python 3.
 
 | Command | Does |
 |---|---|
-| `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level, four-state run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
+| `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level, the ECO configuration's function on the patched copies, four-state run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
 | `make bench`, `make bench-four-state`, `make four-state`, `make axi-restart` | the testbench runs in Verilator and in the four-state simulator, the four-state run of the top, and the AXI master's restart test |
 | `make DESIGN`, `make DESIGN-final` | synthesis through placement, picture and floorplan check, or through routing to GDS, of `bin_partition`, `setup_partition-base`, `setup_partition-strip`, `binner-base` or `binner-strip` |
 | `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base`, `make port-clocks-binner-base` | the own checks of a final layout, every scan flush, flat timing of a top, and the clock arrival at a top's port registers (integration notes) |
-| `make signoff` | every level of both revisions to GDS, the whole sign-off of the five configurations, scan flush, four-state run, flat timing of both tops, the targets of every level and the pin comparison, with a summary in `build/signoff/summary.txt` |
-| `make handoff` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top in `build/handoff/`, and their check (integration notes, Hand-off views) |
+| `make eco-sources`, `make eco-synth`, `make eco-difference` | release 1.2: the patches of eco/ applied to copies of the RTL, testbench, model and cases under `build/eco/`, the patched RTL synthesized by the same script, and the ECO's bounds drawn from both netlists |
+| `make eco-binner-base`, `make eco-binner-strip` | the ECO stage on a frozen routed top, into `build/binner-REV-eco/` |
+| `make eco-bench`, `make eco-bench-frozen`, `make eco-four-state`, `make eco-checks` | the ECO's testbench, the release 1.1 testbench on the patched RTL with its listed miss, the four-state run of the patched top, and every own check of both ECO tops |
+| `make signoff` | every level of both revisions and both ECO tops to GDS, the whole sign-off of the seven configurations, and every own check of release 1.1's layouts and of the ECO tops, with a summary in `build/signoff/summary.txt` |
+| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty per corner and mode, netlist, SPEF and SDC of each revision of the top, or of each ECO top, in `build/handoff/`, and their check (integration notes, Hand-off views) |
 | `make repair-census`, `make pin-order`, `make floorplan-notes` | the census of each top's added cells by net class and channel (in `build/notes/`), and the pin orders, floorplan notes and routed pictures, from the final layouts |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `2058c21`, `make ci` passed its 29 steps in 17 minutes from a clean checkout with an
-empty environment, on 8 cores.
+On commit `143755a`, `make ci` passed its 34 steps in 16 minutes from a clean checkout with an
+empty environment, on 7 cores.
 
-`make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`. It then
-runs the whole sign-off of the bin partition, of the setup partition and of the top, each of the
-last two in both revisions. The three partitions run side by side on four cores each, while the own
-checks (scan flush, four-state run, flat timing of both tops, the targets of every level and the pin
-comparison) take the other three. The two tops follow on seven cores each, because a top's sign-off
-reads its partitions' reports. Every part runs even when another fails, and the target fails if any
-part does. `build/signoff/summary.txt` gives the verdict line of each configuration, the result of
-each own check and the wall time of every part and of the whole run. `SIGNOFF_REBUILD=0` leaves out
-the layout builds and judges the layouts as they stand, and the `SIGNOFF_CPUS_` variables set the
-cores of each part.
+`make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`, and then
+both ECO tops with the patched RTL's netlist. It runs the whole sign-off in three waves. The three
+partitions run side by side on four cores each, while the own checks of release 1.1's layouts (scan
+flush, four-state run, flat timing and port clocks of both tops, the targets of every level and the
+pin comparison) take the other three. The two frozen tops follow on seven cores each, because a
+top's sign-off reads its partitions' reports, and then the two ECO tops (`binner_eco-base`,
+`binner_eco-strip`). The ECO tops' own checks take the fifteenth core from the end of the first
+checks. Every part runs even when another fails, and the target fails if any part does.
+`build/signoff/summary.txt` gives the verdict line of each configuration, the result of each own
+check and the wall time of every part and of the whole run. `SIGNOFF_REBUILD=0` leaves out the
+layout builds and judges the layouts as they stand, and the `SIGNOFF_CPUS_` variables set the cores
+of each part.
 
 `build/` holds everything that is built and is never committed.
 
@@ -163,5 +212,6 @@ cores of each part.
 | constraints/ | SDC of every level, both modes |
 | flow/, scripts/ | layout stages and the project's own checks |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items, design descriptions |
+| eco/ | release 1.2's patches to the RTL, testbench and model, and the ECO's make rules |
 | tools/ | everything that names the team's tools |
 | runs/ | run table, run records, pictures, sign-off figures |
