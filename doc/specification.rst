@@ -444,4 +444,9 @@ Sign-off
 Each hardened level has its own configuration: ``signoff/bin_partition.toml``,
 ``signoff/setup_partition.toml`` (name ``setup_partition-$variant``) and ``signoff/binner.toml``
 (name ``binner-$variant``), each including the locked limits of its level. The bin partition is
-tested where it stands, by the top's testbench.
+tested where it stands, by the top's testbench. The ECO tops of release 1.2 have
+``signoff/binner_eco.toml`` (name ``binner_eco-$variant``), which includes the locked
+``binner_eco.limits.toml``, the same limits as the top's, reads the patched copies under
+``build/eco/``, and holds the ECO layout to its frozen start in ports, pins, pin order, outline and
+placement, with the ECO's own targets on the cells and nets that it adds, moves, removes and routes
+again.

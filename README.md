@@ -11,8 +11,7 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 Release 1.2 adds front-face culling (`CONTROL.cull_front`) to both revisions as an ECO on the routed
 tops of release 1.1: 26 new cells in the south strip of each, with no start cell moved, resized or
 removed, and every pin as before (runs 43 and 44, runs/release-1.2-eco.rst).
-Both ECO tops passed every check of a whole sign-off on the tree of commit `143755a`, but for the
-record check, which only a run with `--record` can pass; release 1.2 is being made from commit
+Both ECO tops passed every check of a whole sign-off during development, but for the record check, which only a run with `--record` can pass; release 1.2 is being made from commit
 `dcec294` (Release, below).
 
 Both revisions pass the sign-off at every level, and release 1.1 is made of them: one `make signoff`
