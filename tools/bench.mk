@@ -70,17 +70,22 @@ four_state = SIMULATE="timeout $(BENCH_SECONDS) $(PIN) $(SIM) sim --top four_sta
 
 .PHONY: four-state four-state-bad
 
-four-state:
+# $(call four_state_runs,OPTIONS): every run, each judged
+define four_state_runs
 	@mkdir -p $(FOUR_STATE_DIR)
 	@failed=0; \
 	$(foreach run,$(FOUR_STATE_RUNS), \
-	  if $(call four_state,$(run),$(run)); then \
+	  if $(call four_state,$(run),$(run),$(1)); then \
 	    printf '%-14s pass  %s\n' $(run) "$$(grep -m1 'cycles judged' $(FOUR_STATE_DIR)/$(run).log)"; \
 	  else \
 	    printf '%-14s FAIL\n' $(run); failed=1; \
 	    grep -E '^unknown: |FOUR-STATE FAIL|^FATAL|error' $(FOUR_STATE_DIR)/$(run).log | head -20 | sed 's/^/    /'; \
 	  fi;) \
 	exit $$failed
+endef
+
+four-state:
+	$(call four_state_runs)
 
 # the same run on RTL whose axi_awvalid register has lost its reset must fail, and on that output
 four-state-bad:
@@ -195,13 +200,4 @@ eco-bench: $(ECO_BENCH_DIR)/eco/bench
 # four-state run of the patched top, as four-state does for release 1.1
 eco-four-state: FOUR_STATE_DIR := $(ECO_BENCH_DIR)/four_state
 eco-four-state:
-	@mkdir -p $(FOUR_STATE_DIR)
-	@failed=0; \
-	$(foreach run,$(FOUR_STATE_RUNS), \
-	  if $(call four_state,$(run),$(run),--patch eco/rtl.patch); then \
-	    printf '%-14s pass  %s\n' $(run) "$$(grep -m1 'cycles judged' $(FOUR_STATE_DIR)/$(run).log)"; \
-	  else \
-	    printf '%-14s FAIL\n' $(run); failed=1; \
-	    grep -E '^unknown: |FOUR-STATE FAIL|^FATAL|error' $(FOUR_STATE_DIR)/$(run).log | head -20 | sed 's/^/    /'; \
-	  fi;) \
-	exit $$failed
+	$(call four_state_runs,--patch eco/rtl.patch)
