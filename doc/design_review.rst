@@ -247,19 +247,19 @@ test or run that covers it. A cover marked planned has not run yet.
        boundary path changes (T12).
      - medium
      - The patch changes no partition port and gives ``cull_front`` the registers of ``cull_back``,
-       so the interface's 3 and 9 cycles hold as measured. T10: the section Resets must let an
-       access that the core completed before the reset return the status that the core gave it (OKAY
-       with its read value, ADDRESS or VALUE), and Requests that meet must list a refused write
-       against a core reset. The RTL stays. T11: the specification's Release 1.2 section must name
-       the chain that takes the flop, and the integration notes its length, polarity and the 6,821
-       ``scan_en`` registers, from the ECO's chain file. T12: both paths are timed in the ECO's
-       sign-off.
+       so the interface's 3 and 9 cycles hold as measured. T10: the section Resets now lets an
+       access that the core completed before the reset return the status that the core gave it (OKAY,
+       ADDRESS or VALUE) with its read value, and Requests that meet lists the refused write. The RTL
+       stays. T11: the specification's Release 1.2 section names chain 20, and the integration notes
+       its 3,411 flops, its inversion and the 6,821 ``scan_en`` registers. T12: both paths are timed
+       in the ECO's sign-off.
      - Directed simulation of the patched RTL, written for this review, in both simulators with no
        failure: 10 writes to CONTROL (6 refused), each read back, and the other core registers; 8
        cull changes, each in a stream of 200 triangles; enable cleared and set again; 45 reset
        offsets for each of 0x9 and 0xA (25 VALUE answers after the fall for 0xA); a write in each of
-       the first 12 ring cycles after ``rst_n`` rises. Bench cases for the cull changes and T10, the
-       scan shift simulation of the ECO's chains and the ECO's sign-off: planned.
+       the first 12 ring cycles after ``rst_n`` rises. The ECO testbench's new tests
+       (verification document, Release 1.2), the scan flush of both ECO tops' 23 pin pairs, and the
+       whole sign-off of both ECO tops (runs 43 and 44).
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.

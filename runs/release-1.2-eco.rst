@@ -16,9 +16,12 @@ passes). ``git diff 2058c21 -- flow macros designs tools/hooks tools/synth.tcl``
 Makefile gained the ECO's includes and a third wave of ``make signoff``, and its hand-off rule names
 the script that wrote a netlist, which for the frozen tops is ``flow/finish.tcl`` as before. The
 synthesis script, run on a copy of the frozen RTL from a root of its own as the ECO's synthesis
-runs, wrote a netlist byte for byte that of the frozen top (17,226 cells). Whether ``make
-binner-base-final`` and ``make binner-strip-final`` still rebuild runs 41 and 42 was checked on the
-release's clean checkout (see Release 1.2 below).
+runs, wrote a netlist byte for byte that of the frozen top (17,226 cells). ``make
+binner-base-final`` and ``make binner-strip-final`` still rebuild runs 41 and 42: the ``make
+signoff`` of release 1.2, on a clean checkout of commit ``dcec294`` with an empty build, rebuilt
+every level, and the SHA-256 sums of ``final.def``, ``final.gds``, ``10_final.odb``, ``final.v`` and
+``final.spef`` of all five layouts equal those of release 1.1's clean build of ``2058c21``
+(runs/release-1.2.rst).
 
 The synthesized difference
 --------------------------
@@ -113,6 +116,10 @@ was seen to do with the limit set to 0.1 ns.
 
 Runs 43 and 44
 --------------
+
+The sign-off figures below are those of the whole sign-off of each ECO top during development,
+and the release's ``make signoff`` gave the same on layouts byte for byte the same (runs 43 and 44's
+``final.def``, ``final.v`` and ``10_final.odb``).
 
 Both revisions take the same 26 cells (25 gates and the new register), found and placed by the same
 rules. All of them stand in the south strip, between y = 3 and 8 um: the register and 21 gates

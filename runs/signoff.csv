@@ -40,6 +40,34 @@ binner-strip,setup_slack_ns,0.025163
 binner-strip,synth_cells,17226
 binner-strip,timed_endpoints,38354
 binner-strip,wire_length_um,477822
+binner_eco-base,bench_triangles_per_kcycle,1000
+binner_eco-base,cell_area_um2,4475.55
+binner_eco-base,core_area_um2,58424.5
+binner_eco-base,die_area_um2,58424.5
+binner_eco-base,excepted_endpoints,596
+binner_eco-base,exceptions,7
+binner_eco-base,hold_slack_ns,0.010916
+binner_eco-base,max_delays_ns,10.943
+binner_eco-base,period_ns,0.943
+binner_eco-base,power_mw,76.2088
+binner_eco-base,setup_slack_ns,0.020927
+binner_eco-base,synth_cells,17126
+binner_eco-base,timed_endpoints,38359
+binner_eco-base,wire_length_um,428637
+binner_eco-strip,bench_triangles_per_kcycle,1000
+binner_eco-strip,cell_area_um2,4480.16
+binner_eco-strip,core_area_um2,57250.6
+binner_eco-strip,die_area_um2,57250.6
+binner_eco-strip,excepted_endpoints,596
+binner_eco-strip,exceptions,7
+binner_eco-strip,hold_slack_ns,0.003229
+binner_eco-strip,max_delays_ns,10.943
+binner_eco-strip,period_ns,0.943
+binner_eco-strip,power_mw,76.7512
+binner_eco-strip,setup_slack_ns,0.025156
+binner_eco-strip,synth_cells,17126
+binner_eco-strip,timed_endpoints,38359
+binner_eco-strip,wire_length_um,478310
 setup_partition-base,bench_triangles_per_kcycle,1000
 setup_partition-base,cell_area_um2,2438.49
 setup_partition-base,core_area_um2,5468.17
