@@ -385,33 +385,36 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions are signed off, and release 1.1 is made from commit ``2058c21``. One ``make signoff``
-from a clean checkout of that commit rebuilt every level, gave ``SIGNOFF PASS`` for each of the
-five configurations and passed the project's scripts, in 1 h 4 min of wall time. The final layouts
-that it built of the two tops are byte for byte those of runs 41 and 42. ``signoff run --release``
-then gave ``SIGNOFF PASS`` on each configuration, with every figure within its bar of the recorded
-one. The figures below are those of the whole sign-off.
+Both revisions are signed off, and release 1.2 is made from commit ``dcec294``. One ``make
+signoff`` from a clean checkout of that commit rebuilt every level and both ECO tops, gave
+``SIGNOFF PASS`` for each of the seven configurations and passed the project's scripts, in 1 h 39
+min of wall time. The final layouts that it built are byte for byte those of runs 41 to 44.
+``signoff run --release`` then gave ``SIGNOFF PASS`` on the five configurations that the release
+ships (the three partitions and both ECO tops), with every figure within its bar of the recorded one. Release 1.1 (commit ``2058c21``, runs 41 and 42)
+passed the same way. The figures below are those of the whole sign-off.
 
-===================================================  =======================  ========================
-Check                                                ``binner-base``, run 41  ``binner-strip``, run 42
-===================================================  =======================  ========================
-setup, func, SS                                      +21.7 ps                 +25.2 ps
-hold, FF                                             +11.8 ps                 +3.2 ps
-port skew at SS, ``clk`` (at most 47.15 ps in func)  9.5 ps                   22.7 ps
-clock slew at TT (at most 60 ps)                     32.3 ps                  37.6 ps
-slew (at most 0.32 ns)                               0.281 ns                 0.310 ns
-static drop (at most 1.5%)                           1.14% VDD, 0.92% VSS     0.99% VDD, 1.05% VSS
-DRC deck (123 of 612 windows)                        passes                   passes
-levels and record                                    pass and not applicable  pass and not applicable
-power at TT, workload                                76.2 mW                  76.7 mW
-===================================================  =======================  ========================
+===================================================  =======================  ========================  ===========================  ============================
+Check                                                ``binner-base``, run 41  ``binner-strip``, run 42  ``binner-base-eco``, run 43  ``binner-strip-eco``, run 44
+===================================================  =======================  ========================  ===========================  ============================
+setup, func, SS                                      +21.7 ps                 +25.2 ps                  +20.9 ps                     +25.2 ps
+hold, FF                                             +11.8 ps                 +3.2 ps                   +10.9 ps                     +3.2 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  9.5 ps                   22.7 ps                   9.4 ps                       22.8 ps
+clock slew at TT (at most 60 ps)                     32.3 ps                  37.6 ps                   32.3 ps                      37.6 ps
+slew (at most 0.32 ns)                               0.281 ns                 0.310 ns                  0.281 ns                     0.310 ns
+static drop (at most 1.5%)                           1.14% VDD, 0.92% VSS     0.99% VDD, 1.05% VSS      1.14% VDD, 0.92% VSS         0.99% VDD, 1.05% VSS
+DRC deck (123 of 612 windows)                        passes                   passes                    passes                       passes
+frozen (against runs 41 and 42)                      not applicable           not applicable            0 changes                    0 changes
+levels and record                                    pass and not applicable  pass and not applicable   pass and not applicable      pass and not applicable
+power at TT, workload                                76.2 mW                  76.7 mW                   76.2 mW                      76.8 mW
+===================================================  =======================  ========================  ===========================  ============================
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both revisions from their final layouts, into
 ``build/handoff/binner-base/`` and ``build/handoff/binner-strip/``, and then checks them with
-``scripts/check_handoff.py``. The partitions are part of the block and have no views of their own.
+``scripts/check_handoff.py``. ``make handoff-eco`` does the same for the ECO tops of release 1.2,
+into ``build/handoff/binner-base-eco/`` and ``build/handoff/binner-strip-eco/``. The partitions are part of the block and have no views of their own.
 Figures that rest on the SRAM views are estimates, because the PDK has no such memories and their
 views are the project's own.
 

@@ -210,6 +210,9 @@ targets with no miss, the pin comparison with every one of the 507 pins as in th
 same comparison fails on a copy with one pin moved), flat timing in both modes, the clock arrival at
 the port registers, the scan flush, and the four-state run of the patched RTL.
 
+The routed pictures of runs 41 and 42 (runs/binner-base-routed.png, runs/binner-strip-routed.png)
+stand for runs 43 and 44, whose 26 new cells (2.6 um2 in all) do not show at that scale.
+
 Failed or not checked
 ---------------------
 

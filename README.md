@@ -8,25 +8,22 @@ revision and a strip revision that cedes 6.804 um of its east edge.
 
 ![The base top after routing: the setup partition at the west edge, four bin partitions in two rows, the staging memories in the south strip](runs/binner-base-routed.png)
 
-Release 1.2 adds front-face culling (`CONTROL.cull_front`) to both revisions as an ECO on the routed
-tops of release 1.1: 26 new cells in the south strip of each, with no start cell moved, resized or
-removed, and every pin as before (runs 43 and 44, runs/release-1.2-eco.rst).
-Both ECO tops passed every check of a whole sign-off during development, but for the record check, which only a run with `--record` can pass; release 1.2 is being made from commit
-`dcec294` (Release, below).
-
-Both revisions pass the sign-off at every level, and release 1.1 is made of them: one `make signoff`
-from a clean checkout of commit `2058c21` gives `SIGNOFF PASS` for the bin partition, both revisions
-of the setup partition and both revisions of the top, and every own check passes, in 1 h 4 min of
-wall time on 15 cores, and `signoff run --release` then passes on each of the five
-(runs/release-1.1.rst, runs/make-signoff.txt, runs/signoff-full.txt). Design review R11 is open
+Both revisions pass the sign-off at every level, and release 1.2 is made of them. Release 1.2 adds
+front-face culling (`CONTROL.cull_front`) to both as an ECO on the routed tops of release 1.1: 26
+new cells in the south strip of each, with no start cell moved, resized or removed, and every pin as
+before (runs 43 and 44, runs/release-1.2-eco.rst). One `make signoff` from a clean checkout of
+commit `dcec294` gives `SIGNOFF PASS` for the bin partition, both revisions of the setup partition,
+both revisions of the top and both ECO tops, and every own check passes, in 1 h 39 min of wall time
+on 15 cores, and `signoff run --release` then passes on the five configurations that release 1.2
+ships (runs/release-1.2.rst, runs/make-signoff.txt, runs/signoff-full.txt). Design review R11 is open
 again: the strip top's channel C1 has 20 gcells over the global route's adjusted capacity, all with
 free tracks, and the layout routes clean (below).
 
 ## Targets and results
 
-Figures are from commit `2058c21`, on the runs named in the last column: run 41 is the base
-top and run 42 the strip top, and the partitions are the layouts of runs 22f and 22g, judged again
-on that commit. runs/runs.rst holds the table of every run, runs/top-sixth-pass.rst the record of
+Figures are from the `make signoff` of commit `dcec294`, which rebuilt the layouts of commit
+`2058c21` byte for byte, on the runs named in the last column: run 41 is the base top and run 42 the
+strip top, and the partitions are the layouts of runs 22f and 22g. runs/runs.rst holds the table of every run, runs/top-sixth-pass.rst the record of
 runs 41 and 42, and runs/signoff-full.txt the check lines of the whole sign-off runs.
 
 | Target | Specification | Base | Strip | Run |
@@ -140,9 +137,25 @@ Open, none of them a failed check of runs 41 to 44:
   the touched nets' pins; a net farther out could still be moved. Run 43's `clk` arrivals stand
   1.6 ps later than run 41's, from the new wires' coupling to a trunk net.
 - Two pairs of six to twelve similar lines remain (a script's closing lines, and the library reads of
-  the hand-off and timing scripts), below what a shared file would save.
+  the hand-off and timing scripts), below what a shared file would save. A third pair, the final
+  timing reports of the ECO stage and of the frozen final stage, stays because the frozen stage's
+  script may not change.
 
 ## Release
+
+Release 1.2 is commit `dcec294` and supersedes release 1.1: front-face culling (`CONTROL.cull_front`, binner interface,
+sections Culling and Registers) in both revisions, as an ECO on the routed tops of release 1.1. On one
+clean checkout of it, `make signoff` rebuilt release 1.1's five layouts byte for byte and both ECO
+tops, gave `SIGNOFF PASS` for all seven configurations and passed all 22 own checks in 1 h 39 min,
+and `signoff run --release` then passed on the five configurations that the release ships (the
+three partitions and both ECO tops) in 51 min, one at a time (runs/release-1.2.rst, runs/make-signoff.txt). The
+integrator takes `binner-base-eco` (run 43) for the first stepping and `binner-strip-eco` (run 44)
+for the next one; `make handoff-eco` builds their views into `build/handoff/binner-REV-eco/`.
+Changed since release 1.1, in both revisions: CONTROL bit 3 and the refused write of bits 1 and 3,
+26 cells in the south strip, and chain 20 one flop longer (3,411, so it inverts). Pins, outline,
+partitions, supply straps and port budgets are unchanged (integration notes, section Release 1.2).
+The commits after it change only records and documents, and one make recipe of tools/ that serves
+both four-state runs. Open at the release: the items above.
 
 Release 1.1 is commit `2058c21`, both revisions, and supersedes release 1.0 (commit `5520b5f`,
 runs 37 and 38). On one clean checkout of it, `make signoff` gave `SIGNOFF PASS` for all five
