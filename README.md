@@ -196,8 +196,8 @@ Python module) and Python 3.
 | `make repair-census`, `make pin-order`, `make floorplan-notes` | the census of each top's added cells by net class and channel (in `build/notes/`), and the pin orders, floorplan notes and routed pictures, from the final layouts |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `143755a`, `make ci` passed its 34 steps in 16 minutes from a clean checkout with an
-empty environment, on 7 cores.
+On commit `bd85e2f`, `make ci` passed its 34 steps in 16 minutes from a clean checkout with an
+empty environment, on 8 cores.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`, and then
 both ECO tops with the patched RTL's netlist. It runs the whole sign-off in three waves. The three
