@@ -34,11 +34,13 @@ build/synth/%/1_synth.v: build/synth/%.hash
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/synth_vt.txt
 
-# both variants of a level share its netlist
+# both variants of a level share its netlist, but for the strip's top, which is laid out from the patched
+# RTL of release 1.2 that eco/eco.mk synthesizes
 SYNTH_DESIGNS := bin_partition setup_partition-base setup_partition-strip binner-base binner-strip
+synth_netlist = $(if $(filter binner-strip,$(1)),build/eco/synth/1_synth.v,build/synth/$(call level_of,$(1))/1_synth.v)
 
 define synth_design
-build/$(1)/1_synth.v: build/synth/$(call level_of,$(1))/1_synth.v
+build/$(1)/1_synth.v: $(call synth_netlist,$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -159,7 +161,8 @@ build/$(1)/equiv.log: build/$(1)/5_stitch.v build/synth/$(2)/1_synth.v $$(RTL) $
 		status=$$$$?; grep -h "Verdict" run.log; exit $$$$status
 	cp $$(folder)/run.log $$@
 endef
-$(foreach design,$(SYNTH_DESIGNS),$(eval $(call equiv_design,$(design),$(call level_of,$(design)))))
+# the strip's top is synthesized from the patched RTL, whose equivalence the sign-off judges
+$(foreach design,$(filter-out binner-strip,$(SYNTH_DESIGNS)),$(eval $(call equiv_design,$(design),$(call level_of,$(design)))))
 
 .PHONY: equiv
 equiv-%: build/%/equiv.log ;
