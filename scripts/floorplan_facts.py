@@ -414,6 +414,24 @@ def write_note(arguments, layout, masters, pins_die, pins, base):
     return "\n".join(out).rstrip() + "\n"
 
 
+def kept_section(path, title):
+    """The section TITLE of an earlier output, from its heading to the next heading of its level or the end."""
+    if not path or not os.path.exists(path):
+        raise LayoutError(f"--keep {title} needs the output file, which holds that section")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    rule = "-" * len(title)
+    starts = [index for index in range(len(lines) - 1) if lines[index] == title and lines[index + 1] == rule]
+    if len(starts) != 1:
+        raise LayoutError(f"{path} holds {len(starts)} sections titled {title}, not one")
+    end = len(lines)
+    for index in range(starts[0] + 2, len(lines) - 1):
+        if lines[index] and re.fullmatch(r"-+", lines[index + 1]) and len(lines[index + 1]) == len(lines[index]):
+            end = index
+            break
+    return "\n".join(lines[starts[0]:end]).rstrip() + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -424,6 +442,8 @@ def main():
     parser.add_argument("--base", help="final layout of the base revision, for the strip's cut")
     parser.add_argument("--picture", help="routed picture to show")
     parser.add_argument("--command", default="make floorplan-notes", help="command that writes the file")
+    parser.add_argument("--keep", metavar="TITLE",
+                        help="hand-written section of the output file, kept as it stands at the end of the new one")
     arguments = parser.parse_args()
 
     try:
@@ -435,6 +455,8 @@ def main():
         pins_die, pins = read_pins(arguments.def_file)
         base = dict(die=read_pins(arguments.base)[0]) if arguments.base else None
         text = write_note(arguments, layout, masters, pins_die, pins, base)
+        if arguments.keep:
+            text += "\n" + kept_section(arguments.output, arguments.keep)
     except (LayoutError, OSError) as error:
         print(f"floorplan_facts: {error}", file=sys.stderr)
         return 1

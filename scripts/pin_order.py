@@ -22,6 +22,8 @@ INTERFACES = [
 EDGES = ("west", "south", "east", "north")
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout", "FEEDTHRU": "feedthrough"}
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
+# a pin's row in an edge's table: order, port, interface, direction, layer and place
+PIN_ROW = re.compile(r"^\s+\d+\s+``")
 COMPARISON_LINES = ("pins as in the base revision", "east pins in the base revision's order", " misses")
 
 
@@ -312,6 +314,7 @@ def main():
     parser.add_argument("--placed", help="placed layout of the same design, whose pins must equal the final ones")
     parser.add_argument("--comparison", help="saved floorplan check run, its command on the first line")
     parser.add_argument("--command", default="make pin-order", help="command that writes the file")
+    parser.add_argument("--record", help="pin order file of an earlier release, whose signal pins must stand as here")
     arguments = parser.parse_args()
 
     try:
@@ -331,6 +334,23 @@ def main():
         return 1
 
     text = write_rst(arguments, die, rows, straps, others, comparison)
+    if arguments.record:
+        try:
+            with open(arguments.record) as handle:
+                recorded = [line.rstrip() for line in handle if PIN_ROW.match(line)]
+        except OSError as error:
+            print(f"pin_order: {arguments.record} can't be read ({error.strerror})", file=sys.stderr)
+            return 1
+        present = [line.rstrip() for line in text.splitlines() if PIN_ROW.match(line)]
+        if not recorded:
+            print(f"pin_order: {arguments.record} lists no signal pin", file=sys.stderr)
+            return 1
+        if present != recorded:
+            moved = [line.split()[1] for line in sorted(set(present) ^ set(recorded))]
+            print(f"pin_order: {len(set(present) - set(recorded))} pin rows of {arguments.def_file} differ from "
+                  f"{arguments.record}: {', '.join(sorted(set(moved))[:6])}", file=sys.stderr)
+            return 1
+        print(f"{len(present)} signal pins of {arguments.def_file} stand as in {arguments.record}", file=sys.stderr)
     if arguments.output:
         with open(arguments.output, "w") as handle:
             handle.write(text)

@@ -20,8 +20,9 @@ CROWDED = 0.9
 # names that the flow's stages give the cells they add
 ORIGINS = (
     ("clock tree", re.compile(r"clkbuf_")),
-    ("clock feeds", re.compile(r"(partition|memory)_clock_(delay_)?\d+_")),
+    ("clock feeds", re.compile(r"((partition|memory|record)_clock_(delay_)?\d+_|broadcast_clock_)")),
     ("port buffers", re.compile(r"port_buffer_\d+$")),
+    ("packet repeaters", re.compile(r"packet_(north|south)_repeater_\d+")),
     ("repair", re.compile(r"(rebuffer|load_slew|max_length|wire)\d+$")),
     ("hold", re.compile(r"hold\d+$")),
     ("restructuring", re.compile(r"remap\d+$")),
@@ -30,6 +31,15 @@ ORIGIN_NAMES = [name for name, _ in ORIGINS] + ["tie cells", "unnamed"]
 CLASSES = ("reset", "setup packet", "record streams", "scan_en", "clock", "others")
 REGIONS = ("C1", "C2", "middle channel", "south strip", "rest of the core")
 RESET_NAME = re.compile(r"reset|rst")
+# the repairs that name a setup packet buffer
+PACKET_REPAIRS = (
+    ("slew and load", re.compile(r"load_slew\d+$")),
+    ("wire length", re.compile(r"(max_length|wire)\d+$")),
+    ("setup", re.compile(r"rebuffer\d+$")),
+    ("hold", re.compile(r"hold\d+$")),
+    ("port buffers", re.compile(r"port_buffer_\d+$")),
+    ("planned repeaters", re.compile(r"packet_(north|south)_repeater_\d+")),
+)
 
 
 class CensusError(Exception):
@@ -293,9 +303,18 @@ def net_classes(design, lef_pins, macros, connectivity, added_buffers):
             return "record streams", driver
         return "others", driver
 
-    classes, other_units = {}, {}
+    def leg_of(name):
+        reached = {plain(owner) for owner, _ in tree_loads(ends[name][1])
+                   if owner != "PIN" and components[owner][0] in PARTITIONS}
+        if not reached:
+            return "into u_broadcast"
+        return reached.pop() if len(reached) == 1 else "several partitions"
+
+    classes, other_units, legs = {}, {}, {}
     for name in added_buffers:
         classes[name], driver = class_of(name)
+        if classes[name] == "setup packet":
+            legs[name] = leg_of(name)
         if classes[name] == "others":
             if driver is None:
                 unit = "undriven"
@@ -304,7 +323,7 @@ def net_classes(design, lef_pins, macros, connectivity, added_buffers):
             else:
                 unit = plain(driver[0]).split(".")[0] if "." in plain(driver[0]) else "top level"
             other_units[unit] = other_units.get(unit, 0) + 1
-    return classes, other_units
+    return classes, other_units, legs
 
 
 def table(caption, header, body):
@@ -379,7 +398,7 @@ def census(arguments):
     removed = [name for name in netlist if name not in placed_names]
     removed_buffers = sum(1 for name in removed if netlist[name].startswith(BUFFERS))
 
-    classes, other_units = net_classes(design, lef_pins, macros, (directions, nets), added_buffers)
+    classes, other_units, legs = net_classes(design, lef_pins, macros, (directions, nets), added_buffers)
     counts = {kind: sum(1 for name in added_buffers if classes[name] == kind) for kind in CLASSES}
     if sum(counts.values()) != len(added_buffers):
         raise CensusError("the classes do not add up to the added buffers")
@@ -390,6 +409,7 @@ def census(arguments):
         fill.add((x, y, x + length, y + row_height), 0)
     area = {}
     class_area = {(kind, region): 0.0 for kind in CLASSES for region in REGIONS}
+    packet_region = {}
     totals = {"rows": sum(length * row_height for *_, length in rows), "cells": 0.0, "all": 0.0}
     region_added = {region: 0.0 for region in REGIONS}
     for name, (master, _) in components.items():
@@ -414,6 +434,11 @@ def census(arguments):
                 region_added[region] += share
                 named += share
             class_area[(classes[name], "rest of the core")] += area[name] - named
+            if classes[name] == "setup packet":
+                centre = ((shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2)
+                packet_region[name] = next((region for region, region_boxes in boxes.items()
+                                            if any(part[0] <= centre[0] < part[2] and part[1] <= centre[1] < part[3]
+                                                   for part in region_boxes)), "rest of the core")
             region_added["rest of the core"] += area[name] - named
 
     # report
@@ -476,6 +501,31 @@ def census(arguments):
         body.append([kind] + [figure(value) for value in values] + [figure(sum(values))])
     lines += table("Area of the added buffers and inverters by channel (um2)",
                    ["Class"] + list(REGIONS) + ["total"], body)
+
+    packet = [name for name in added_buffers if classes[name] == "setup packet"]
+    repairs = {}
+    for name in packet:
+        repairs[name] = next((repair for repair, pattern in PACKET_REPAIRS if pattern.match(plain(name))), "other")
+    kinds = [repair for repair in [repair for repair, _ in PACKET_REPAIRS] + ["other"]
+             if any(repairs[name] == repair for name in packet)]
+    body = []
+    for repair in kinds + ["total"]:
+        members = [name for name in packet if repair in ("total", repairs[name])]
+        if not members and repair != "total":
+            continue
+        body.append([repair] + [count(sum(1 for name in members if packet_region[name] == region)) for region in REGIONS]
+                    + [count(len(members)), figure(sum(area[name] for name in members))])
+    lines += table("Setup packet buffers by repair and channel", ["Repair"] + list(REGIONS) + ["total", "Area (um2)"],
+                   body)
+    body = []
+    for leg in sorted({legs[name] for name in packet}):
+        members = [name for name in packet if legs[name] == leg]
+        body.append([leg] + [count(sum(1 for name in members if repairs[name] == repair)) for repair in kinds]
+                    + [count(len(members))])
+    lines += table("Setup packet buffers by the partitions that they drive", ["Drives"] + kinds + ["total"], body)
+    lines += ["A packet buffer drives a bin partition's pins when the buffers and inverters below it reach that "
+              "partition alone, and into u_broadcast when they reach no partition, which is the leg from the setup "
+              "partition's pins to the broadcast register.", ""]
 
     body = []
     named_totals = [0.0, 0.0, 0.0]
