@@ -829,8 +829,8 @@ tree of commit ``99f3398`` with these patches gave SIGNOFF PARTIAL with every se
 Two more draws (``--seed 2`` and ``--seed 3``, mutants alone) caught 28 of 30 and 18 of 20, and
 29 of 30 and 18 of 20. Their survivors lie outside the new logic: the four of release 1.1's second
 draw, the ``ring_core_access`` mutant again, the reset of a bin partition's packet register, and a
-case item of ``bin_record_coder`` (``2'd3``) stuck at 1, which is not answered yet. The three draws
-put three mutants in the new logic, and every one was caught.
+case item of ``bin_record_coder`` (``2'd3``) stuck at 1, which changes no output (see Survivor of the
+third draw). The three draws put three mutants in the new logic, and every one was caught.
 
 .. list-table::
    :header-rows: 1
@@ -853,6 +853,69 @@ No draw put a mutant on the refusal of bits 1 and 3 or on ``front_cw ^ cull_fron
 let such a write through, or refused another one, fails ``control`` on its first VALUE or OKAY
 check, and a stuck term of ``front_cw ^ cull_front`` culls the wrong winding in ``cull_front_cw``,
 whose first batch holds front faces of both windings under 0xD.
+
+Survivor of the third draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record coder forms ``runs`` in a case on ``extra_runs``, the number of runs minus 1. Each of
+``runs[1]``, ``runs[2]`` and ``runs[3]`` gets its own compare of ``extra_runs`` with 3, and the
+mutant holds the compare of ``runs[1]`` at 1, in the coder of bank 0 of ``u_bin2``. ``runs[1]`` then
+takes ``{last[1], first[1]}`` whenever item 1 does not match, which differs from the design only
+when ``extra_runs`` is 0, where the design gives 0.
+
+``extra_runs`` is 0 only for a mask of one run or none. Such a mask has at most one start and one
+end, so ``inner_starts`` and ``inner_ends`` are 0, and ``first[1]`` and ``last[1]`` are 0 as well.
+The coder is combinational from the bank's read data to ``raw`` and ``payload``, so no mask, and no
+input at the ports, can show the mutant. No test is added for it. The mutation check keeps it as a
+survivor because its proof on the whole binner did not finish within the check's time limit.
+
+The mutant was written into a copy of ``bin_record_coder.sv`` from ``build/eco/rtl/`` as a default
+arm that sets ``runs[1] = {last[1], first[1]}``, which gives the same logic. The equivalence checker
+takes only a netlist as the second design and refused the RTL copy, so the coder alone was proved
+with Yosys (the sign-off's SystemVerilog reader, a miter of both versions and a SAT proof over every
+64-bit mask).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Result
+   * - proof of the coder against the mutated copy
+     - no mask gives a different ``raw`` or ``payload``
+   * - the same proof against a copy whose default arm sets ``runs[1] = {last[3], first[3]}``
+     - fails on a mask of one run (bits 12 to 28), as it must
+   * - patched testbench with the mutated copy in all 16 coders, built and run as ``make eco-bench``
+       does, with the copy named ahead of ``build/eco/rtl/`` in the file list
+     - all twelve runs pass, ``workload`` at 1000.0 triangles per 1,000 cycles
+
+The draw and the function checks were run again on the working tree of commit ``f969e34``, with the
+patches unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - Run
+     - All
+     - Control logic
+     - Survivors
+   * - ``signoff run signoff/binner_eco.toml -D variant=base --only mutants --seed 3``
+     - 29 of 30
+     - 18 of 20
+     - this mutant, the ``ring_core_access`` mutant (``~acknowledge`` stuck at 1), and the reset of
+       ``u_bin1``'s packet register (``packet_valid_q``), which is not answered yet
+   * - ``signoff run signoff/binner_eco.toml -D variant=base --only
+       lock,design,bench,coverage,mutants``
+     - 29 of 30, one more set aside by rule
+     - 20 of 20
+     - the ``ring_core_access`` mutant (``acknowledge`` stuck at 0)
+
+The second run gave SIGNOFF PARTIAL with every selected check passing or not applicable. ``design``
+passed 14 of 14 items with 12 runs, ``bench`` passed all 12 runs in 8.3 s of simulation with
+``triangles_per_kcycle`` 1000, and ``coverage`` reached 99.5% of lines (1,073 of 1,078) and 99.6% of
+branches (474 of 476). Its ``lock`` check found no locked copy to compare with and was not
+applicable. No file under ``rtl/``, ``tb/`` or ``constraints/`` was changed.
 
 Not checked
 -----------
