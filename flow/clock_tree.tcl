@@ -334,6 +334,163 @@ if {$level eq "binner"} {
     incr index
   }
 
+  # The strip's latest and earliest gated branches. Its record queues' entries came 40 ps after the base's
+  # (run 42), which set the mean 28 ps later, and the setup packet's register took 477 hold cells at
+  # FF in C1 on the short path from the setup partition, with 475 ps of setup slack on its way to
+  # u_bin1. Their gates are fed like a memory gate: each record queue's so that its registers come
+  # 15 ps ahead of the mean, the broadcast's so that its registers lead the mean by 60 ps. The packet's
+  # hold cells went from the leg out of the setup partition to the legs into u_bin0 and u_bin2 as the lead
+  # grew: 185 and 57 at 40 ps, 51 and 488 at 80 ps, 664 on the second at 120 ps.
+  if {$variant eq "strip"} {
+    proc gated_clock_pins {gate} {
+      set pins {}
+      set nets [list [[$gate findITerm GCLK] getNet]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[string match clkbuf_* [$inst getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          } elseif {[[$inst getMaster] isSequential]} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+      }
+      return $pins
+    }
+    proc mean_arrival {pins} {
+      expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}
+    }
+    # a leaf left without a load goes, with every buffer above it that then drives nothing
+    proc remove_idle_clock_buffers {net} {
+      while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match clkbuf_* [$driver getName]]} break
+        set above [[$driver findITerm A] getNet]
+        set ::sources [lsearch -all -inline -not -exact -index 4 $::sources [$driver getName]]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+      }
+    }
+    # The gates of one branch share a feed, so that their registers, which shift into one another,
+    # keep one arrival. Fed one by one, a record queue's entries came up to 24 ps apart and its shift
+    # paths missed hold by as much.
+    proc feed_gates {gate_names register_target name} {
+      set block [ord::get_db_block]
+      set gates [lmap gate_name $gate_names {$block findInst $gate_name}]
+      set pins [concat {*}[lmap gate $gates {gated_clock_pins $gate}]]
+      set first [lindex $gates 0]
+      set clock_pin [get_pins [$first getName]/CLK]
+      set before [mean_arrival $pins]
+      set target [expr {$register_target - ($before - [get_property $clock_pin arrival_max_rise])}]
+      set leaves [lmap gate $gates {[[$gate findITerm CLK] getNet] getName}]
+      foreach gate [lrange $gates 1 end] {
+        [$gate findITerm CLK] disconnect
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap gate $gates {lindex [$gate getLocation] 0}]] / [llength $gates]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap gate $gates {lindex [$gate getLocation] 1}]] / [llength $gates]}]
+      # the latest source that brings the gates, all on the feed, no later than 10 ps past the target
+      set best {}
+      set feed {}
+      foreach source $::sources {
+        lassign $source source_net source_x source_y arrival fed
+        if {$arrival + 20.0 > $target} continue
+        set feed [build_feed [$first findITerm CLK] $source_net $source_x $source_y $x $y $name]
+        set feed_net [[[lindex $feed end] findITerm Y] getNet]
+        foreach gate [lrange $gates 1 end] {
+          [$gate findITerm CLK] connect $feed_net
+        }
+        estimate_parasitics -placement
+        set reached [get_property $clock_pin arrival_max_rise]
+        if {$reached <= $target + 10.0} break
+        if {$best eq "" || $reached < [lindex $best 1]} {
+          set best [list $source $reached]
+        }
+        foreach gate [lrange $gates 1 end] {
+          [$gate findITerm CLK] disconnect
+        }
+        remove_feed [$first findITerm CLK] $feed
+        set feed {}
+      }
+      if {$feed eq {}} {
+        if {$best eq {}} {
+          error "no clock source comes early enough for $name"
+        }
+        lassign [lindex $best 0] source_net source_x source_y arrival fed
+        set feed [build_feed [$first findITerm CLK] $source_net $source_x $source_y $x $y $name]
+        set feed_net [[[lindex $feed end] findITerm Y] getNet]
+        foreach gate [lrange $gates 1 end] {
+          [$gate findITerm CLK] connect $feed_net
+        }
+      }
+      # a feed that brings the registers no earlier than the tree did is taken out again
+      estimate_parasitics -placement
+      set fed_mean [mean_arrival $pins]
+      if {$fed_mean >= $before} {
+        foreach gate [lrange $gates 1 end] {
+          [$gate findITerm CLK] disconnect
+        }
+        remove_feed [$first findITerm CLK] $feed
+        foreach gate $gates leaf $leaves {
+          [$gate findITerm CLK] connect [$block findNet $leaf]
+        }
+        estimate_parasitics -placement
+        puts [format "%s left on the tree: %d registers at %.1f ps, a feed from %s brought %.1f ps" \
+          $name [llength $pins] [mean_arrival $pins] $fed $fed_mean]
+        return
+      }
+      foreach leaf [lsort -unique $leaves] {
+        remove_idle_clock_buffers [$block findNet $leaf]
+      }
+      set delays 0
+      while {[mean_arrival $pins] < $register_target - 10.0 && $delays < 12} {
+        incr delays
+        set delay [place_clock_buffer ${name}_delay_$delays $::delay_buffer $feed_net $x $y]
+        set feed_net [[$delay findITerm Y] getNet]
+        foreach gate $gates {
+          [$gate findITerm CLK] disconnect
+          [$gate findITerm CLK] connect $feed_net
+        }
+        lappend feed $delay
+        estimate_parasitics -placement
+      }
+      puts [format "%s fed from %s through %d cells: %d gates, %d registers at %.1f ps, before %.1f ps, target %.1f ps" \
+        $name $fed [llength $feed] [llength $gates] [llength $pins] [mean_arrival $pins] $before $register_target]
+    }
+
+    set queues [dict create]
+    foreach gate [$block getInsts] {
+      if {[regexp {^(u_merge\.g_queue\S*?)\.u_queue\.\S*u_icg$} [$gate getName] -> queue]} {
+        dict lappend queues $queue [$gate getName]
+      }
+    }
+    set index 0
+    dict for {queue gate_names} $queues {
+      feed_gates $gate_names [expr {$target_mean - 15.0}] record_clock_$index
+      incr index
+    }
+    feed_gates u_broadcast.u_packet_gate.u_icg [expr {$target_mean - 60.0}] broadcast_clock
+
+    # The strip's trunk of BUFx12 from beside the pin reaches its registers some 40 ps before the base's
+    # tree, whose register mean at SS is 482 ps (run 43). Both steppings must present the same clock to the
+    # chip's port timing, so delay buffers at the root bring the strip's mean to that. 10 ps short of it,
+    # axi_wready missed its budget into the master's beat gate by 3 ps.
+    set base_mean 482.0
+    set root [$block findInst clkbuf_0_clk]
+    lassign [$root getLocation] root_x root_y
+    set delays 0
+    while {[register_mean] < $base_mean - 8.0 && $delays < 6} {
+      incr delays
+      set delay [place_clock_buffer clock_root_delay_$delays $delay_buffer [[$root findITerm A] getNet] $root_x $root_y]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect [[$delay findITerm Y] getNet]
+      estimate_parasitics -placement
+    }
+    puts [format "%d delay buffers at the root: register mean %.1f ps" $delays [register_mean]]
+  }
+
   global_connect
   detailed_placement
   estimate_parasitics -placement

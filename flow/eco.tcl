@@ -98,7 +98,17 @@ if {[llength $far_nets] > 0} {
 }
 
 # routed timing repair
+# The strip's repair also sees scan_en's paths to the registers' enables, whose case analysis hides them:
+# left out, the shift mode's hold into u_broadcast.pkt_valid came to 7.4 ps at sign-off.
+if {$level eq "binner" && $variant eq "strip"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
 source $::env(STAGE_HOOKS)/eco.tcl
+if {$level eq "binner" && $variant eq "strip"} {
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+}
 source $::env(STAGE_HOOKS)/extract.tcl
 set report [open $report_dir/9_eco_repair.rpt w]
 puts $report "clock_nets_rerouted [llength $far_nets]"

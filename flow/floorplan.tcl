@@ -79,6 +79,14 @@ set setup_widths {base 33.642 strip 30.618}
 # rounding), C1 overflowed its global route by 426 gcells and C2 by 6 (run 38), since C1 carries the
 # header besides the packet, so C1 keeps 8.262 um and C2 7.506 um.
 set c1_widths {base 9.99 strip 8.4}
+# The strip's second layout stands its setup partition 0.432 um off the west edge, not 1.296 um, and gives
+# C1 the difference: its header and packet filled 96.7% of C1's rows (run 42), and the gap's rows held
+# only 35 um2 of cells.
+set setup_gaps {base 1.08 strip 1.08}
+if {$level eq "binner" && $variant eq "strip"} {
+  set c1_widths {base 9.99 strip 9.264}
+  set setup_gaps {base 1.08 strip 0.3}
+}
 # the north pins keep the span over C1 that both revisions share, as a strip C1 of 150 sites set it
 set north_c1_width 8.1
 set south_strip_height 9.99
@@ -105,8 +113,8 @@ switch $level {
     set strip_cut [expr {int(ceil(0.02 * $base_sites))}]
     set core_sites [dict get [list base $base_sites strip [expr {$base_sites - $strip_cut}]] $variant]
     set channel_c1 [expr {[sites [dict get $c1_widths $variant]] * $site_width}]
-    set setup_x [expr {[sites $west_gap] * $site_width}]
-    set channel_c2 [expr {($core_sites - [sites $west_gap] - [sites $setup_width] - 2 * $bin_sites) * $site_width - $channel_c1}]
+    set setup_x [expr {[sites [dict get $setup_gaps $variant]] * $site_width}]
+    set channel_c2 [expr {($core_sites - [sites [dict get $setup_gaps $variant]] - [sites $setup_width] - 2 * $bin_sites) * $site_width - $channel_c1}]
 
     set core_rows [expr {[rows $south_strip_height] + 2 * $bin_rows + [rows $middle_channel_height]}]
     set south_strip [expr {[rows $south_strip_height] * $row_height}]

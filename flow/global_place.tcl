@@ -35,6 +35,12 @@ if {$level eq "binner"} {
     }
   }
   set c1_area [expr {double($bin0_x0 - $setup_x1) * ([$die yMax] - $setup_y0)}]
+  # The strip's C1 also holds the setup packet's drivers and repeaters, 93 um2, and its rows were 96.7%
+  # full after repair (run 42), so its region reaches along the south strip as if C1 held three quarters
+  # of its area. At half, the units east of it crowded the south strip, whose global route overflowed.
+  if {$variant eq "strip"} {
+    set c1_area [expr {0.75 * $c1_area}]
+  }
   set south_reach [expr {int(($west_area / 0.70 - $c1_area) / $setup_y0)}]
   set west_x1 [expr {max($bin2_x0 + [ord::microns_to_dbu 15.0], $south_reach)}]
   puts [format "west region to %.1f um: %.0f um2 of header and broadcast cells" \
@@ -53,11 +59,29 @@ if {$level eq "binner"} {
     }
     dict set groups $name [odb::dbGroup_create $region $name]
   }
+  # The strip's packet drivers, the netlist's inverters between the broadcast register and the bin
+  # partitions, join the broadcast in the west region. Left in the east region, they stood over the bin
+  # partitions, at the middle of their pins, and were pushed into the middle channel.
+  set packet_drivers {}
+  if {$variant eq "strip"} {
+    foreach partition [macro_instances] {
+      if {[[$partition getMaster] getName] ne "bin_partition"} continue
+      foreach iterm [$partition getITerms] {
+        if {![string match pkt_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set packet_drivers [[$driver getInst] getName] 1
+          }
+        }
+      }
+    }
+    puts "[dict size $packet_drivers] packet drivers in the west region"
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
     set module ""
     regexp {^\\?(u_[a-z_]+)[.\[]} [$inst getName] -> module
-    set part [expr {$module in {u_header u_broadcast} ? "west" : "east"}]
+    set part [expr {$module in {u_header u_broadcast} || [dict exists $packet_drivers [$inst getName]] ? "west" : "east"}]
     [dict get $groups $part] addInst $inst
   }
   dict for {name group} $groups {
@@ -76,6 +100,14 @@ if {$level eq "binner"} {
   }
 } else {
   global_placement -timing_driven -density $density
+}
+
+# Spare gate islands of the strip top, on free sites near its registers. The placement is spread again
+# around them, since legalization alone pushed the logic under them aside and the global route overflowed
+# by 2,183 gcells against 165.
+if {$level eq "binner" && $variant eq "strip"} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+  global_placement -incremental -density $density
 }
 check_supplies floorplan
 

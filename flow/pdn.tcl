@@ -55,7 +55,13 @@ if {$level ne "binner"} {
   # M8 and M9 mesh, M7 straps down to the rails of the channels and the south strip
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
+  # a stability run moves the M7 straps east by M7_STRAP_SHIFT um, which touches no timing but moves every
+  # placement and route after this stage
+  set m7_offset 1.35
+  if {[info exists ::env(M7_STRAP_SHIFT)] && $::env(M7_STRAP_SHIFT) ne ""} {
+    set m7_offset [expr {1.35 + $::env(M7_STRAP_SHIFT)}]
+  }
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset $m7_offset
 
   # A channel between partitions as narrow as the strip's (7.8 um) can hold a single M7 strap of one net,
   # whose rails then run up to 4.5 um from their only stack. Both static drop misses of the strip stood at
@@ -73,7 +79,7 @@ if {$level ne "binner"} {
     }
   }
   set partition_spans [lsort -real -index 0 -unique $partition_spans]
-  set regular [dict create VSS 1.35 VDD [expr {1.35 + 2.7}]]
+  set regular [dict create VSS $m7_offset VDD [expr {$m7_offset + 2.7}]]
   set channel_straps 0
   foreach left [lrange $partition_spans 0 end-1] right [lrange $partition_spans 1 end] {
     set west [lindex $left 1]

@@ -26,6 +26,7 @@ ORIGINS = (
     ("repair", re.compile(r"(rebuffer|load_slew|max_length|wire)\d+$")),
     ("hold", re.compile(r"hold\d+$")),
     ("restructuring", re.compile(r"remap\d+$")),
+    ("spare cells", re.compile(r"spare_\d+_")),
 )
 ORIGIN_NAMES = [name for name, _ in ORIGINS] + ["tie cells", "unnamed"]
 CLASSES = ("reset", "setup packet", "record streams", "scan_en", "clock", "others")
@@ -394,7 +395,9 @@ def census(arguments):
             origin = "unnamed"
             absent_unnamed += 1
         origins[name] = origin
-    added_buffers = {name for name in origins if components[name][0].startswith(BUFFERS)}
+    # spare buffers and inverters serve no net yet
+    added_buffers = {name for name in origins
+                     if components[name][0].startswith(BUFFERS) and origins[name] != "spare cells"}
     removed = [name for name in netlist if name not in placed_names]
     removed_buffers = sum(1 for name in removed if netlist[name].startswith(BUFFERS))
 
