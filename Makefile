@@ -4,7 +4,9 @@ ABSTRACT_FROM ?= 9_route
 # DIRTY_ROUTE=1 lets the top's global and detailed route go on past overflow and router violations,
 # for a first pass whose misses are to be counted; its stages hash apart from clean ones
 DIRTY_ROUTE ?= 0
-export THREADS DIRTY_ROUTE
+# M7_STRAP_SHIFT=0.128 moves the top's M7 straps two tracks east, for a stability run in a checkout of its own
+M7_STRAP_SHIFT ?=
+export THREADS DIRTY_ROUTE M7_STRAP_SHIFT
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -42,7 +44,8 @@ tops: $(TOPS)
 # (or the command that runs it) changes, so touching a file does not redo a stage.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) threads $(THREADS)$(if $(and $(filter 1,$(DIRTY_ROUTE)),$(findstring binner,$@)), dirty route)'; \
+	@{ echo '$(PNR) threads $(THREADS)$(if $(and $(filter 1,$(DIRTY_ROUTE)),$(findstring binner,$@)), dirty route)$(if \
+	  $(M7_STRAP_SHIFT), M7 straps $(M7_STRAP_SHIFT) um east)'; \
 	  sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -71,7 +74,8 @@ $(BUILD_DIR)/$1/4_scan.hash: $(BUILD_DIR)/$1/3_pdn.odb flow/scan_insert.tcl $(CO
 $(BUILD_DIR)/$1/4_scan.odb: $(BUILD_DIR)/$1/4_scan.hash
 	$$(call pnr_stage,scan_insert,$1)
 
-$(BUILD_DIR)/$1/5_gpl.hash: $(BUILD_DIR)/$1/4_scan.odb flow/global_place.tcl $(COMMON) FORCE
+$(BUILD_DIR)/$1/5_gpl.hash: $(BUILD_DIR)/$1/4_scan.odb flow/global_place.tcl $(if $(filter binner-strip,$1),flow/spare_cells.tcl) \
+    $(COMMON) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/5_gpl.odb $(BUILD_DIR)/$1/5_gpl.def &: $(BUILD_DIR)/$1/5_gpl.hash
 	$$(call pnr_stage,global_place,$1)
@@ -256,9 +260,9 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_PARTS := $(SIGNOFF_DIR)/parts
 SIGNOFF_FIRST := bin_partition setup_partition-base setup_partition-strip
 SIGNOFF_SECOND := binner-base binner-strip
-SIGNOFF_THIRD := binner_eco-base binner_eco-strip
+SIGNOFF_THIRD := binner_eco-base
 SIGNOFF_CHECKS := scan-flush four-state $(addprefix flat-timing-,$(TOPS)) $(addprefix port-clocks-,$(TOPS)) \
-  $(DESIGNS:%=%-targets) pin-comparison
+  $(DESIGNS:%=%-targets) pin-comparison pin-record-strip spare-cells-strip
 SIGNOFF_ECO_CHECKS = $(ECO_CHECKS)
 
 # cores of each part, which runs as many jobs. The sets of one wave must not overlap
@@ -268,8 +272,7 @@ SIGNOFF_CPUS_setup_partition-strip ?= 8-11
 SIGNOFF_CPUS_checks ?= 12-14
 SIGNOFF_CPUS_binner-base ?= 0-6
 SIGNOFF_CPUS_binner-strip ?= 7-13
-SIGNOFF_CPUS_binner_eco-base ?= 0-6
-SIGNOFF_CPUS_binner_eco-strip ?= 7-13
+SIGNOFF_CPUS_binner_eco-base ?= 0-13
 SIGNOFF_CPUS_eco-checks ?= 14
 $(SIGNOFF_PARTS)/%: override CPUS = $(SIGNOFF_CPUS_$(notdir $@))
 $(SIGNOFF_PARTS)/%: override PIN = taskset -c $(CPUS)
@@ -303,7 +306,7 @@ signoff_part = $(if $(dry_run),$2,begin=$$(date +%s); $2 > $3 2>&1; status=$$?; 
 
 $(foreach wave,FIRST SECOND THIRD,$(SIGNOFF_$(wave):%=$(SIGNOFF_PARTS)/%)): $(SIGNOFF_PARTS)/%: FORCE
 	@$(call signoff_part,$*,$(PIN) signoff run signoff/$(call level,$*).toml$(if \
-	  $(findstring -,$*), -D variant=$(call variant,$*)) --out $(SIGNOFF_DIR)/$* -j $(call cpu_count,$(CPUS))$(if $(filter 1,$(SIGNOFF_RECORD)), --record),$(SIGNOFF_DIR)/$*.log,$$(tail -n 1 $(SIGNOFF_DIR)/$*.log))
+	  $(findstring -,$*), -D variant=$(call variant,$*))$(if $(filter binner-strip,$*), -D rtl=binner_eco) --out $(SIGNOFF_DIR)/$* -j $(call cpu_count,$(CPUS))$(if $(filter 1,$(SIGNOFF_RECORD)), --record),$(SIGNOFF_DIR)/$*.log,$$(tail -n 1 $(SIGNOFF_DIR)/$*.log))
 
 $(SIGNOFF_PARTS)/checks $(SIGNOFF_PARTS)/eco-checks: FORCE
 	@mkdir -p $(SIGNOFF_DIR)/checks
@@ -420,6 +423,21 @@ $(PIN_COMPARISON): $(BUILD_DIR)/binner-base/6_place.def $(BUILD_DIR)/binner-stri
 	  { echo "$$ $$(echo $$check)"; $(PIN) $$check; } > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# The strip's second layout keeps release 1.2's pins: its pin order must list every signal pin as the
+# strip's pin order of that release does
+RELEASE_1_2 := dcec294
+PIN_RECORD := $(NOTES_DIR)/pin_record_strip.log
+$(PIN_RECORD): $(BUILD_DIR)/binner-strip/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	git show $(RELEASE_1_2):doc/pins-strip.rst > $(NOTES_DIR)/pins-strip-release-1.2.rst
+	$(PIN) python3 scripts/pin_order.py --design binner-strip --record $(NOTES_DIR)/pins-strip-release-1.2.rst \
+	  -o /dev/null $< 2> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@head -1 $@
+
+.PHONY: pin-record-strip
+pin-record-strip: $(PIN_RECORD)
+
 doc/pins-%.rst: $(BUILD_DIR)/binner-%/final.def $(BUILD_DIR)/binner-%/6_place.def $(PIN_COMPARISON) scripts/pin_order.py
 	$(PIN) python3 scripts/pin_order.py --design binner-$* --run "$(FINAL_RUN)" --placed $(word 2,$^) \
 	  --comparison $(PIN_COMPARISON) -o $@ $<
@@ -428,7 +446,7 @@ doc/floorplan-%.rst: $(BUILD_DIR)/binner-%/final.def $(BUILD_DIR)/binner-base/fi
     scripts/pin_order.py
 	$(PIN) python3 scripts/floorplan_facts.py --design binner-$* --run "$(FINAL_RUN)" \
 	  $(addprefix --lef ,$(call partition_lefs,binner-$*)) $(if $(filter strip,$*),--base $(word 2,$^)) \
-	  --picture runs/binner-$*-routed.png -o $@ $<
+	  --picture runs/binner-$*-routed.png $(if $(filter strip,$*),--keep Plan) -o $@ $<
 
 # census of the cells that the flow added to a top, by net class and channel, at placement and after the ECO
 $(NOTES_DIR)/repair-census-%.rst: $(BUILD_DIR)/binner-%/6_place.def $(BUILD_DIR)/binner-%/final.def \
@@ -441,6 +459,17 @@ $(NOTES_DIR)/repair-census-%.rst: $(BUILD_DIR)/binner-%/6_place.def $(BUILD_DIR)
 
 .PHONY: repair-census
 repair-census: $(NOTES_DIR)/repair-census-base.rst $(NOTES_DIR)/repair-census-strip.rst
+
+# the strip's spare cells by query on its final layout, which a metal-only change starts from. The listing
+# fails where a spare is missing, unplaced or has an open input
+$(NOTES_DIR)/spare-cells-strip.rst: $(BUILD_DIR)/binner-strip/final.def scripts/spare_cells.py scripts/repair_census.py
+	mkdir -p $(@D)
+	$(PIN) python3 scripts/spare_cells.py --variant strip $(addprefix --lef ,$(call partition_lefs,binner-strip)) \
+	  -o $@.new $<
+	mv $@.new $@
+
+.PHONY: spare-cells-strip
+spare-cells-strip: $(NOTES_DIR)/spare-cells-strip.rst
 
 # the routed picture, cut down to 32 colours to stay small
 runs/binner-%-routed.png: $(BUILD_DIR)/binner-%/final.def flow/picture.tcl scripts/picture_palette.py

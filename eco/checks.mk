@@ -1,6 +1,6 @@
 # own checks of the ECO tops of release 1.2, run as on the frozen tops of release 1.1. The partitions are
 # those of the frozen tops, so their checks of release 1.1 stand
-ECO_TOP_DESIGNS := $(TOPS:%=%-eco)
+ECO_TOP_DESIGNS := $(ECO_TOPS:%=%-eco)
 ECO_LAYOUT_FILES = $(foreach design,$(ECO_TOP_DESIGNS),$(addprefix $(BUILD_DIR)/$(design)/,10_final.odb final.def \
   final.gds final.v final.spef reports/10_final.rpt)) $(ECO_SYNTH) $(ECO_DIR)/difference.txt
 
@@ -37,7 +37,7 @@ $1-eco-targets: $(BUILD_DIR)/$1/6_place.def $(BUILD_DIR)/$1-eco/final.def
 	  $(addprefix --lef ,$(call partition_lefs,$1)) --placed $$< $(BUILD_DIR)/$1-eco/final.def
 endef
 
-$(foreach top,$(TOPS),$(eval $(call eco_check_rules,$(top))))
+$(foreach top,$(ECO_TOPS),$(eval $(call eco_check_rules,$(top))))
 $(foreach design,$(ECO_TOP_DESIGNS),$(foreach run,$(FLAT_TIMING_RUNS),$(eval $(call flat_timing_rules,$(design),$(run)))))
 $(foreach design,$(ECO_TOP_DESIGNS),$(eval $(call port_clock_rules,$(design))))
 

@@ -68,14 +68,17 @@ pin-comparison-$1-eco: $(BUILD_DIR)/$1/final.def $(BUILD_DIR)/$1-eco/final.def
 	@echo "$$$$(grep -c '^ *- ' $(BUILD_DIR)/$1-eco/pins.def) pins of $1-eco stand as in $1"
 endef
 
-$(foreach top,$(TOPS),$(eval $(call eco_rules,$(top))))
-.PHONY: eco-layouts $(TOPS:%=eco-%) $(TOPS:%=pin-comparison-%-eco)
-eco-layouts: $(TOPS:%=eco-%)
+# The strip's stepping is laid out again from the patched RTL since release 1.3, so the ECO stays on the
+# base. Release 1.2's strip ECO is rebuilt from its own commit.
+ECO_TOPS := binner-base
+$(foreach top,$(ECO_TOPS),$(eval $(call eco_rules,$(top))))
+.PHONY: eco-layouts $(ECO_TOPS:%=eco-%) $(ECO_TOPS:%=pin-comparison-%-eco)
+eco-layouts: $(ECO_TOPS:%=eco-%)
 
 # hand-off views of the ECO tops, as of the frozen ones
-$(foreach top,$(TOPS),$(eval $(call handoff_rules,$(top)-eco)))
-.PHONY: handoff-eco $(TOPS:%=handoff-%-eco)
-handoff-eco: $(TOPS:%=handoff-%-eco)
+$(foreach top,$(ECO_TOPS),$(eval $(call handoff_rules,$(top)-eco)))
+.PHONY: handoff-eco $(ECO_TOPS:%=handoff-%-eco)
+handoff-eco: $(ECO_TOPS:%=handoff-%-eco)
 
 # the bounds on the ECO's new cells and routed nets, from the synthesized netlists of the frozen and the
 # patched RTL

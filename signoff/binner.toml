@@ -1,9 +1,11 @@
 include = "signoff/binner.limits.toml"
 name = "binner-$variant"
-design = "designs/binner.json"
+design = "designs/$rtl.json"
 
+# the strip's stepping is laid out from release 1.2's patched RTL: -D variant=strip -D rtl=binner_eco
 [vars]
 variant = "base"
+rtl = "binner"
 
 [files]
 synth = "build/binner-$variant/1_synth.v"
