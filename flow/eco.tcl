@@ -100,9 +100,12 @@ if {[llength $far_nets] > 0} {
 # routed timing repair
 # The strip's repair also sees scan_en's paths to the registers' enables, whose case analysis hides them:
 # left out, the shift mode's hold into u_broadcast.pkt_valid came to 7.4 ps at sign-off.
+# Its setup is repaired to 20 ps, since sign-off read the strip's first layouts 3 to 20 ps away from this
+# stage's own figure, and 10.5 ps on axi_wready into the AXI master where this stage read 7.5 ps.
 if {$level eq "binner" && $variant eq "strip"} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set setup_margin 20
 }
 source $::env(STAGE_HOOKS)/eco.tcl
 if {$level eq "binner" && $variant eq "strip"} {
