@@ -7,7 +7,8 @@ corners, the clock and power plans, and the design's own hazards. A second readi
 added S1 to S5, and the top's first global routes added L1 to L3, which changed the floorplan, the
 partitions' layer plan and the top's clock tree. M1 and M2 are the reviews of changes that the top's
 routed timing called for, to the merge and the header, and to the top's reset. M3 is the review
-of the release 1.2 change, front-face culling added as an ECO.
+of the release 1.2 change, front-face culling added as an ECO, and M4 that of release 1.3's second
+layout of the strip.
 Each row gives the failing case, the fix that the plan and the specification now carry, and the
 test or run that covers it. A cover marked planned has not run yet.
 
@@ -260,6 +261,35 @@ test or run that covers it. A cover marked planned has not run yet.
        the first 12 ring cycles after ``rst_n`` rises. The ECO testbench's new tests
        (verification document, Release 1.2), the scan flush of both ECO tops' 23 pin pairs, and the
        whole sign-off of both ECO tops (runs 43 and 44).
+   * - M4
+     - Release 1.3 lays the strip's stepping out again from the patched RTL (the plan in the strip's
+       floorplan note, section Plan). The review worked the packet's legs and buffers, C1's fill
+       after repair, the spare islands, the strip tree against the base's and the drop with the
+       grid's columns moved, from the specification and the plan alone. Findings: the broadcast
+       register's lead gains about 42 ps of hold at FF on the leg out of the setup partition, of which
+       the setup partition's balancing of its pin takes half back, and the legs into ``u_bin0`` and
+       ``u_bin2`` lose the delay of run 42's buffer chain, so hold cells return on the packet (T13);
+       C1 holds 1,048 um2 (83.9%) before any hold cell with the header at run 42's share, and half of
+       run 42's hold cells there take it to 85.4% (T14); C2 keeps 7.506 um, so its rails end 5 um
+       from their only stack unless release 1.1's column copy after the tree stays (T15); 172 of the
+       263 bits cross a memory's M6 box and jog on M7, up to 45.5 um further, and 263 legs over a
+       partition share a 29.85 um band of 385 free M6 tracks (T16); the spare flops stood outside
+       scan, against the specification's full scan, and 224 cells are 1.39% of the 16,065
+       synthesized cells, not 0.9% (T17); with the broadcast and the record queues ahead of the mean,
+       the other registers, the ports' among them, stand after it (T18).
+     - medium
+     - T13: the lead was set from two measured layouts (40 ps: 185 and 57 bits with hold cells on the
+       two legs, 80 ps: 51 and 488) at 60 ps, and the packet's hold cells are counted at sign-off.
+       T14: the header's region reaches along the south strip as if C1 held three quarters of its
+       area. T15: the column move in C1 and the copy in C2 after the tree stay for the strip. T16: the
+       plan's text says how the legs go, and each leg's repeater is a BUFx6f, after a BUFx4 leg
+       reached 347 ps in a stability layout. T17: each island's flop is an SDFHx1 that the stitch
+       stage puts in the nearest chain, and the plan gives the share against both counts. T18: the
+       root's delay aims at the base's mean over every register, and the other groups' arrivals are
+       given in the run record.
+     - Run 45 and its stability run 45s (runs/release-1.3-strip.rst): packet buffers, C1's fill
+       after repair and the spares from ``make repair-census`` and ``make spare-cells-strip``, the
+       clock arrivals from the final clock tree report, sign-off timing and static IR of both layouts
 
 Not raised as a fault: the hold buffers on SRAM inputs at the fast corner, about two for each
 input, or 4.8% of the cells.

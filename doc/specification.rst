@@ -299,7 +299,7 @@ grid) in x, each down from the channel before it, so that no channel grows:
      - Origin, strip (um)
    * - ``u_setup``
      - 1.296, 9.984
-     - 1.296, 9.984
+     - 0.432, 9.984 (1.296, 9.984 before release 1.3)
    * - ``u_bin0``, ``u_bin2``
      - 44.928, 95.28 and 9.984
      - 40.176, 95.28 and 9.984
@@ -310,8 +310,8 @@ grid) in x, each down from the channel before it, so that no channel grows:
      - 204.336 and 246.24, 0
      - the same
 
-Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (8.262 and
-7.506 um in the strip), the middle channel 8.076 um and the south strip 9.984 um, which holds the
+Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.666 um (9.126 and
+7.506 um in the strip since release 1.3, 8.262 and 7.506 um before), the middle channel 8.076 um and the south strip 9.984 um, which holds the
 6.75 um staging macros east of C2 with 3.234 um between their pins and the bin partitions. The
 1.296 um gap west of the setup partition holds the wires from the triangle ports to the setup
 partition's pins, which face them at the same heights, because a port cannot be placed on an edge
@@ -326,7 +326,8 @@ record merge, and the AXI ports 53 um west of them (x = 104 to 151 um), under th
 bottom row under the AXI ports and the top row under the north pins have no cells, because the
 pins' M5 shapes on the die's edge keep those rows' rails from their vias.
 The packet leaves its east edge into C1, reaches ``u_bin0`` and ``u_bin2`` on their west edges, and
-reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2. Records leave each bin partition
+reaches ``u_bin1`` and ``u_bin3`` through the middle channel and C2, or in the strip since release
+1.3 over the west partitions on M6. Records leave each bin partition
 on its south edge, and the north row's records cross the middle channel and the south row on M7.
 Inside a bin partition the tester is on the west side, the banks stand at the north and south
 edges with write pins toward the crossbar and read pins toward the coders, and the record merge
@@ -413,6 +414,33 @@ room. The synthesized netlists of the frozen and the patched RTL bound the stage
 (``make eco-difference``, ``scripts/eco_difference.py``): on random simulation of both, 7
 endpoints change and one register is new, and a copy of their cones would add 60 cells and route
 115 nets, with the new register's clock leaf, scan enable and chain net.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the strip's stepping out a second time, before it is taped out, from the patched
+RTL of release 1.2, with the strip's outline and every pin as released. The base stepping and the
+bin partition stay as release 1.2 built them, and so does the setup partition of the strip. The
+plan and its figures are in the strip's floorplan note (section Plan), and its review in the
+design review (M4).
+
+- The setup partition stands 0.432 um off the west edge, and C1 is 9.126 um wide. C2, the middle
+  channel, the south strip and the bin partitions keep their sizes and places.
+- The setup packet is buffered by plan at placement. The inverter behind each broadcast register
+  bit is an INVx8 in C1 and drives the west partitions' pins and two BUFx6f beside them, each of
+  which drives the bit's 150 um leg over the west partition to ``u_bin1`` or ``u_bin3``. The repair
+  leaves these cells and nets alone.
+- The broadcast register's gate and each record queue's gates are fed from the trunk after the
+  tree is built, so that the broadcast registers lead the register mean by 60 ps and each queue's
+  registers share one arrival 15 ps ahead of it. A feed that would make a queue later than the tree
+  did is taken out again. Delay buffers at the root then bring the register mean to the base's.
+- Islands of spare cells (section Spare cells of the integration notes) stand within 30 um of every
+  register outside C1. Their flops are scan flops in the nearest chain.
+- The routed repair of the strip also sees ``scan_en``'s paths to the enables, and keeps 20 ps of
+  setup in hand.
+
+The base's flow is unchanged: every new step is taken for the strip's top alone, so make still
+rebuilds the base's layouts of release 1.2 byte for byte.
 
 Power
 -----
