@@ -35,11 +35,12 @@ if {$level eq "binner"} {
     }
   }
   set c1_area [expr {double($bin0_x0 - $setup_x1) * ([$die yMax] - $setup_y0)}]
-  # The strip's C1 also holds the setup packet's drivers and repeaters, 93 um2, and its rows were 96.7%
-  # full after repair (run 42), so its region reaches along the south strip as if C1 held three quarters
-  # of its area. At half, the units east of it crowded the south strip, whose global route overflowed.
+  # The strip's C1 also holds the setup packet's drivers and repeaters, 115 um2, and its rows were 96.7%
+  # full after repair (run 42), so its region reaches along the south strip as if C1 held 65% of its
+  # area. At 75% C1 kept 18 gcells over the global route's capacity in one layout, and at half the units
+  # east of it crowded the south strip, whose global route overflowed by some 900 gcells.
   if {$variant eq "strip"} {
-    set c1_area [expr {0.75 * $c1_area}]
+    set c1_area [expr {0.65 * $c1_area}]
   }
   set south_reach [expr {int(($west_area / 0.70 - $c1_area) / $setup_y0)}]
   set west_x1 [expr {max($bin2_x0 + [ord::microns_to_dbu 15.0], $south_reach)}]

@@ -100,6 +100,21 @@ proc nearest {members point excluded} {
   return $best
 }
 
+# The strip's broadcast registers are clocked 60 ps ahead of the others, so none of them opens or closes
+# a chain: as the last flop of chain 21 one stood 58 ps from the mean of the port registers, over the
+# port skew limit of 47 ps.
+set early {}
+if {$level eq "binner" && $variant eq "strip"} {
+  set gate [$block findInst u_broadcast.u_packet_gate.u_icg]
+  if {$gate eq "NULL"} {
+    error "the netlist has no u_broadcast.u_packet_gate.u_icg"
+  }
+  set early [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+  }]
+  puts "[llength $early] broadcast registers neither open nor close a chain"
+}
+
 # order each clock's flops along a serpentine of horizontal bands, then cut it into balanced chains
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set band [expr {20 * $row_height}]
@@ -135,9 +150,9 @@ dict for {clock members} $flops {
     # a synchronizer's first stage never closes a chain, or its output would reach a port
     set from [port_location "scan_in\[$index\]"]
     set to [port_location "scan_out\[$index\]"]
-    set first [nearest $chain $from {}]
+    set first [nearest $chain $from $early]
     set chain [linsert [lsearch -all -inline -not -exact $chain $first] 0 $first]
-    set last [nearest [lrange $chain 1 end] $to $first_stages]
+    set last [nearest [lrange $chain 1 end] $to [concat $first_stages $early]]
     set chain [linsert [lsearch -all -inline -not -exact $chain $last] end $last]
     dict set chains $index [list $clock $chain]
   }
