@@ -91,6 +91,19 @@ def listing(arguments):
             elif owner in components and lef_pins.get(components[owner][0], {}).get(pin) == "OUTPUT":
                 drivers[net] = (owner, pin)
 
+    # a net's loads, through the buffers that the repair put on a spare flop's way to its chain
+    def chain_loads(net, seen=()):
+        loads = []
+        for owner, pin in nets[net][0]:
+            if drivers.get(net) == (owner, pin):
+                continue
+            master = components.get(owner, ("",))[0]
+            if owner != "PIN" and master.startswith(("BUF", "HB")) and (owner, "Y") in pin_net and net not in seen:
+                loads += chain_loads(pin_net[(owner, "Y")], seen + (net,))
+            else:
+                loads.append((owner, pin))
+        return loads
+
     problems, rows = [], {}
     for name in sorted(spares, key=lambda name: (spares[name][0], plain(name))):
         master, place = components[name]
@@ -101,7 +114,8 @@ def listing(arguments):
         outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
         inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
         scan = master.startswith("SDF")
-        used = any(any(load != (name, pin) and not (scan and load[1] == "SI") for load in nets[pin_net[(name, pin)]][0])
+        used = any(any(load != (name, pin) for load in chain_loads(pin_net[(name, pin)]) if not scan)
+                   or any(load[1] != "SI" and load[0] != "PIN" for load in chain_loads(pin_net[(name, pin)]) if scan)
                    for pin in outputs if (name, pin) in pin_net)
         for pin in inputs:
             net = pin_net.get((name, pin))
