@@ -90,15 +90,19 @@ test or run that covers it. A cover marked planned has not run yet.
    * - R11
      - In the strip revision C1 and C2 were 6.65 um and about 298 vertical nets filled them.
      - high
-     - C1 and C2 are 9.99 and 9.666 um at base, and 8.262 and 7.506 um in the strip, where C1 also
-       carries the header logic; the primitive ID goes only to the header logic.
+     - C1 and C2 are 9.99 and 9.666 um at base, and 8.262 and 7.506 um in the strip (9.126 and
+       7.506 um since release 1.3), where C1 also carries the header logic; the primitive ID goes
+       only to the header logic.
      - Strip global route: no overflow in C1 and C2 with the flow of commit ``1e932fd`` (run 33);
        with run 35's flow 20 gcells in C1 and 3 in C2 one or two tracks over. With the larger
        header of run 38 and C1 and C2 at 7.83 and 7.938 um, 426 gcells in C1 and 6 in C2 exceeded
        the adjusted capacity. With C1 one 432 nm step wider (run 40), none in C1 or C2. With the
        sixth pass's reset copies, tree and grid (run 42), 20 gcells in C1 and none in C2, and 56 and
        55 in its stability run (42s), all with free tracks: open, since the router stops once no
-       gcell edge is short of real tracks (Sixth pass of the top, section Not done).
+       gcell edge is short of real tracks (Sixth pass of the top, section Not done). With release
+       1.3's second layout of the strip, C1 9.126 um and the packet buffered by plan (run 45), 2
+       gcells in C1 and none in C2, the same in its stability run (45s), each one track over with
+       free tracks: still open for the strip (runs/release-1.3-strip.rst).
    * - R12
      - Without a middle channel in the east column, ``u_bin1``'s record pins faced ``u_bin3`` and the
        heights did not add up.

@@ -1201,6 +1201,146 @@ markers a direction by the congestion report.
      - 0
      - 4,599
      - the same on run 42, which reads -27 and -6 ps at the same stage; release 1.2's strip top
+   * - 45a
+     - binner-strip
+     - global route
+     - -136
+     - -2.2
+     - -89
+     - 3,502
+     - -
+     - -
+     - patched RTL; C1 9.126 um, the header's region to 134 um, wire estimates on M4 and M5: 2,055 packet buffers at placement
+   * - 45b
+     - binner-strip
+     - placement
+     - +54
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - wire estimates on M6 and M7: 1,859 packet buffers at placement
+   * - 45c
+     - binner-strip
+     - placement
+     - +76
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - a repeater for each bit in C2, left to the repair, which rebuilt the trees
+   * - 45d
+     - binner-strip
+     - global route
+     - -68
+     - -
+     - -24
+     - 914
+     - -
+     - -
+     - the C2 repeaters kept from the repair: 301 packet buffers at placement; C2 76 gcells over (412 with run 42's header region)
+   * - 45e
+     - binner-strip
+     - global route
+     - -48
+     - -0.15
+     - -48
+     - 288
+     - -
+     - -
+     - one INVx13 on a bit's four pins: after routing 495 pins over the slew limit
+   * - 45f
+     - binner-strip
+     - ECO
+     - +24
+     - 0
+     - +15
+     - 610
+     - 0
+     - -
+     - two BUFx4 a bit, header region as if C1 held 75%, broadcast 120 ps ahead: sign-off +38.4 and +12.9 ps, 664 hold cells on the packet
+   * - 45g
+     - binner-strip
+     - ECO
+     - +8
+     - 0
+     - +14
+     - 165
+     - 0
+     - -
+     - broadcast 80 ps ahead, root delay: sign-off +22.1 and +13.0 ps, mean 498.8 ps
+   * - 45h
+     - binner-strip
+     - ECO
+     - +7
+     - 0
+     - +15
+     - 127
+     - 0
+     - -
+     - broadcast 40 ps ahead: sign-off setup -2.7 ps on axi_wready
+   * - 45i
+     - binner-strip
+     - ECO
+     - +13
+     - 0
+     - +15
+     - 2,183
+     - 0
+     - -
+     - broadcast 60 ps ahead, BUFx6f legs, spare islands fixed after global placement
+   * - 45j
+     - binner-strip
+     - ECO
+     - +9
+     - 0
+     - +15
+     - 186
+     - 0
+     - -
+     - the placement spread again around the spares: sign-off hold +7.4 ps on scan_en
+   * - 45k
+     - binner-strip
+     - ECO
+     - +22
+     - 0
+     - +15
+     - 1,028
+     - 0
+     - -
+     - scan spares, scan_en in the routed repair, 20 ps of setup in hand: sign-off +16.2 and +11.7 ps, port skew 58 ps
+   * - 45l
+     - binner-strip
+     - global route
+     - -282
+     - -
+     - -69
+     - 2,168
+     - -
+     - -
+     - no broadcast register at a chain's end: C1 18 gcells over
+   * - 45
+     - binner-strip
+     - ECO
+     - +41
+     - 0
+     - +15
+     - 679
+     - 0
+     - 4,495
+     - the header's region as if C1 held 65%; release 1.3's strip top
+   * - 45s
+     - binner-strip
+     - ECO
+     - +36
+     - 0
+     - +15
+     - 606
+     - 0
+     - 4,570
+     - run 45 with the M7 straps two tracks east
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -1220,4 +1360,6 @@ Runs 41a to 42g are probes of the sixth pass on copies of the build with the new
 and 42 its two tops and runs 41s and 42s their stability runs (runs/top-sixth-pass.rst). Runs 43a to
 43e are probes of release 1.2's ECO on copies of its output folder, and runs 43 and 44 the ECO's
 two tops (runs/release-1.2-eco.rst). Their figures are the ECO stage's own at its end, on the final
-extraction, and they have no global route of their own, so no overflow.
+extraction, and they have no global route of their own, so no overflow. Runs 45a to 45l are the
+attempts of release 1.3's second layout of the strip, in the build and in copies of the checkout,
+and runs 45 and 45s its strip top and that top's stability run (runs/release-1.3-strip.rst).
