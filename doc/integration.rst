@@ -11,7 +11,8 @@ binner-base, Pin order of binner-strip).
 
 Figures below come from the final layouts of run 41 (``binner-base``) and run 42
 (``binner-strip``) in the run table (Runs), both built by the flow of commit 2058c21, and from the
-whole sign-off of each (see Sign-off state). Figures that rest on the SRAM views are estimates,
+whole sign-off of each (see Sign-off state). Release 1.3 replaces the strip's layout by run 45, and
+section Release 1.3 gives the figures that changed with it. Figures that rest on the SRAM views are estimates,
 because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
 Release 1.2
@@ -35,6 +36,42 @@ figure below for runs 41 and 42 holds for runs 43 and 44 except these:
   the new wires in the south strip. Run 44's mean is 476.4 ps (476.3 ps in run 42).
 
 The sign-off figures of runs 43 and 44 are in section Sign-off state.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the strip's stepping out again from the patched RTL of release 1.2 (binner
+specification, section Release 1.3). The integrator takes ``binner-base-eco`` (run 43, unchanged)
+for the first stepping and ``binner-strip`` (run 45) for the next one, whose views ``make
+handoff-binner-strip`` builds into ``build/handoff/binner-strip/``. The outline, every signal pin
+(``make pin-record-strip`` holds them to release 1.2's pin order), the M9 supply straps, the
+partitions and the port budgets are those of release 1.2, so the figures below for run 42 stand
+for run 45 except these:
+
+- The gap west of the setup partition is 0.432 um and holds no rows, so the supply pin's M1 shapes
+  at the die's edges are 50 of each net, not 352. The M9 straps, which the chip's grid must feed,
+  are unchanged.
+- ``clk`` reaches 6,835 registers, the 14 spare flops among them. Its mean arrival at the top's
+  registers at SS is 470.0 ps (482.0 ps in run 43), from 396.7 to 566.9 ps, by the final clock tree
+  report. ``make port-clocks-binner-strip``, midway between early and late, reads 437.6 ps at SS,
+  330.1 ps at TT and 268.2 ps at FF over every register, against 449.7, 337.9 and 273.4 ps for run
+  43, with a spread of 157.9 ps at SS against 50.8 ps. The broadcast registers lead the mean by
+  about 60 ps by design, and the registers of one record queue, which came 534 ps after the root at
+  SS on a feed that placement had judged early, are the latest. The port registers' own groups are
+  in ``build/binner-strip/port_clocks/``.
+- The top's ``clk`` chains hold 3,418 (chain 20, same polarity) and 3,417 flops (chain 21, inverted),
+  the spare flops included; chain 22 (``ring_clk``) keeps 136. No broadcast register opens or closes
+  a chain, because their clock leads the mean by 60 ps.
+- Static drop of the top, from run 45's sign-off: 0.98% of VDD (6.85 mV at
+  ``u_staging.g_wide.u_low``) and 1.05% of VSS (7.37 mV at ``hold4236`` in C1), against 1.5%.
+- 14 islands of spare cells stand within 38.2 um of every top register outside C1, for changes in
+  the metal layers alone. Each holds two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AOI21x1,
+  OAI21x1, AOI22x1 and OAI22x1, an AO22x1, an SDFHx1 and two TIELOx1 that tie every input: 210
+  cells, 22.7 um2. Their names start with ``spare_NN_``, the gates and tie cells are
+  ``dont_touch``, and each flop is clocked from the root, with its D tied, in the nearest scan
+  chain. ``make spare-cells-strip`` lists them by query from the final layout, with their places,
+  ties and the distance to each unit's registers, and fails on a spare that is missing, unplaced or
+  has an open input. Their places are in the strip's floorplan note, section Plan.
 
 Placement in the chip
 ---------------------
@@ -385,36 +422,38 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions are signed off, and release 1.2 is made from commit ``dcec294``. One ``make
-signoff`` from a clean checkout of that commit rebuilt every level and both ECO tops, gave
-``SIGNOFF PASS`` for each of the seven configurations and passed the project's scripts, in 1 h 39
-min of wall time. The final layouts that it built are byte for byte those of runs 41 to 44.
-``signoff run --release`` then gave ``SIGNOFF PASS`` on the five configurations that the release
-ships (the three partitions and both ECO tops), with every figure within its bar of the recorded one. Release 1.1 (commit ``2058c21``, runs 41 and 42)
-passed the same way. The figures below are those of the whole sign-off.
+Both revisions are signed off, and release 1.3 is made from commit ``1d50cc8``. One ``make
+signoff`` from a clean checkout of that commit rebuilt every level, the strip's top from the patched
+RTL and the base's ECO top, gave ``SIGNOFF PASS`` for each of the six configurations and passed the
+project's scripts (runs/release-1.3.rst). The base's layouts, its ECO top and the strip's setup
+partition are byte for byte those of release 1.2. ``signoff run --release`` then gave ``SIGNOFF
+PASS`` on the five configurations that the release ships (the three partitions, ``binner_eco-base``
+and ``binner-strip``). Releases 1.1 (commit ``2058c21``, runs 41 and 42) and 1.2 (commit
+``dcec294``, runs 43 and 44) passed the same way. The figures below are those of the whole
+sign-off. Run 44, release 1.2's strip, read as run 42 but for 22.8 ps of port skew and 76.8 mW.
 
-===================================================  =======================  ========================  ===========================  ============================
-Check                                                ``binner-base``, run 41  ``binner-strip``, run 42  ``binner-base-eco``, run 43  ``binner-strip-eco``, run 44
-===================================================  =======================  ========================  ===========================  ============================
-setup, func, SS                                      +21.7 ps                 +25.2 ps                  +20.9 ps                     +25.2 ps
-hold, FF                                             +11.8 ps                 +3.2 ps                   +10.9 ps                     +3.2 ps
-port skew at SS, ``clk`` (at most 47.15 ps in func)  9.5 ps                   22.7 ps                   9.4 ps                       22.8 ps
-clock slew at TT (at most 60 ps)                     32.3 ps                  37.6 ps                   32.3 ps                      37.6 ps
-slew (at most 0.32 ns)                               0.281 ns                 0.310 ns                  0.281 ns                     0.310 ns
-static drop (at most 1.5%)                           1.14% VDD, 0.92% VSS     0.99% VDD, 1.05% VSS      1.14% VDD, 0.92% VSS         0.99% VDD, 1.05% VSS
-DRC deck (123 of 612 windows)                        passes                   passes                    passes                       passes
-frozen (against runs 41 and 42)                      not applicable           not applicable            0 changes                    0 changes
+===================================================  =======================  ========================  ===========================  ========================
+Check                                                ``binner-base``, run 41  ``binner-strip``, run 42  ``binner-base-eco``, run 43  ``binner-strip``, run 45
+===================================================  =======================  ========================  ===========================  ========================
+setup, func, SS                                      +21.7 ps                 +25.2 ps                  +20.9 ps                     +45.7 ps
+hold, FF                                             +11.8 ps                 +3.2 ps                   +10.9 ps                     +12.8 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  9.5 ps                   22.7 ps                   9.4 ps                       22.5 ps
+clock slew at TT (at most 60 ps)                     32.3 ps                  37.6 ps                   32.3 ps                      39.0 ps
+slew (at most 0.32 ns)                               0.281 ns                 0.310 ns                  0.281 ns                     0.276 ns
+static drop (at most 1.5%)                           1.14% VDD, 0.92% VSS     0.99% VDD, 1.05% VSS      1.14% VDD, 0.92% VSS         0.98% VDD, 1.05% VSS
+DRC deck                                             passes                   passes                    passes                       passes
+frozen (against runs 41 and 42)                      not applicable           not applicable            0 changes                    not applicable
 levels and record                                    pass and not applicable  pass and not applicable   pass and not applicable      pass and not applicable
-power at TT, workload                                76.2 mW                  76.7 mW                   76.2 mW                      76.8 mW
-===================================================  =======================  ========================  ===========================  ============================
+power at TT, workload                                76.2 mW                  76.7 mW                   76.2 mW                      76.3 mW
+===================================================  =======================  ========================  ===========================  ========================
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both revisions from their final layouts, into
 ``build/handoff/binner-base/`` and ``build/handoff/binner-strip/``, and then checks them with
-``scripts/check_handoff.py``. ``make handoff-eco`` does the same for the ECO tops of release 1.2,
-into ``build/handoff/binner-base-eco/`` and ``build/handoff/binner-strip-eco/``. The partitions are part of the block and have no views of their own.
+``scripts/check_handoff.py``. ``make handoff-eco`` does the same for the base's ECO top of release
+1.2, into ``build/handoff/binner-base-eco/``. The partitions are part of the block and have no views of their own.
 Figures that rest on the SRAM views are estimates, because the PDK has no such memories and their
 views are the project's own.
 

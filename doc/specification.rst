@@ -315,7 +315,9 @@ Every gap of the top is within the 10 um channel limit: C1 is 9.99 um and C2 9.6
 6.75 um staging macros east of C2 with 3.234 um between their pins and the bin partitions. The
 1.296 um gap west of the setup partition holds the wires from the triangle ports to the setup
 partition's pins, which face them at the same heights, because a port cannot be placed on an edge
-that a block covers. Its rows take the hold cells of those inputs.
+that a block covers. Its rows take the hold cells of those inputs. In the strip since release 1.3
+the gap is 0.432 um and has no rows, and those cells stand in C1 and the south strip (130 in run
+45).
 
 Data flows west to east and then south. The triangle pins sit on the setup partition's west edge.
 The middle channel west of C2 has no rows and carries only the packet to ``u_bin1`` and ``u_bin3``.
