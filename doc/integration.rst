@@ -19,8 +19,9 @@ Release 1.2
 -----------
 
 Release 1.2 adds ``CONTROL.cull_front`` (binner interface, sections Culling and Registers) to both
-revisions as an ECO on the routed tops of release 1.1. The integrator takes ``binner-base-eco``
-for the first stepping and ``binner-strip-eco`` for the next one: runs 43 and 44, which are runs 41
+revisions as an ECO on the routed tops of release 1.1. With release 1.2 the integrator took
+``binner-base-eco`` for the first stepping and ``binner-strip-eco`` for the next one, which release
+1.3 replaces by its own strip (section Release 1.3): runs 43 and 44, which are runs 41
 and 42 with 26 cells added in the south strip and 54 or 55 nets routed again (binner specification,
 section Release 1.2). ``make handoff-eco`` builds their views into ``build/handoff/binner-REV-eco/``
 in the form of the table under Hand-off views. Nothing at the ports changed: every pin, the outline,
@@ -396,7 +397,9 @@ only its east neighbour moved. Their clock insertion delays differ, though. At S
 arrival 254 ps against 289 ps, 35 ps earlier. The chip's tree must therefore be balanced to the
 revision that it takes. Runs 39 and 40 stood 95 ps apart on ``clk``, before the strip's trunk was
 built of BUFx12 alone with its root beside the clock pin (binner specification, section Clock
-trees).
+trees). Release 1.3's strip (run 45) brings its mean ``clk`` arrival to within 12 ps of the base's
+by delay buffers at its root (section Release 1.3), so the chip's tree sees nearly the same
+insertion delay in both steppings.
 
 Two of the strip's VDD straps are placed after the clock tree: C1's western added strap is moved to
 1 um from the setup partition, and a copy of a C2 strap is placed 1 um from the west bin

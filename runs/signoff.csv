@@ -27,19 +27,19 @@ binner-base,synth_cells,17226
 binner-base,timed_endpoints,38354
 binner-base,wire_length_um,428045
 binner-strip,bench_triangles_per_kcycle,1000
-binner-strip,cell_area_um2,4477.55
+binner-strip,cell_area_um2,4411.24
 binner-strip,core_area_um2,57250.6
 binner-strip,die_area_um2,57250.6
 binner-strip,excepted_endpoints,596
 binner-strip,exceptions,7
-binner-strip,hold_slack_ns,0.003229
+binner-strip,hold_slack_ns,0.012791
 binner-strip,max_delays_ns,10.943
 binner-strip,period_ns,0.943
-binner-strip,power_mw,76.7467
-binner-strip,setup_slack_ns,0.025163
-binner-strip,synth_cells,17226
-binner-strip,timed_endpoints,38354
-binner-strip,wire_length_um,477822
+binner-strip,power_mw,76.3355
+binner-strip,setup_slack_ns,0.045705
+binner-strip,synth_cells,17126
+binner-strip,timed_endpoints,38401
+binner-strip,wire_length_um,429864
 binner_eco-base,bench_triangles_per_kcycle,1000
 binner_eco-base,cell_area_um2,4475.55
 binner_eco-base,core_area_um2,58424.5
