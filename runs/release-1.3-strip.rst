@@ -161,5 +161,6 @@ Not met or not checked
   534 ps after the root against 470 ps for the mean, because its feed's wire went round the middle
   channel; queue 3 was left on the tree. The latest register of run 45s is a queue 0 entry at
   647 ps.
-- Run 45's routed repair logged RSZ-0064 in its first rounds and reached 15.2 ps in its last one;
-  run 45s's reached 15.0 ps with no such line.
+- The routed hold repair reached 15.2 ps in run 45 and 15.0 ps in run 45s, with no line that it
+  was unable to repair. Run 45k's had logged RSZ-0064 in its first rounds before it reached 15.1 ps.
+- Flat timing was run on run 45 alone, not on run 45s.

@@ -54,7 +54,7 @@ The targets of the strip's second layout (release 1.3), with the run that gives 
 |---|---|---|---|---|
 | 1. Top at sign-off | `SIGNOFF PASS`, setup at least +15 ps, hold at least +8 ps | `SIGNOFF PASS`, +45.7 ps, +12.8 ps | slack +33.7 ps, +12.1 ps | +25.2 ps, +3.2 ps |
 | 2. Flat timing | +5 ps, both modes | setup +16.4 ps, hold +8.9 ps | not run | +9.9 ps, +3.9 ps |
-| 3. Stability | both layouts pass slack, routed hold repair reaches 15 ps | +15.2 ps (RSZ-0064 in its first rounds) | +15.0 ps | run 42s missed hold by 3.6 ps |
+| 3. Stability | both layouts pass slack, routed hold repair reaches 15 ps | +15.2 ps, no unable-to-repair line | +15.0 ps, no unable-to-repair line | run 42s missed hold by 3.6 ps |
 | 4. Global route, C1 and C2 (design review R11) | free in both layouts | not met: C1 2 gcells, C2 none (679 in the top) | not met: C1 2, C2 none (606) | C1 20, C2 none (599) |
 | 5. Rows after repair | no channel over 85%; packet buffers half of 2,326 | C1 77.1%, middle channel 84.5%; 612 packet buffers | middle channel 86.4%; 647 | C1 96.7%; 2,326 |
 | 6. Clock mean at SS | within 20 ps of run 43's 482.0 ps | 470.0 ps, spread 170.2 ps (run 43: 51.1 ps) | 481.3 ps, spread 234.9 ps | 509.7 ps, spread 103.9 ps |
