@@ -145,7 +145,8 @@ Run 45 against run 42
      - 14 islands, 210 cells
      - 14 islands
 
-The packet's 612 buffers are the 526 planned repeaters, 56 hold cells and 30 others. The means are
+Release 1.2's strip top, run 44, is run 42 with 26 cells added, and its sign-off read +25.2 ps and
++3.2 ps as run 42's did. The packet's 612 buffers are the 526 planned repeaters, 56 hold cells and 30 others. The means are
 read from the final clock tree reports, over every ``clk`` register of the top; ``make
 port-clocks-binner-strip`` reads 450.7 ps for run 45 and 449.7 ps for the base's run 43 over their
 port registers.
