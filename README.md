@@ -243,7 +243,7 @@ Python module) and Python 3.
 | `make repair-census`, `make pin-order`, `make floorplan-notes` | the census of each top's added cells by net class and channel (in `build/notes/`), and the pin orders, floorplan notes and routed pictures, from the final layouts |
 | `DIRTY_ROUTE=1 make binner-base-final` | the top to GDS past router violations |
 
-On commit `bd85e2f`, `make ci` passed its 34 steps in 16 minutes from a clean checkout with an
+On commit `2410222`, `make ci` passed its 34 steps in 18 minutes from a clean checkout with an
 empty environment, on 8 cores.
 
 `make signoff` first builds every level of both revisions to GDS on the cores in `CPUS`, the strip's
