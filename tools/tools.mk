@@ -34,10 +34,10 @@ build/synth/%/1_synth.v: build/synth/%.hash
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/synth_vt.txt
 
-# both variants of a level share its netlist, but for the strip's top, which is laid out from the patched
-# RTL of release 1.2 that eco/eco.mk synthesizes
+# both variants of a level share its netlist. Both tops are laid out from the patched RTL that eco/eco.mk
+# synthesizes
 SYNTH_DESIGNS := bin_partition setup_partition-base setup_partition-strip binner-base binner-strip
-synth_netlist = $(if $(filter binner-strip,$(1)),build/eco/synth/1_synth.v,build/synth/$(call level_of,$(1))/1_synth.v)
+synth_netlist = $(if $(filter binner,$(call level_of,$(1))),build/eco/synth/1_synth.v,build/synth/$(call level_of,$(1))/1_synth.v)
 
 define synth_design
 build/$(1)/1_synth.v: $(call synth_netlist,$(1))
@@ -161,8 +161,8 @@ build/$(1)/equiv.log: build/$(1)/5_stitch.v build/synth/$(2)/1_synth.v $$(RTL) $
 		status=$$$$?; grep -h "Verdict" run.log; exit $$$$status
 	cp $$(folder)/run.log $$@
 endef
-# the strip's top is synthesized from the patched RTL, whose equivalence the sign-off judges
-$(foreach design,$(filter-out binner-strip,$(SYNTH_DESIGNS)),$(eval $(call equiv_design,$(design),$(call level_of,$(design)))))
+# the tops are synthesized from the patched RTL, whose equivalence the sign-off judges
+$(foreach design,$(filter-out binner-%,$(SYNTH_DESIGNS)),$(eval $(call equiv_design,$(design),$(call level_of,$(design)))))
 
 .PHONY: equiv
 equiv-%: build/%/equiv.log ;
