@@ -98,20 +98,21 @@ if {[llength $far_nets] > 0} {
 }
 
 # routed timing repair
-# The strip's repair also sees scan_en's paths to the registers' enables, whose case analysis hides them:
-# left out, the shift mode's hold into u_broadcast.pkt_valid came to 7.4 ps at sign-off.
-# Its setup is repaired to 20 ps, since sign-off read the strip's first layouts 3 to 20 ps away from this
-# stage's own figure, and 10.5 ps on axi_wready into the AXI master where this stage read 7.5 ps.
+# The repair also sees scan_en's paths to the registers' enables, whose case analysis hides them: left
+# out, the shift mode's hold into u_broadcast.pkt_valid came to 7.4 ps at sign-off. Setup is repaired to
+# 20 ps, since sign-off read the first layouts 3 to 20 ps away from this stage's own figure, and 0.2 ps
+# on axi_wready into the AXI master's beat gate where this stage read 11 ps.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set setup_margin 20
+# The strip's planned packet repeaters are open to the repair here, since one wire over u_bin2 gave
+# u_bin3's pin 0.327 ns of slew against 0.32, which the repair could not mend on a kept net.
 if {$level eq "binner" && $variant eq "strip"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-  set setup_margin 20
+  unset_dont_touch [concat [get_cells packet_*_repeater_*] [get_nets {packet_north_* packet_south_*}]]
 }
 source $::env(STAGE_HOOKS)/eco.tcl
-if {$level eq "binner" && $variant eq "strip"} {
-  unset_path_exceptions -setup -from [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_en]
-}
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 source $::env(STAGE_HOOKS)/extract.tcl
 set report [open $report_dir/9_eco_repair.rpt w]
 puts $report "clock_nets_rerouted [llength $far_nets]"

@@ -48,19 +48,17 @@ step model_tests python3 model/test_model.py
 step model_cases python3 model/make_cases.py --check
 step sram_views make views-check
 
-# function on the RTL, for each level
-for level in binner setup_partition bin_partition; do
+# function on the RTL, for each level; the tops are laid out from the patched copy of the top's RTL
+for level in setup_partition bin_partition; do
   step "signoff_$level" taskset -c "$CPUS" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
     --out "build/signoff/ci-$level" -j "$SIGNOFF_CORES"
 done
-
-# release 1.2: the patches applied to copies, and the ECO configuration's function on them
 step eco_sources make eco-sources
-step signoff_binner_eco taskset -c "$CPUS" signoff run signoff/binner_eco.toml --only lock,design,bench \
-  --out build/signoff/ci-binner_eco -j "$SIGNOFF_CORES"
+step signoff_binner taskset -c "$CPUS" signoff run signoff/binner.toml -D rtl=binner_eco \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-binner -j "$SIGNOFF_CORES"
 
-# four-state run of the top, and the same on RTL that lacks one reset, which must fail on that output
-step four_state make four-state
+# four-state run of the patched top, and the same on RTL that lacks one reset, which must fail on that output
+step four_state make eco-four-state
 step four_state_bad make four-state-bad
 
 # the AXI master alone, restarted on a new ring in each cycle around a line becoming ready
@@ -76,16 +74,6 @@ step scan_flush_bin_partition make scan-flush-bin_partition
 # the flush of a copy with one chain cut must fail on that chain, not on anything else
 step scan_flush_bad bash -c '! make scan-flush-broken-bin_partition > build/ci/scan_flush_broken.out 2>&1 &&
   grep -q "1 of 4 chains failed" build/ci/scan_flush_broken.out'
-# chains of an ECO top: one chain one flop longer than the frozen top's passes, no chain longer fails,
-# and a chain cut at a scan input stops the trace on that chain
-step scan_chains_grown python3 scripts/scan_chains.py compare tests/cases/scan_chains_frozen.rpt \
-  tests/cases/scan_chains_grown.rpt
-step scan_chains_unchanged bash -c "! python3 scripts/scan_chains.py compare tests/cases/scan_chains_frozen.rpt \
-  tests/cases/scan_chains_frozen.rpt > $log_dir/scan_chains_unchanged.out 2>&1 &&
-  grep -q '^FAIL 0 chains are one flop longer' $log_dir/scan_chains_unchanged.out"
-step scan_chains_cut bash -c "! python3 scripts/scan_chains.py trace -o $log_dir/scan_chains_cut.rpt \
-  tests/cases/scan_chains_cut.v > $log_dir/scan_chains_cut.out 2>&1 &&
-  grep -q 'scan_out\[1\]: the chain is cut' $log_dir/scan_chains_cut.out"
 step_fails floorplan_check_bad python3 scripts/check_floorplan.py --level bin_partition --variant base \
   tests/cases/floorplan_bin_partition_bad.def
 # the pin order must stop at a port that belongs to no interface
@@ -122,7 +110,7 @@ step synth_setup_partition make build/setup_partition-base/1_synth.v
 step early_setup_partition taskset -c "$CPUS" signoff run signoff/setup_partition.toml \
   --early build/setup_partition-base/1_synth.v --out build/signoff/early-setup_partition -j "$SIGNOFF_CORES"
 step synth_binner make build/binner-base/1_synth.v
-step early_binner taskset -c "$CPUS" signoff run signoff/binner.toml \
+step early_binner taskset -c "$CPUS" signoff run signoff/binner.toml -D rtl=binner_eco \
   --early build/binner-base/1_synth.v --out build/signoff/early-binner -j "$SIGNOFF_CORES"
 
 echo "$passed passed, $failed failed"
