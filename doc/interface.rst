@@ -175,8 +175,9 @@ is 1024 units on a side. Bin (row, column) covers x from 1024 x column to 1024 x
 and y from 1024 x row to 1024 x (row + 1), for row and column from 0 to 31.
 
 ``tri_ready`` is low while ``CONTROL.enable`` is 0, while the 64-entry triangle FIFO is full, and
-during a core reset (see Resets). The front end may raise or drop ``tri_valid`` in any cycle,
-and ``tri_data`` is only read at a transfer.
+during a core reset (see Resets). A write of ``CONTROL.enable`` is in force at ``tri_ready`` 3
+``clk`` cycles after the core takes the write, before the node sends its response. The front end
+may raise or drop ``tri_valid`` in any cycle, and ``tri_data`` is only read at a transfer.
 
 Batches
 -------
@@ -211,10 +212,10 @@ setup is stalled. A write to CONTROL is in force there 3 ``clk`` cycles after th
 which is before the node sends the write's response. A change of the cull bits therefore applies to
 every triangle accepted after the response has reached the ring controller, in the open batch as in
 later ones. A triangle accepted before the write is culled under the old bits if it has left setup
-by then, and under the new bits otherwise. With ``tri_valid`` low for 9 ``clk`` cycles before the
-write request, and no packet waiting for credits, every earlier triangle has left setup. A change
-never splits or closes a batch: positions, primitive IDs and the end of batch are as they would be
-without it.
+by then, and under the new bits otherwise. With ``tri_valid`` low for the 9 ``clk`` cycles before
+the ``ring_clk`` edge at which the node samples the write request, and no packet waiting for
+credits, every earlier triangle has left setup by that edge. A change never splits or closes a
+batch: positions, primitive IDs and the end of batch are as they would be without it.
 
 Bounding box
 ------------
@@ -257,9 +258,14 @@ its bit in the mask of every bin that it hits.
 Layout of a batch in memory
 ---------------------------
 
-A batch is written as a sequence of 64-bit words at consecutive addresses, starting on a 256-byte
-line. Word w of the batch lies at byte offset 8 w from the start of its first line. A 128-bit AXI
-beat carries the even word in bits [63:0] and the odd word in bits [127:64].
+A batch is written as a sequence of 64-bit words at consecutive addresses of the memory ring,
+starting on a 256-byte line and continuing at the ring's first line after its last. Counted along
+the ring, word w lies 8 w bytes from the start of the batch's first line. For a batch that starts
+at line L of the ring (see AXI4 write master), word w is therefore at::
+
+    RING_BASE + (256 x L + 8 x w) mod (256 x RING_SIZE)
+
+A 128-bit AXI beat carries the even word in bits [63:0] and the odd word in bits [127:64].
 
 #. The header word.
 #. The ID words: ceil(count / 4) words, where count is the number of triangles of the batch.
@@ -393,8 +399,9 @@ that limit.
 ``axi_wlast`` is high on the 16th beat of every burst and only there. The master follows the AXI4
 handshake rules: a valid, once raised, stays high with its payload unchanged until the transfer.
 It may present a burst's data before, with or after its address, and may leave gaps between
-beats. At most 8 bursts await their responses. ``axi_bready`` is high whenever the master is out of
-reset and while it drains (see Resets).
+beats. At most 8 bursts are outstanding, from the presentation of their address to their response.
+``axi_bready`` is high whenever the master is out of reset and while it drains (see Resets). It
+rises within 8 cycles after ``rst_n`` rises, as ``cp_ready`` does.
 
 A line is issued only with a credit. The master holds a count of free lines, set to
 ``RING_SIZE`` at a core reset and at every accepted write of ``RING_BASE`` or ``RING_SIZE``. The address
@@ -405,13 +412,18 @@ that would exceed ``RING_SIZE`` is held at ``RING_SIZE`` and sets ``STATUS.credi
 Command processor sideband
 --------------------------
 
-``cp_done_valid`` is high for one cycle for each batch, in batch order, once the write responses
-of all its lines have arrived. ``cp_done_batch`` then holds the batch number, and ``cp_done_error``
-is 1 when any of those responses was not OKAY. Outside such cycles the three outputs are 0.
-There is no back-pressure on this interface.
+``cp_done_valid`` is high for one cycle for each batch, in batch order. It is high in the second
+cycle after the handshake of the write response of the batch's last line. ``cp_done_batch`` then
+holds the batch number, and ``cp_done_error`` is 1 when any response of the batch's lines was not
+OKAY. Outside such cycles the three outputs are 0. There is no back-pressure on this interface.
 
 ``cp_ready`` is high while the core is out of reset. The command processor returns the lines of
 each reported batch (the end word's lines field) once it has read them, in any grouping.
+
+A core reset starts the ring again at line 0 with RING_SIZE free lines, and RING_SIZE is 65 after
+the reset. The command processor reads the next batch there and returns no line of a batch
+reported before the reset. The binner takes such a return as one of new lines, and later batches
+would then overwrite batches that are not yet read.
 
 Register ring
 -------------
@@ -435,13 +447,14 @@ not for it to ``ring_out`` one ``ring_clk`` cycle later, in order.
    * - [39:32]
      - register address
    * - [31:0]
-     - data: write data in a write request, read data or 0 in a response
+     - data: write data in a write and its response, read data or 0 in a read response
 
 A request with a hop count of 0 is for this node. A request with a higher hop count is passed on
 with its hop count decreased by 1. A response is passed on unchanged. The node answers a request
-for itself with a response that keeps its write bit and address, carries the status, a hop count
-of 0 and, for a successful read, the register's value (0 otherwise, and the write data for a
-write). A response is sent in the first cycle in which the node is not passing another packet.
+for itself with a response that keeps its write bit and address and carries the status and a hop
+count of 0. Every write response carries the write data, whatever its status. A read response
+carries the register's value when its status is OKAY, and 0 otherwise. A response is sent in the
+first cycle in which the node is not passing another packet.
 
 The ring controller has at most one request outstanding. A request for this node that arrives
 while the node is still serving one is answered with status BUSY.
@@ -469,9 +482,17 @@ while the node is still serving one is answered with status BUSY.
      - BUSY
      - the node was serving another request
 
-Registers in the ring domain are answered in any state of the core. Registers in the core domain
-are reached through a request and acknowledge handshake between the clocks. An access takes
-about 4 ``ring_clk`` cycles plus 4 ``clk`` cycles.
+Registers in the ring domain are answered in any state of the core. The node sends their response
+at the edge at which it samples the request, so that it is on ``ring_out`` in the next cycle, as a
+passed packet would be. Registers in the core domain are reached through a request and acknowledge
+handshake between the clocks. The node sends the response of a core register at most 5
+``ring_clk`` cycles plus 7 ``clk`` cycles after the edge at which it samples the request, and one
+``ring_clk`` cycle later for each packet that it passes or answers meanwhile. The bound is 5
+``ring_clk`` cycles plus 4 ``clk`` cycles for a request that the node samples 1 ``ring_clk`` cycle
+plus 3 ``clk`` cycles or more after it sent the previous core register response, because the
+handshake of the previous access has then returned to idle. At the rated frequencies the response
+is sent exactly 5 ``ring_clk`` cycles after the request is sampled, whatever the phase of the
+clocks.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -529,7 +550,12 @@ about 4 ``ring_clk`` cycles plus 4 ``clk`` cycles.
      - core
      - RO
      - 0
-     - [15:0] batches reported, [16] response_error, [17] credit_overflow
+     - [15:0] batches reported, [16] response_error, set by the first write response that is not
+       OKAY, [17] credit_overflow
+
+Bits outside the listed fields read as 0. ``STATUS.response_error`` is 1 from the second cycle
+after the handshake of the first write response that is not OKAY, no later than the
+``cp_done_valid`` of its batch.
 
 Writes to CONTROL bits [31:4] and RING_BASE bits [7:0] are ignored. On the layouts of release 1.2
 and later, a write to CONTROL with bits [1] and [3] both 1 is refused with VALUE. A write to RING_BASE or RING_SIZE while
@@ -573,16 +599,27 @@ response of a burst within 200 cycles of its last beat for the drain to be compl
 answers every access to a core register with RESET while the core is in reset, and keeps serving
 the ring-domain registers. ``cp_ready`` rises within 8 cycles after ``rst_n`` rises.
 
+**Ports and core registers at the edges of rst_n.** After ``rst_n`` falls, ``tri_ready`` and
+``cp_ready`` fall no later than the fourth rising ``clk`` edge. The node serves an access to a core
+register that it samples 2 ``ring_clk`` cycles or more before ``rst_n`` falls, and answers RESET to
+one that it samples after the fall. One sampled in between can get either, and at the rated
+frequencies only one sampled between 2 ``ring_clk`` cycles less 5 ``clk`` cycles and 2
+``ring_clk`` cycles less 4 ``clk`` cycles before the fall can. After ``rst_n`` rises, the node
+answers RESET to an access that it samples less than 2 ``ring_clk`` cycles plus 3 ``clk`` cycles
+later, and serves one that it samples 2 ``ring_clk`` cycles plus 4 ``clk`` cycles later or more.
+One sampled in between can get either.
+
 **Ring reset alone.** ``ring_rst_n`` is synchronized, so the ring node acts on it two
 ``ring_clk`` edges late. Packets sampled at the first two edges at which ``ring_rst_n`` is low are
-still handled as usual. From the third such edge the node's ring side and its registers are in
-reset, ``ring_out_valid`` is 0 after that edge, and packets that arrive are dropped, neither passed
-on nor answered. After ``ring_rst_n`` rises, packets sampled at the first five edges at which it is
-high are dropped too, while the handshake's synchronizers settle, and packets from the sixth edge
-on are served. The core keeps running with its register values. A core register access that was in
-flight is performed at most once. Its response is sent only if the acknowledge came before the
-reset acted, and is otherwise lost with the node's state; the ring controller, which shares
-``ring_rst_n``, abandons it.
+still handled as usual, except within the five edges after a rise (below). From the third such
+edge the node's ring side and its registers are in reset, ``ring_out_valid`` is 0 after that edge,
+and packets that arrive are dropped, neither passed on nor answered. Counted from the last rise of
+``ring_rst_n``, packets at the first five edges are dropped, also when ``ring_rst_n`` falls again
+within them, while the handshake's synchronizers settle. Packets from the sixth edge on are served.
+The core keeps running with its register values. A core register access that was in flight is
+performed at most once. Its response is sent only if the acknowledge came before the reset acted,
+and is otherwise lost with the node's state; the ring controller, which shares ``ring_rst_n``,
+abandons it.
 
 **Access in flight at a core reset.** The handshake between the clocks completes every access
 once. A core reset during an access gives the response RESET, except that an access that the core
