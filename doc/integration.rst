@@ -105,6 +105,13 @@ synchronizers. Each clock enters only at its pin and drives a tree that the bloc
 root buffer of its own. The partitions and the staging memories are fed by chains of their own from
 that tree (Floorplan of binner-base and Floorplan of binner-strip, section Clock entry).
 
+Either clock may run slower than its rated frequency, as long as ``clk`` is at least as fast as
+``ring_clk``. The handshake between the clocks works at any ratio. The limit comes from the
+interface, in which a write of CONTROL takes effect before the ring node sends its response (binner
+interface, sections Triangle input and Culling). A core reset must still last three ``ring_clk``
+cycles, or an access in flight can hold the ring node until a ring reset. Outside a reset,
+``ring_clk`` may stop while no access is in flight.
+
 Port budgets count from the mean clock arrival at the block's registers (the constraints name the
 register nearest that mean as the reference pin). The chip's tree must therefore treat ``clk`` and
 ``ring_clk`` of the block as sinks with the insertion delay below, so that the block's mean

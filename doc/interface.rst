@@ -27,11 +27,11 @@ is synchronous to ``clk``. The ring ports are synchronous to ``ring_clk``.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.06 GHz
+     - core clock, 1.06 GHz at most
    * - ``ring_clk``
      - in
      - 1
-     - register ring clock, 200 MHz, asynchronous to ``clk``
+     - register ring clock, asynchronous to ``clk``, 200 MHz at most and no faster than ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -132,6 +132,11 @@ is synchronous to ``clk``. The ring ports are synchronous to ``ring_clk``.
      - out
      - 1, 48
      - register ring packet to the next node
+
+Either clock may run slower than its rated frequency, as long as ``clk`` is at least as fast as
+``ring_clk`` and every core reset still lasts three ``ring_clk`` cycles (see Resets). Outside a
+reset, ``ring_clk`` may stop while no access is in flight. An access is in flight from the
+``ring_clk`` edge at which the ring node samples its request until the node sends its response.
 
 Port timing budgets count from the mean clock arrival at the registers. The budgets of the
 interfaces are those of the specification's targets. ``tri_ready`` has an output budget of 380 ps,
