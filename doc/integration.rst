@@ -263,7 +263,7 @@ any time and in any order, and both clocks must run while either is low.
 ==============  ============  =====================  =================================================================================================================================================
 Reset           Domain        Minimum low time       Made up of
 ==============  ============  =====================  =================================================================================================================================================
-``rst_n``       ``clk``       300 ``clk`` cycles     synchronizer and register stages (6 cycles), the AXI drain window (256 cycles) and the ring node's view of the core reset (3 ``ring_clk`` cycles)
+``rst_n``       ``clk``       300 ``clk`` cycles     synchronizer and register stages (6 cycles), the AXI drain window (256 cycles) and the ring node's view of the core reset (3 ``ring_clk`` cycles, which must also pass)
 ``ring_rst_n``  ``ring_clk``  8 ``ring_clk`` cycles  synchronizer (2 cycles) and the return to idle of the handshake between the clocks
 ==============  ============  =====================  =================================================================================================================================================
 
@@ -271,9 +271,13 @@ What the neighbours see during a reset is given in the binner interface document
 In short: ``tri_ready`` and ``cp_ready`` fall no later than the fourth ``clk`` edge after ``rst_n``
 falls, and ``cp_ready`` rises within 8 cycles after ``rst_n`` rises. During a core reset the AXI
 master completes every burst whose address it has presented, with its remaining beats at zero
-strobes, and collects every response. The memory fabric must return each response within 200
-``clk`` cycles of the burst's last beat, because the master takes the reset 256 cycles after it
-arrives, whatever it is waiting for.
+strobes, and collects every response. It has at most two bursts' beats to send, since it presents
+no address while two presented bursts still owe beats. The drain is complete only if the memory
+fabric, from the fall of ``rst_n`` until the master takes its reset, takes every address and beat
+in the cycle in which it is offered and returns each response within 200 ``clk`` cycles of the
+burst's last beat, because the master takes the reset 256 cycles after it arrives, whatever it is
+waiting for. From power-up with ``rst_n`` low the master drives no address and no beat and takes
+its reset at once (binner interface, section Resets), so the fabric may leave its own reset first.
 After ``ring_rst_n`` rises, the ring node drops the packets of the first five ``ring_clk`` edges
 and serves packets from the sixth edge on.
 
@@ -287,7 +291,12 @@ After ``rst_n`` the binner takes no triangle until software enables it over the 
 #. For each ``cp_done_valid``, read the batch at the next line of the memory ring, walk it to its
    end word, and return the end word's line count on ``cp_credit_*``.
 
-RING_BASE and RING_SIZE can only be changed while ``enable`` is 0.
+RING_BASE and RING_SIZE can only be changed while ``enable`` is 0 and every line of the ring is
+free. To move the ring, clear ``enable``, keep returning the lines of the batches that are still
+reported, wait until CREDITS reads RING_SIZE, and write RING_BASE and RING_SIZE, repeating a write
+that is answered VALUE. The next batch is then written at line 0 of the new ring. A core reset
+also starts the ring at line 0, with RING_SIZE and RING_BASE at their reset values, and the lines
+of batches reported before it must not be returned.
 
 Scan
 ----

@@ -380,10 +380,10 @@ master has a single ID and needs responses in order. Lines are written in order,
     axi_awaddr = RING_BASE + 256 x (line_index mod RING_SIZE)
 
 where ``line_index`` counts lines from 0 after a core reset and after every accepted write of
-``RING_BASE`` or ``RING_SIZE``. A burst address that was presented before such a write took effect
-keeps its old address, as the AXI handshake demands, and takes neither a line nor a credit of the
-new ring, so the first address presented after the write is line 0 of the new ring. The address wraps modulo 2^32, so software keeps the ring below
-that limit.
+``RING_BASE`` or ``RING_SIZE``. Such a write is refused while an address is presented or any line
+of the ring is out (see Registers), so every line of a batch lies in one ring, and the first
+address presented after the write is line 0 of the new ring. The address wraps modulo 2^32, so
+software keeps the ring below that limit.
 
 .. list-table:: Beats of a line
    :header-rows: 1
@@ -404,7 +404,8 @@ that limit.
 ``axi_wlast`` is high on the 16th beat of every burst and only there. The master follows the AXI4
 handshake rules: a valid, once raised, stays high with its payload unchanged until the transfer.
 It may present a burst's data before, with or after its address, and may leave gaps between
-beats. At most 8 bursts are outstanding, from the presentation of their address to their response.
+beats. At most 8 bursts are outstanding, from the presentation of their address to their response,
+and no address is presented while two presented bursts still owe beats.
 ``axi_bready`` is high whenever the master is out of reset and while it drains (see Resets). It
 rises within 8 cycles after ``rst_n`` rises, as ``cp_ready`` does.
 
@@ -563,11 +564,23 @@ after the handshake of the first write response that is not OKAY, no later than 
 ``cp_done_valid`` of its batch.
 
 Writes to CONTROL bits [31:4] and RING_BASE bits [7:0] are ignored. On the layouts of release 1.2
-and later, a write to CONTROL with bits [1] and [3] both 1 is refused with VALUE. A write to RING_BASE or RING_SIZE while
-``CONTROL.enable`` is 1 is refused with VALUE. A write to RING_SIZE of less than 65 or of more
-than 65535 is refused with VALUE. STATUS bits 16 and 17 are sticky until a core reset.
-Clearing ``CONTROL.enable`` stops the intake of triangles only. Everything already accepted is
-binned, written and reported, and an open batch stays open until its closing triangle arrives.
+and later, a write to CONTROL with bits [1] and [3] both 1 is refused with VALUE. A write to RING_SIZE
+of less than 65 or of more than 65535 is refused with VALUE. STATUS bits 16 and 17 are sticky until a
+core reset. Clearing ``CONTROL.enable`` stops the intake of triangles only. Everything already
+accepted is binned, written and reported, and an open batch stays open until its closing triangle
+arrives.
+
+A write to RING_BASE or RING_SIZE is refused with VALUE while ``CONTROL.enable`` is 1, while CREDITS
+is below RING_SIZE, or while the AXI master presents a burst address. CREDITS is below RING_SIZE
+while any line of the ring is out: taken by a burst address, or holding a batch whose lines the
+command processor has not returned. An accepted write therefore finds the ring empty, sets CREDITS
+to RING_SIZE and starts the ring at line 0, and every reported batch lies whole in one ring. To
+move the ring, software clears ``CONTROL.enable``, waits until CREDITS reads RING_SIZE, and writes
+RING_BASE and RING_SIZE, repeating a write that is answered VALUE: a batch that was accepted before
+``enable`` was cleared can still be written, and its first address then holds the ring. Since every
+line is free at an accepted write, a credit returned around it is one that no line owed. A credit
+that the core takes in the cycle before the write takes effect is dropped, and any other sets
+``STATUS.credit_overflow``.
 
 Resets
 ------
@@ -581,7 +594,7 @@ Each reset is synchronized in its own domain, and every register uses the synchr
      - Minimum low time
      - Why
    * - ``rst_n``
-     - 300 ``clk`` cycles
+     - 300 ``clk`` cycles, and 3 ``ring_clk`` cycles
      - synchronizer and register stages (6 cycles), the AXI drain window (256 cycles) and the
        ring node's view of the core reset (3 ``ring_clk`` cycles)
    * - ``ring_rst_n``
@@ -595,14 +608,36 @@ alone, at any time.
 logic behind them, and no later than the fourth ``clk`` edge after ``rst_n`` falls. No triangle and
 no credit is taken while the core is in reset, and ``cp_done_valid`` stays 0. Every triangle,
 batch and record held in the core is discarded, the batch number returns to 0, and the core
-registers return to their reset values. The AXI master first completes every burst whose address
-it has presented, with its remaining beats at zero strobes, and collects the responses of all
-bursts in flight. It then takes the reset, and it takes it unconditionally 256 cycles after the
-reset reached it, whatever state it is in, so that a random power-up state or a fabric that was
-reset too cannot hold it. It issues no new address in that time. The fabric must return the
-response of a burst within 200 cycles of its last beat for the drain to be complete. The ring node
-answers every access to a core register with RESET while the core is in reset, and keeps serving
-the ring-domain registers. ``cp_ready`` rises within 8 cycles after ``rst_n`` rises.
+registers return to their reset values. The ring node answers every access to a core register
+with RESET while the core is in reset, and keeps serving the ring-domain registers. ``cp_ready``
+rises within 8 cycles after ``rst_n`` rises.
+
+**AXI drain.** The reset reaches the AXI master at the fifth ``clk`` edge after ``rst_n`` falls.
+The master then presents no new address. It completes every burst whose address it has presented,
+with its remaining beats at zero strobes, and collects the responses of all bursts in flight. It
+then takes its reset, at the latest 256 cycles after the reset reached it (the 260th edge after
+``rst_n`` falls), so that a fabric that was reset too cannot hold it. From then until after
+``rst_n`` rises ``axi_bready`` is low. Because no address is presented while two presented bursts
+still owe beats, a reset finds at most 32 beats owed. The drain is complete if the fabric, from the
+fall of ``rst_n`` until the master takes its reset:
+
+- takes every presented address and every beat in the cycle in which it is offered
+  (``axi_awready`` and ``axi_wready`` high), and
+- returns the response of each burst within 200 cycles of the burst's last beat.
+
+The last beat of the drain is then taken by the 38th edge after the fall and its response by the
+238th, within the window. A response that the fabric returns after the master has taken its reset
+is taken once ``rst_n`` has risen as the response of the next burst, and the reports of that
+batch and of later ones are then wrong.
+
+**Power-up.** The master presents an address or a beat, and drains at a core reset, only while a
+run register of 16 flops is full. The register fills one flop a cycle while the master is out of
+reset, and taking the reset clears it, so the master cannot present an address in the first 16
+cycles after its reset ends. A reset in traffic therefore finds the register full, and a random
+power-up state finds it full only by chance: with a chance of about 2^-15 over the cycles before
+the reset reaches the master. Otherwise, from power-up with ``rst_n`` low, the master drives
+``axi_awvalid`` and ``axi_wvalid`` low throughout the reset, takes its reset at the fifth ``clk``
+edge, and starts from its reset state when ``rst_n`` rises.
 
 **Ports and core registers at the edges of rst_n.** After ``rst_n`` falls, ``tri_ready`` and
 ``cp_ready`` fall no later than the fourth rising ``clk`` edge. The node serves an access to a core
@@ -678,8 +713,13 @@ Requests that meet
      - The next triangle opens the next batch at position 0 without a lost cycle.
    * - a credit and a burst address in one cycle
      - Both count.
-   * - a write to RING_BASE or RING_SIZE while enabled
-     - Refused with VALUE.
+   * - a write to RING_BASE or RING_SIZE while enabled, while a line of the ring is out, or while
+       an address is presented (release 1.4 on)
+     - Refused with VALUE, the ring unchanged.
+   * - a credit in the cycle before an accepted write of RING_BASE or RING_SIZE (release 1.4 on)
+     - The credit is dropped. CREDITS is the new RING_SIZE.
+   * - a core reset while bursts are in flight
+     - The AXI master drains them (see Resets).
    * - a write to CONTROL with bits 1 and 3 set (release 1.2 on)
      - Refused with VALUE, CONTROL unchanged.
    * - a ring request for this node while one is served

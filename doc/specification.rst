@@ -441,8 +441,31 @@ design review (M4).
 - The routed repair of the strip also sees ``scan_en``'s paths to the enables, and keeps 20 ps of
   setup in hand.
 
-The base's flow is unchanged: every new step is taken for the strip's top alone, so make still
-rebuilds the base's layouts of release 1.2 byte for byte.
+Every new step of release 1.3 was taken for the strip's top alone, so that the base's layouts of
+release 1.2 were rebuilt byte for byte.
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of the top's RTL in the AXI master and the registers, and lays both
+tops out again from the patched RTL, one layout a stepping. No partition changes, and the partitions'
+layouts are those of release 1.3. The mends are part of the patch in ``eco/``:
+
+- The master presents no new address while two presented bursts still owe beats, so a core reset
+  finds at most 32 beats owed, and the drain window of 256 cycles covers them and the fabric's
+  responses (Binner interface, section Resets).
+- A run register of 16 flops fills one flop a cycle while the master is out of reset, and taking
+  the reset clears it. The master presents an address or a beat, and drains at a core reset, only
+  while it is full, so from power-up it drives neither channel and takes its reset at once.
+- A write of RING_BASE or RING_SIZE is refused while any line of the ring is out or an address is
+  presented, so that every batch lies whole in one ring (Binner interface, section Registers).
+
+Both tops take the flow of release 1.3, with the strip's steps still taken for the strip alone. The
+routed repair of both tops sees ``scan_en``'s paths to the enables, keeps 20 ps of setup in hand and
+extracts every net exactly. In the strip it may also size the planned packet repeaters, which the
+earlier stages leave alone. Release 1.2's ECO stage (``flow/functional_eco.tcl``, ``eco/stage.mk``,
+``eco/checks.mk`` and ``signoff/binner_eco.toml``) is no longer part of the build and runs at commit
+``1d50cc8``.
 
 Power
 -----
