@@ -253,8 +253,10 @@ handoff: $(addprefix handoff-,$(TOPS))
 # waves: the partitions beside the own checks, then the tops. SIGNOFF_REBUILD=0 leaves out the layout
 # builds and judges the layouts as they stand
 SIGNOFF_REBUILD ?= 1
-# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for a run whose figures are to be committed
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for a run whose figures are to be committed,
+# and SIGNOFF_RELEASE=1 applies the release bars to every configuration
 SIGNOFF_RECORD ?= 0
+SIGNOFF_RELEASE ?= 0
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_PARTS := $(SIGNOFF_DIR)/parts
 SIGNOFF_FIRST := bin_partition setup_partition-base setup_partition-strip
@@ -300,7 +302,8 @@ signoff_part = $(if $(dry_run),$2,begin=$$(date +%s); $2 > $3 2>&1; status=$$?; 
 
 $(foreach wave,FIRST SECOND,$(SIGNOFF_$(wave):%=$(SIGNOFF_PARTS)/%)): $(SIGNOFF_PARTS)/%: FORCE
 	@$(call signoff_part,$*,$(PIN) signoff run signoff/$(call level,$*).toml$(if \
-	  $(findstring -,$*), -D variant=$(call variant,$*))$(if $(filter binner,$(call level,$*)), -D rtl=binner_eco) --out $(SIGNOFF_DIR)/$* -j $(call cpu_count,$(CPUS))$(if $(filter 1,$(SIGNOFF_RECORD)), --record),$(SIGNOFF_DIR)/$*.log,$$(tail -n 1 $(SIGNOFF_DIR)/$*.log))
+	  $(findstring -,$*), -D variant=$(call variant,$*))$(if $(filter binner,$(call level,$*)), -D rtl=binner_eco) --out $(SIGNOFF_DIR)/$* -j $(call cpu_count,$(CPUS))$(if $(filter 1,$(SIGNOFF_RECORD)), --record)$(if \
+	  $(filter 1,$(SIGNOFF_RELEASE)), --release),$(SIGNOFF_DIR)/$*.log,$$(tail -n 1 $(SIGNOFF_DIR)/$*.log))
 
 $(SIGNOFF_PARTS)/checks: FORCE
 	@mkdir -p $(SIGNOFF_DIR)/checks

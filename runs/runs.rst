@@ -1341,6 +1341,66 @@ markers a direction by the congestion report.
      - 0
      - 4,570
      - run 45 with the M7 straps two tracks east
+   * - 46a
+     - binner-base
+     - ECO
+     - +11
+     - 0
+     - +15
+     - 738
+     - 0
+     - 4,587
+     - release 1.4's RTL, the base's flow of release 1.3: sign-off setup +0.2 ps on axi_wready into the beat gate, hold +8.0 ps
+   * - 46
+     - binner-base
+     - ECO
+     - +29
+     - 0
+     - +15
+     - 738
+     - 0
+     - 4,592
+     - the routed repair with scan_en seen, 20 ps of setup in hand and every net extracted exactly; release 1.4's base top
+   * - 47a
+     - binner-strip
+     - ECO
+     - +27
+     - 0
+     - +15
+     - 212
+     - 0
+     - 4,481
+     - release 1.4's RTL, the strip's flow of release 1.3: u_bin3's pin pkt_data[226] at 0.327 ns of slew against 0.32
+   * - 47b
+     - binner-strip
+     - ECO
+     - +21
+     - 0
+     - +15
+     - 212
+     - 0
+     - 4,462
+     - every net extracted exactly: the same slew, on a kept packet net
+   * - 47
+     - binner-strip
+     - ECO
+     - +22
+     - 0
+     - +15
+     - 212
+     - 0
+     - 4,463
+     - the planned packet repeaters open to the routed repair; release 1.4's strip top
+   * - 47s
+     - binner-strip
+     - ECO
+     - +22
+     - 0
+     - +15
+     - 1,562
+     - 0
+     - 4,463
+     - run 47 with the M7 straps two tracks east
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -1362,4 +1422,7 @@ and 42 its two tops and runs 41s and 42s their stability runs (runs/top-sixth-pa
 two tops (runs/release-1.2-eco.rst). Their figures are the ECO stage's own at its end, on the final
 extraction, and they have no global route of their own, so no overflow. Runs 45a to 45l are the
 attempts of release 1.3's second layout of the strip, in the build and in copies of the checkout,
-and runs 45 and 45s its strip top and that top's stability run (runs/release-1.3-strip.rst).
+and runs 45 and 45s its strip top and that top's stability run (runs/release-1.3-strip.rst). Runs
+46a to 47s are release 1.4's layouts of both tops from the mended RTL, in the build and in a copy of
+the checkout: runs 46 and 47 the two tops and run 47s the strip's stability run
+(runs/release-1.4.rst).
