@@ -93,19 +93,20 @@ proc port_sinks {port direction} {
     set ends [find_timing_paths -to $port -path_delay max -group_path_count 1000000 -endpoint_path_count 100000 \
       -unique_paths_to_endpoint]
   }
-  set sinks {}
+  # A property query that updates the timing frees the path ends, so their clocks and pins are all read
+  # before any clock pin is looked up
+  set found {}
   foreach end $ends {
     if {$direction eq "input"} {
-      set clock [get_property $end endpoint_clock]
-      set pin [get_property $end endpoint_clock_pin]
-      set far [get_property $end endpoint]
+      lappend found [get_property $end endpoint_clock] [get_property $end endpoint] [get_property $end endpoint_clock_pin]
     } else {
-      set clock [get_property $end startpoint_clock]
-      set far [get_property $end startpoint]
-      set pin NULL
-      if {$clock ne "NULL" && $clock ne ""} {
-        set pin [clock_pin_of [$far instance] [get_name $clock]]
-      }
+      lappend found [get_property $end startpoint_clock] [get_property $end startpoint] NULL
+    }
+  }
+  set sinks {}
+  foreach {clock far pin} $found {
+    if {$direction eq "output" && $clock ne "NULL" && $clock ne ""} {
+      set pin [clock_pin_of [$far instance] [get_name $clock]]
     }
     if {$clock eq "NULL" || $clock eq "" || $pin eq "NULL" || $pin eq ""} {
       error "[get_full_name $port]: a path to [get_full_name $far] has no clocked register at its far end"
