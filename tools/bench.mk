@@ -183,18 +183,53 @@ eco-bench-frozen: $(ECO_BENCH_DIR)/frozen/bench
 	fi; \
 	exit $$failed
 
-# Runs of release 1.1 that go on with a test of release 1.2 (+then=NAME) after their own; designs/binner_eco.json
+# Runs of release 1.1 that go on with a test of the patched RTL (+then=NAME) after their own; designs/binner_eco.json
 # lists the same plusargs for the sign-off.
 ECO_THEN_directed := cull_front
 ECO_THEN_directed_cw := cull_front_cw
 ECO_THEN_ring := control
+ECO_THEN_reset_core := drain
+ECO_THEN_short_batches := ring_change
+
+# Runs that start with the power-up test of the patched RTL (+first=power_up) from random register values, each with
+# its own seed. The sign-off takes at most twelve runs, so the seeds ride on runs of release 1.1. Each of these seeds
+# gives stray handshakes at power-up on the RTL before the mend.
+ECO_POWER_UP_directed_cw := 11
+ECO_POWER_UP_fullscreen := 12
+ECO_POWER_UP_errors := 21
+ECO_POWER_UP_reset_ring := 23
+eco_first = $(if $(ECO_POWER_UP_$(1)),+first=power_up +verilator+rand+reset+2 +verilator+seed+$(ECO_POWER_UP_$(1)))
+eco_run_name = $(if $(ECO_POWER_UP_$(1)),power_up/$(ECO_POWER_UP_$(1))+)$(1)$(if $(ECO_THEN_$(1)),+$(ECO_THEN_$(1)))
 
 eco-bench: $(ECO_BENCH_DIR)/eco/bench
 	@failed=0; \
 	$(foreach run,$(BENCH_RUNS), \
-	  timeout $(BENCH_SECONDS) $(PIN) $< +verilator+seed+$(BENCH_SEED) $(call bench_plusargs,$(run)) \
+	  timeout $(BENCH_SECONDS) $(PIN) $< +verilator+seed+$(BENCH_SEED) $(call bench_plusargs,$(run)) $(call eco_first,$(run)) \
 	    $(if $(ECO_THEN_$(run)),+then=$(ECO_THEN_$(run))) +period_ns=$(BENCH_PERIOD_NS) > $(<D)/$(run).log 2>&1; \
-	  $(call bench_verdict,$(run)$(if $(ECO_THEN_$(run)),+$(ECO_THEN_$(run))),$(<D)/$(run).log);) \
+	  $(call bench_verdict,$(call eco_run_name,$(run)),$(<D)/$(run).log);) \
+	exit $$failed
+
+# Rows of 13 to 16 columns keep every bin partition's share at three or four bins, but most bins of the row take
+# a raw record, so the record path sets the rate. The run judges the traffic, and the rate under 1,000 is a listed
+# miss. A rate of 1,000 fails too, until the listing is taken out.
+ROWS_MISS := 58 to 64 record words a batch, and the record path keeps one triangle a cycle up to 57
+.PHONY: throughput-rows
+
+throughput-rows: $(ECO_BENCH_DIR)/eco/bench
+	@timeout $(BENCH_SECONDS) $(PIN) $< +verilator+seed+$(BENCH_SEED) +test=workload_rows +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(<D)/workload_rows.log 2>&1; \
+	failed=0; \
+	$(call bench_verdict,workload_rows,$(<D)/workload_rows.log) >/dev/null; \
+	figure="$$(sed -n 's/^FIGURE triangles_per_kcycle \([0-9.]*\)$$/\1/p' $(<D)/workload_rows.log)"; \
+	if [ $$failed = 1 ]; then \
+	  printf '%-14s FAIL  %s\n' workload_rows "$$(grep -m1 -E 'BENCH FAIL|%Error|^FATAL' $(<D)/workload_rows.log | cut -c1-160)"; \
+	elif [ -z "$$figure" ]; then \
+	  printf '%-14s FAIL  no figure in %s\n' workload_rows $(<D)/workload_rows.log; failed=1; \
+	elif awk "BEGIN { exit !($$figure < 1000) }"; then \
+	  printf '%-14s miss  listed: triangles_per_kcycle %s under 1000, %s\n' workload_rows "$$figure" "$(ROWS_MISS)"; \
+	else \
+	  printf '%-14s FAIL  triangles_per_kcycle %s, the listed miss no longer occurs\n' workload_rows "$$figure"; failed=1; \
+	fi; \
 	exit $$failed
 
 # four-state run of the patched top, as four-state does for release 1.1
