@@ -80,15 +80,15 @@
     "plusargs": [
       "+test=workload",
       "+test=directed +then=cull_front",
-      "+test=directed_cw +then=cull_front_cw",
-      "+test=fullscreen",
+      "+test=directed_cw +then=cull_front_cw +first=power_up +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=fullscreen +first=power_up +verilator+rand+reset+2 +verilator+seed+12",
       "+test=random",
-      "+test=short_batches",
+      "+test=short_batches +then=ring_change",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors +first=power_up +verilator+rand+reset+2 +verilator+seed+21",
       "+test=ring +then=control",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core +then=drain",
+      "+test=reset_ring +first=power_up +verilator+rand+reset+2 +verilator+seed+23",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
