@@ -917,6 +917,238 @@ passed 14 of 14 items with 12 runs, ``bench`` passed all 12 runs in 8.3 s of sim
 branches (474 of 476). Its ``lock`` check found no locked copy to compare with and was not
 applicable. No file under ``rtl/``, ``tb/`` or ``constraints/`` was changed.
 
+Drain, ring change and power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second set of changes in ``eco/rtl.patch`` mends three faults of the AXI master and the
+registers. The AXI master presents no new address while two presented bursts still owe beats, so
+that the drain at a core reset finds at most two bursts to finish and collects every response
+within its 256 cycles when the fabric answers within 200. A write of RING_BASE or RING_SIZE is
+refused with VALUE while ``CONTROL.enable`` is 1, while CREDITS is below RING_SIZE, or while a
+burst address is presented, so that every batch lies whole in one ring. From power-up with random
+register values and ``rst_n`` low for 300 cycles, the master makes no address handshake and no
+beat before ``rst_n`` rises.
+
+The tests take four new cases from the model (``eco/model.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Content
+   * - ``largest_batch``
+     - One batch of 64 with a full-screen triangle in every even position and a zero-area one in
+       every odd position. Every bin gets a raw record of 32 runs, and the batch takes 65 lines.
+       CONTROL 0x1, RING_BASE 0x0020_0000, RING_SIZE 1000.
+   * - ``one_line``
+     - 48 batches of one small triangle in one bin, one line each. RING_BASE 0x0010_0000,
+       RING_SIZE 65.
+   * - ``diagonal_batches``
+     - 56 batches of four slivers along the diagonal of the region, four lines each. The bin
+       partitions walk all 32 rows of every sliver's box, so a batch's first address comes about
+       300 cycles after it closes.
+   * - ``workload_rows``
+     - 40 batches of 64 in one random row each, with every box over 13 to 16 columns at a random
+       place. RING_BASE 0x0010_0000, RING_SIZE 4096.
+
+A test may also run before the run's own, named by ``+first``. The plusargs entries of
+``designs/binner_eco.json`` are now these:
+
+.. code-block:: text
+
+   +test=workload
+   +test=directed +then=cull_front
+   +test=directed_cw +then=cull_front_cw +first=power_up +verilator+rand+reset+2 +verilator+seed+11
+   +test=fullscreen +first=power_up +verilator+rand+reset+2 +verilator+seed+12
+   +test=random
+   +test=short_batches +then=ring_change
+   +test=backpressure
+   +test=errors +first=power_up +verilator+rand+reset+2 +verilator+seed+21
+   +test=ring +then=control
+   +test=reset_core +then=drain
+   +test=reset_ring +first=power_up +verilator+rand+reset+2 +verilator+seed+23
+   +test=reset_min +verilator+rand+reset+2 +verilator+seed+7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - What it checks
+   * - ``drain``
+     - Case ``largest_batch``. The slave takes everything for 300 cycles from the first address and
+       then holds ``axi_wready`` low for 3,000 cycles with ``axi_awready`` high. ``rst_n`` then falls
+       for 300 cycles, and from the fall the slave takes every beat at once and offers each response
+       at the 200th edge after the burst's last beat, holding it until it is taken. At least one beat
+       must be owed at the fall. When ``axi_bready`` falls, every burst addressed must have its
+       response and the slave none left to give. It must fall by edge 263 of the reset (the master
+       reached by edge 6, plus 256 cycles and its register) and stay low until ``rst_n`` rises. The
+       scoreboard judges every response from the first edge after the reset. Three batches of
+       ``one_line`` then run at RING_BASE 0x0030_0000 and RING_SIZE 100, and each must be reported,
+       for its own number, at most 300 cycles after its response.
+   * - ``ring_change``
+     - Four parts, each from a core reset. Six batches of ``one_line`` are reported and their lines
+       held, and with CONTROL 0x0 and CREDITS at 59 a write of RING_BASE 0x0020_0000 must answer
+       VALUE. The lines are returned, the write is sent again once CREDITS reads RING_SIZE until it
+       answers OKAY, and the rest of the case must follow from line 0 of the new ring. Four batches
+       are reported and not read, and RING_SIZE 100 must answer VALUE, after which the fifth batch
+       must take line 4 of the same ring. ``largest_batch`` runs at RING_BASE 0x0100_0000 and
+       RING_SIZE 200 with the address channel held, and with CONTROL 0x0 its first address waits
+       on the channel with CREDITS still at 200. RING_BASE 0x4000_0000 and RING_SIZE 300 must answer
+       VALUE then, and RING_BASE again while its first lines go out. The whole batch must lie in the
+       first ring. Last, a write of RING_BASE is sent at a fixed ring edge while the batches of
+       ``diagonal_batches`` are let in one ``clk`` cycle later each time, over 40 cycles around
+       their first address, with CONTROL 0x0 and the beats held until the answer is in. OKAY must
+       place the batch at line 0 of the new ring and VALUE at the next line of the old one, and the
+       sweep must see both answers.
+   * - ``power_up``
+     - From random register values, ``rst_n`` low for 300 cycles and ``ring_rst_n`` for 8 from time 0,
+       with a slave that is ready in about 90% of cycles on both channels and has no response to
+       give. No address handshake and no beat may come before ``rst_n`` rises, and ``one_line`` must
+       then run beat for beat with the slave still stalling. It runs ahead of four runs, each from
+       its own seed.
+   * - ``workload_rows``
+     - Case ``workload_rows`` with the slave always ready, credits returned at once and no gaps.
+       Every beat, batch-done and the memory image are compared. Prints the record words of each
+       batch and ``FIGURE triangles_per_kcycle``, the triangles taken in 2,000 cycles from 400
+       cycles after the first, per 1,000 cycles. It is not a sign-off run.
+
+``short_batches`` moves the ring the new way. Each write of RING_BASE is still sent while a burst
+address waits on the held channel, and the channel is freed 8, 14 or 20 cycles later. It must
+answer VALUE and leave RING_BASE unchanged, and so must RING_SIZE 96 before the second move. The
+ring is then moved once CREDITS reads RING_SIZE, the intake takes four more batches, and the first
+burst after the move must be at line 0 of the new ring. The assertion ``at_most_two_bursts_owing``
+holds in every run from the first core reset on: no new burst address while more than 16 beats of
+earlier bursts are not presented.
+
+``make throughput-rows`` runs ``workload_rows``. The figure is under 1,000 and a listed miss, so the
+target passes with a line ``miss  listed`` and fails when the run fails, prints no figure, or
+reaches 1,000.
+
+.. list-table:: Readings of the rules
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Question
+     - Reading
+   * - Does a beat held on ``axi_wvalid`` and not taken still count as owed?
+     - No, it is presented. The master presents a third address with the last beat of the first
+       burst on ``axi_wvalid`` (17 beats not taken), so the ports can owe 33 beats at a core reset.
+       33 beats and a response 200 cycles after the last of them still end by edge 239.
+   * - When is the core reset taken by the master at the latest?
+     - 256 cycles after edge 6, so ``axi_bready`` is low by edge 263.
+
+The ring controller looks for an answer once the ring edge has been checked, through an event,
+and no longer one picosecond after the edge. Such a step lands on a ``clk`` edge now and then, and
+the simulator then let a flop on a gated clock take the value that another gated flop took at the
+same edge. In the last part of ``ring_change`` this showed as a record word written twice and the
+word before it lost (``merge_output_in_order`` with ``+verilator+seed+10``, and a wrong beat in the
+sign-off's mutation check with seed 1). Moved by a further picosecond the loss came at other seeds
+(4 of 24), and with the event none of 24 seeds failed. The loss follows the order in which the
+simulator runs the processes of one time step, and not the RTL.
+
+Results
+^^^^^^^
+
+Every new test was also run on the RTL patch of commit ``c68d6ca``, which lacks the mends, with the
+same testbench. There ``at_most_two_bursts_owing`` stops every run but ``ring`` within the first
+burst addresses, so the lines below come from a copy of the testbench without that assertion and
+with the four parts of ``ring_change`` run one by one. The copy was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Test
+     - Before the mends
+     - After
+   * - ``drain``
+     - 5 bursts and 67 beats owed at the fall, ``axi_bready fell at edge 260 of the core reset
+       with 109 of 110 responses taken``
+     - pass, 2 bursts and 19 beats owed, ``axi_bready`` low from edge 237, each batch reported
+       2 cycles after its response
+   * - ``ring_change``, lines held
+     - ``write of 0x00200000 to register 0x11 answered OKAY, VALUE was due``
+     - pass
+   * - ``ring_change``, batches unread
+     - ``write of 0x00000064 to register 0x12 answered OKAY, VALUE was due``
+     - pass
+   * - ``ring_change``, batch in flight
+     - ``write of 0x40000000 to register 0x11 answered OKAY, VALUE was due``
+     - pass
+   * - ``ring_change``, sweep
+     - batch 1 written at 0x0010_0400, after an OKAY that put it at 0x0040_0000
+     - pass, VALUE for 23 steps and OKAY for 17
+   * - ``power_up``, seeds 11, 12, 21 and 23
+     - 1 address handshake and 10, 101 and 186 beats, and 232 beats without one
+     - pass, none
+   * - ``short_batches``
+     - ``write of RING_BASE with lines out answered OKAY``
+     - pass
+   * - ``at_most_two_bursts_owing``
+     - 19 to 28 beats not presented at a new address. It stops 7 of the 12 runs, four stop
+       earlier in ``power_up``, and ``ring`` writes no burst.
+     - holds
+
+Of 10 seeds of ``power_up`` on the RTL without the mends, 6 gave stray handshakes, and the four
+seeds of the sign-off are among them. On the mended RTL 30 seeds of ``power_up`` passed.
+
+The mended logic was also changed by hand, one change at a time, and the copies were run with
+``reset_core``, ``short_batches``, ``errors`` and ``fullscreen`` and their tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - First failure
+   * - the registers ignore a presented address
+     - ``ring_change``, RING_BASE answered OKAY with the first address held
+   * - the registers ignore lines that are out
+     - ``short_batches``, a beat at the new base that belonged to the old ring
+   * - a presented address does not count in the cycle after its handshake
+     - ``ring_change``, the sweep's batch at the old ring after an OKAY
+   * - the master ignores the two bursts that owe beats
+     - ``at_most_two_bursts_owing`` in every run
+   * - the master is always live
+     - ``power_up``, 169 and 101 beats before ``rst_n`` rose
+   * - a master that is not live drains like a live one
+     - none
+
+The last change keeps ``axi_bready`` high during a power-up reset while the random drain count runs
+out, at most 256 cycles, so the master still takes its reset before ``rst_n`` rises. With no
+response in the fabric nothing is taken, and no rule covers ``axi_bready`` before the first reset
+ends.
+
+``workload_rows`` gives 933.5 triangles per 1,000 cycles with 58 to 64 record words a batch (61.7 on
+average). Cases in which every batch of 64 has the same number of record words, made for this and
+not kept, gave 1,000 up to 57 record words a batch, 988 at 58, 956 at 60 and 899 at 64.
+
+``make eco-bench`` passed all twelve runs with ``+verilator+seed`` 1, 2 and 3 (``workload`` at
+1000.0), and ``make throughput-rows`` gave its listed miss at 933.5.
+``signoff run signoff/binner.toml -D rtl=binner_eco --only lock,design,bench,coverage,mutants``
+on the same tree gave SIGNOFF PARTIAL with every selected check passing or not applicable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - ``lock``
+     - not applicable, no locked copy to compare with
+   * - ``design``
+     - 14 of 14 items, 12 runs
+   * - ``bench``
+     - all 12 runs pass, 21.9 s of simulation together, ``triangles_per_kcycle`` 1000
+   * - ``coverage``
+     - lines 99.5% (1,071 of 1,076), branches 99.6% (473 of 475); the misses are the
+       ``bin_bank_queue`` arm of release 1.1
+   * - ``mutants``
+     - 29 of 30 caught, one more set aside by rule, and 20 of 20 in control logic; the survivor is
+       the ``ring_core_access`` mutant argued under Mutants
+
 Not checked
 -----------
 
