@@ -11,8 +11,8 @@ binner-base, Pin order of binner-strip).
 
 Figures below come from the final layouts of run 41 (``binner-base``) and run 42
 (``binner-strip``) in the run table (Runs), both built by the flow of commit 2058c21, and from the
-whole sign-off of each (see Sign-off state). Release 1.3 replaces the strip's layout by run 45, and
-section Release 1.3 gives the figures that changed with it. Figures that rest on the SRAM views are estimates,
+whole sign-off of each (see Sign-off state). Release 1.4 replaces both layouts by runs 46 and 47,
+and section Release 1.4 gives the figures that changed with them. Figures that rest on the SRAM views are estimates,
 because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
 Release 1.2
@@ -73,6 +73,28 @@ for run 45 except these:
   chain. ``make spare-cells-strip`` lists them by query from the final layout, with their places,
   ties and the distance to each unit's registers, and fails on a spare that is missing, unplaced or
   has an open input. Their places are in the strip's floorplan note, section Plan.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the AXI master's drain at a core reset, its outputs from power-up and the ring
+registers' refusal of a ring change (binner interface, sections Resets and Registers), and lays
+both tops out again from the mended RTL (binner specification, section Release 1.4). The
+integrator takes ``binner-base`` (run 46) for the first stepping and ``binner-strip`` (run 47) for
+the next one, whose views ``make handoff`` builds into ``build/handoff/``. The outlines, every
+signal pin (``make pin-record-base`` and ``make pin-record-strip`` hold them to release 1.2's pin
+orders), the M9 supply straps, the partitions and the port budgets are unchanged. The fabric's
+obligations during a core reset are new (section Resets). Figures that changed:
+
+- ``clk`` reaches 6,836 registers in the base and 6,849 in the strip, the 14 spare flops among
+  them. ``make port-clocks-binner-base`` reads a mean arrival of 423.8 ps at SS, 323.2 ps at TT
+  and 265.4 ps at FF over every register (spread 58.4 ps at SS), and ``make
+  port-clocks-binner-strip`` 469.8, 356.6 and 291.0 ps (spread 117.1 ps). The two steppings' means
+  differ by 46 ps at SS, so the chip's tree must take each stepping's own insertion delay.
+- ``ring_clk`` means at SS are 276.0 ps (base) and 259.3 ps (strip).
+- The top's ``clk`` chains hold 3,418 flops each in the base (both same polarity), and 3,425
+  (inverted) and 3,424 (same) in the strip, the spare flops included. Chain 22 (``ring_clk``)
+  keeps 136.
 
 Placement in the chip
 ---------------------
@@ -267,17 +289,18 @@ Reset           Domain        Minimum low time       Made up of
 ``ring_rst_n``  ``ring_clk``  8 ``ring_clk`` cycles  synchronizer (2 cycles) and the return to idle of the handshake between the clocks
 ==============  ============  =====================  =================================================================================================================================================
 
-What the neighbours see during a reset is given in the binner interface document, section Resets.
-In short: ``tri_ready`` and ``cp_ready`` fall no later than the fourth ``clk`` edge after ``rst_n``
+What the neighbours see during a reset is given in the binner interface document, section Resets. In
+short: ``tri_ready`` and ``cp_ready`` fall no later than the fourth ``clk`` edge after ``rst_n``
 falls, and ``cp_ready`` rises within 8 cycles after ``rst_n`` rises. During a core reset the AXI
 master completes every burst whose address it has presented, with its remaining beats at zero
-strobes, and collects every response. It has at most two bursts' beats to send, since it presents
-no address while two presented bursts still owe beats. The drain is complete only if the memory
-fabric, from the fall of ``rst_n`` until the master takes its reset, takes every address and beat
-in the cycle in which it is offered and returns each response within 200 ``clk`` cycles of the
-burst's last beat, because the master takes the reset 256 cycles after it arrives, whatever it is
-waiting for. From power-up with ``rst_n`` low the master drives no address and no beat and takes
-its reset at once (binner interface, section Resets), so the fabric may leave its own reset first.
+strobes, and collects every response. It has at most two bursts' beats to send and one beat that
+waits on the channel, since it presents no address while two presented bursts still owe beats. The
+drain is complete only if the memory fabric, from the fall of ``rst_n`` until the master takes its
+reset, takes every address and beat in the cycle in which it is offered and returns each response
+within 200 ``clk`` cycles of the burst's last beat, because the master takes the reset 256 cycles
+after it arrives, whatever it is waiting for. From power-up with ``rst_n`` low the master drives no
+address and no beat and takes its reset at once (binner interface, section Resets), so the fabric
+may leave its own reset first.
 After ``ring_rst_n`` rises, the ring node drops the packets of the first five ``ring_clk`` edges
 and serves packets from the sixth edge on.
 

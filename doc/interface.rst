@@ -618,7 +618,8 @@ with its remaining beats at zero strobes, and collects the responses of all burs
 then takes its reset, at the latest 256 cycles after the reset reached it (the 260th edge after
 ``rst_n`` falls), so that a fabric that was reset too cannot hold it. From then until after
 ``rst_n`` rises ``axi_bready`` is low. Because no address is presented while two presented bursts
-still owe beats, a reset finds at most 32 beats owed. The drain is complete if the fabric, from the
+still owe beats, a reset finds at most 33 beats owed: those of two bursts, and a beat that waits on
+the channel, which the count takes as sent. The drain is complete if the fabric, from the
 fall of ``rst_n`` until the master takes its reset:
 
 - takes every presented address and every beat in the cycle in which it is offered
@@ -737,7 +738,16 @@ Throughput
 
 A triangle is accepted every cycle while each triangle's box spans one bin row and covers at
 most four bins in every bin partition's share (the columns c with c mod 4 = p), the AXI slave is
-always ready, credits are never short, and the record path keeps up. Otherwise each bin
-partition sets up to four bins a cycle. The testbench's sustained workload prints
-``FIGURE triangles_per_kcycle N``, the triangles accepted per 1,000 cycles in a steady window, and
-N must be at least 1,000.
+always ready, credits are never short, and no batch of 64 triangles has more than 57 record words.
+The record path sets the last condition: the packer takes one record word a cycle from the record
+merge, and the header and ID words in cycles of their own, so a batch of 64 takes about 9 cycles
+plus one for each record word. Otherwise each bin partition sets up to four bins a cycle. The
+testbench's sustained workload, whose boxes stay within eight columns of one window of the row,
+prints ``FIGURE triangles_per_kcycle N``, the triangles accepted per 1,000 cycles in a steady
+window, and N must be at least 1,000.
+
+Beyond 57 record words a batch the rate falls. Batches of 64 in one row with every box over 13 to
+16 columns (three or four bins in every share, 58 to 64 record words a batch) give 933.5 triangles
+per 1,000 cycles (``make throughput-rows``), although the 128-bit bus would carry their words. This
+misses the requirement of one triangle a cycle over the whole envelope of one-row boxes of up to
+four bins a share.

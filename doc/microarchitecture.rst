@@ -280,7 +280,7 @@ and pads the last line.
 **AXI write master.** Issues one line a burst from the staging FIFO when it holds a credit, emits
 zero-strobe beats for the padding, tracks write responses and batch ends, and reports each batch
 on the sideband. An address waits while two presented bursts still owe beats, so a core reset
-finds at most 32 beats owed. The master presents an address or a beat only while a run register
+finds at most 33 beats owed (two bursts, and a beat that waits on the channel). The master presents an address or a beat only while a run register
 of 16 flops is full. The register fills one flop a cycle while the master is out of reset, and is
 cleared when the master takes its reset, so a random power-up state takes the reset at once and
 drives neither channel, while a reset in traffic finds it full and drains as the binner interface

@@ -92,7 +92,9 @@ triangles take one cycle per row of their box in the tester, or two where the ro
 than four bins, and each partition retires up to four bin writes a cycle. A batch's banks are read
 in at most 64 cycles while the next batch fills, provided the record path is not held up. The goal
 locked for sign-off is at least 1,000 triangles per 1,000 cycles on the testbench's sustained
-workload.
+workload. The record path takes one record word a cycle, so one triangle a cycle holds only up to
+57 record words in a batch of 64, and one-row boxes of three or four bins a share give 933.5
+(Binner interface, section Throughput).
 
 Clocks, resets and modes
 ------------------------
@@ -452,7 +454,7 @@ tops out again from the patched RTL, one layout a stepping. No partition changes
 layouts are those of release 1.3. The mends are part of the patch in ``eco/``:
 
 - The master presents no new address while two presented bursts still owe beats, so a core reset
-  finds at most 32 beats owed, and the drain window of 256 cycles covers them and the fabric's
+  finds at most 33 beats owed (two bursts, and a beat that waits on the channel), and the drain window of 256 cycles covers them and the fabric's
   responses (Binner interface, section Resets).
 - A run register of 16 flops fills one flop a cycle while the master is out of reset, and taking
   the reset clears it. The master presents an address or a beat, and drains at a core reset, only
