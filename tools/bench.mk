@@ -153,9 +153,12 @@ $(ECO_BENCH_DIR)/eco/bench: $(ECO_COPY)/sources.stamp $(wildcard macros/*.v)
 	  > $(@D)/build.log 2>&1 || { grep -m5 '%Error' $(@D)/build.log; exit 1; }
 
 # Bit 3 of CONTROL is cull_front from release 1.2 on, so the ring run of release 1.1 stops where it expects
-# a write of bits 31:3 to read back as 0. That run must fail there and nowhere else, and every other run must pass.
-ECO_FROZEN_MISSES := ring
+# a write of bits 31:3 to read back as 0. From release 1.4 on a ring write with lines out is refused, so
+# short_batches stops where it moves the ring while batches wait. Each must fail there and nowhere else, and
+# every other run must pass.
+ECO_FROZEN_MISSES := ring short_batches
 ECO_FROZEN_MISS_ring := register 0x10 reads 0x00000008, 0x00000000 was due after a write of bits 31:3 alone
+ECO_FROZEN_MISS_short_batches := write of RING_BASE with the intake stopped answered VALUE
 
 define listed_miss_verdict
 	reason="$$(grep -m1 -E 'BENCH FAIL|%Error|^FATAL' $(2) | sed -e 's/^BENCH FAIL //' -e 's/ (at [0-9.]* ns)$$//')"; \
