@@ -386,9 +386,16 @@ def write_note(arguments, layout, masters, pins_die, pins, base):
     for port in ("clk", "ring_clk"):
         pin = next(row for row in rows if row["name"] == port)
         tree = clock_tree(layout, masters, index, port)
-        root = next((owner for owner, _ in index[1].get(tree["net"], []) if owner.startswith("clkbuf_0")), None)
-        if root is None:
-            raise LayoutError(f"no root buffer on net {tree['net']}")
+        # the strip's root may stand behind delay buffers of its own at the pin
+        net, delays, root = tree["net"], 0, None
+        while root is None:
+            loads = index[1].get(net, [])
+            root = next((owner for owner, _ in loads if owner.startswith("clkbuf_0")), None)
+            if root is None and len(loads) == 1 and loads[0][0].startswith("clock_root_delay_"):
+                net = index[2].get(loads[0][0], {}).get("out")
+                delays += 1
+            elif root is None:
+                raise LayoutError(f"no root buffer on net {tree['net']}")
         x, y, _ = components[root]["place"]
         pin_x, pin_y = {"north": (pin["along"], top - pin["offset"]), "south": (pin["along"], bottom + pin["offset"]),
                         "west": (left + pin["offset"], pin["along"]), "east": (right - pin["offset"], pin["along"])}[pin["edge"]]
@@ -400,7 +407,8 @@ def write_note(arguments, layout, masters, pins_die, pins, base):
         entry = (pin["edge"], pin["layer"])
         where = f"on the {pin['edge']} edge at {pin['along']:.3f} um ({pin['layer']})" if entry != last else f"at {pin['along']:.3f} um"
         last = entry
-        sentences.append(f"``{port}`` enters {where}, {abs(x - pin_x) + abs(y - pin_y):.1f} um from its root buffer at "
+        behind = f" behind {delays} delay buffers" if delays else ""
+        sentences.append(f"``{port}`` enters {where}, {abs(x - pin_x) + abs(y - pin_y):.1f} um from its root buffer{behind} at "
                          f"({x:.3f}, {y:.3f}) um, and reaches {listed(reached)} through {tree['depth']} levels.")
     cells = {block: feed_of(layout, masters, index, block) for block in [setup] + bins + memories}
     partition_cells = sorted(len(chain) for name, (_, chain) in cells.items() if name not in memories)
