@@ -400,7 +400,7 @@ $(foreach design,$(TOPS),$(eval $(call port_clock_rules,$(design))))
 # comparison of the revisions' pins runs on the placed layouts, because its scan chain trace stops at
 # the wiring of a routed DEF; pin_order.py holds the final pins to the placed ones.
 # run that built each revision's final layout
-FINAL_RUN ?= $(if $(filter strip,$*),run 45 (flow of commit 1d50cc8),run 41 (flow of commit 2058c21))
+FINAL_RUN ?= $(if $(filter strip,$*),run 47 (flow of commit f1016e5),run 46 (flow of commit f1016e5))
 NOTES_DIR := $(BUILD_DIR)/notes
 PIN_COMPARISON := $(NOTES_DIR)/pin_comparison.log
 .PHONY: pin-order floorplan-notes

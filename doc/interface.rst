@@ -605,7 +605,7 @@ Both clocks must run during a reset. ``rst_n`` and ``ring_rst_n`` may be asserte
 alone, at any time.
 
 **Core reset alone.** ``tri_ready`` and ``cp_ready`` fall one cycle before the reset reaches the
-logic behind them, and no later than the fourth ``clk`` edge after ``rst_n`` falls. No triangle and
+logic behind them (see the edges of ``rst_n`` below). No triangle and
 no credit is taken while the core is in reset, and ``cp_done_valid`` stays 0. Every triangle,
 batch and record held in the core is discarded, the batch number returns to 0, and the core
 registers return to their reset values. The ring node answers every access to a core register
