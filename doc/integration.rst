@@ -23,7 +23,7 @@ revisions as an ECO on the routed tops of release 1.1. With release 1.2 the inte
 ``binner-base-eco`` for the first stepping and ``binner-strip-eco`` for the next one, which release
 1.3 replaces by its own strip (section Release 1.3): runs 43 and 44, which are runs 41
 and 42 with 26 cells added in the south strip and 54 or 55 nets routed again (binner specification,
-section Release 1.2). ``make handoff-eco`` builds their views into ``build/handoff/binner-REV-eco/``
+section Release 1.2). ``make handoff-eco`` at commit ``dcec294`` builds their views into ``build/handoff/binner-REV-eco/``
 in the form of the table under Hand-off views. Nothing at the ports changed: every pin, the outline,
 the M9 supply straps, the partitions and the port budgets are those of runs 41 and 42, so every
 figure below for runs 41 and 42 holds for runs 43 and 44 except these:
@@ -42,9 +42,9 @@ Release 1.3
 -----------
 
 Release 1.3 lays the strip's stepping out again from the patched RTL of release 1.2 (binner
-specification, section Release 1.3). The integrator takes ``binner-base-eco`` (run 43, unchanged)
-for the first stepping and ``binner-strip`` (run 45) for the next one, whose views ``make
-handoff-binner-strip`` builds into ``build/handoff/binner-strip/``. The outline, every signal pin
+specification, section Release 1.3). With it the integrator took ``binner-base-eco`` (run 43,
+unchanged) for the first stepping and ``binner-strip`` (run 45) for the next one, whose views ``make
+handoff-binner-strip`` builds at commit ``1d50cc8``. Release 1.4 replaces both. The outline, every signal pin
 (``make pin-record-strip`` holds them to release 1.2's pin order), the M9 supply straps, the
 partitions and the port budgets are those of release 1.2, so the figures below for run 42 stand
 for run 45 except these:
@@ -464,29 +464,24 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions are signed off, and release 1.3 is made from commit ``1d50cc8``. One ``make
-signoff`` from a clean checkout of that commit rebuilt every level, the strip's top from the patched
-RTL and the base's ECO top, gave ``SIGNOFF PASS`` for each of the six configurations and passed the
-project's scripts (runs/release-1.3.rst). The base's layouts, its ECO top and the strip's setup
-partition are byte for byte those of release 1.2. ``signoff run --release`` then gave ``SIGNOFF
-PASS`` on the five configurations that the release ships (the three partitions, ``binner_eco-base``
-and ``binner-strip``). Releases 1.1 (commit ``2058c21``, runs 41 and 42) and 1.2 (commit
-``dcec294``, runs 43 and 44) passed the same way. The figures below are those of the whole
-sign-off. Run 44, release 1.2's strip, read as run 42 but for 22.8 ps of port skew and 76.8 mW.
+Both revisions are signed off, and release 1.4 is made from commit ``024b024``. One ``make
+signoff`` from a clean checkout of that commit rebuilt every level, both tops from the mended RTL,
+gave ``SIGNOFF PASS`` for each of the five configurations and passed the project's scripts
+(runs/release-1.4.rst). The partitions are those of releases 1.1 to 1.3. Releases 1.1 (commit
+``2058c21``, runs 41 and 42), 1.2 (commit ``dcec294``, runs 43 and 44) and 1.3 (commit
+``1d50cc8``, runs 43 and 45) passed the same way. The figures below are those of the whole
+sign-off.
 
 ===================================================  =======================  ========================  ===========================  ========================
-Check                                                ``binner-base``, run 41  ``binner-strip``, run 42  ``binner-base-eco``, run 43  ``binner-strip``, run 45
+Check                                                ``binner-base``, run 46  ``binner-strip``, run 47  ``binner-base-eco``, run 43  ``binner-strip``, run 45
 ===================================================  =======================  ========================  ===========================  ========================
-setup, func, SS                                      +21.7 ps                 +25.2 ps                  +20.9 ps                     +45.7 ps
-hold, FF                                             +11.8 ps                 +3.2 ps                   +10.9 ps                     +12.8 ps
-port skew at SS, ``clk`` (at most 47.15 ps in func)  9.5 ps                   22.7 ps                   9.4 ps                       22.5 ps
-clock slew at TT (at most 60 ps)                     32.3 ps                  37.6 ps                   32.3 ps                      39.0 ps
-slew (at most 0.32 ns)                               0.281 ns                 0.310 ns                  0.281 ns                     0.276 ns
-static drop (at most 1.5%)                           1.14% VDD, 0.92% VSS     0.99% VDD, 1.05% VSS      1.14% VDD, 0.92% VSS         0.98% VDD, 1.05% VSS
+setup, func, SS                                      +13.2 ps                 +21.4 ps                  +20.9 ps                     +45.7 ps
+hold, FF                                             +7.9 ps                  +12.9 ps                  +10.9 ps                     +12.8 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  20.8 ps                  14.0 ps                   9.4 ps                       22.5 ps
+clock slew at TT (at most 60 ps)                     31.3 ps                  30.6 ps                   32.3 ps                      39.0 ps
+static drop (at most 1.5%)                           1.01% VDD, 0.87% VSS     1.09% VDD, 1.07% VSS      1.14% VDD, 0.92% VSS         0.98% VDD, 1.05% VSS
 DRC deck                                             passes                   passes                    passes                       passes
-frozen (against runs 41 and 42)                      not applicable           not applicable            0 changes                    not applicable
-levels and record                                    pass and not applicable  pass and not applicable   pass and not applicable      pass and not applicable
-power at TT, workload                                76.2 mW                  76.7 mW                   76.2 mW                      76.3 mW
+power at TT, workload                                76.3 mW                  76.3 mW                   76.2 mW                      76.3 mW
 ===================================================  =======================  ========================  ===========================  ========================
 
 Hand-off views
@@ -494,8 +489,7 @@ Hand-off views
 
 ``make handoff`` builds the views of both revisions from their final layouts, into
 ``build/handoff/binner-base/`` and ``build/handoff/binner-strip/``, and then checks them with
-``scripts/check_handoff.py``. ``make handoff-eco`` does the same for the base's ECO top of release
-1.2, into ``build/handoff/binner-base-eco/``. The partitions are part of the block and have no views of their own.
+``scripts/check_handoff.py``. The partitions are part of the block and have no views of their own.
 Figures that rest on the SRAM views are estimates, because the PDK has no such memories and their
 views are the project's own.
 
