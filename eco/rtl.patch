@@ -58,20 +58,21 @@
    output logic                          batch_done,
    output logic                          response_error,
    input  logic [BATCH_NUMBER_WIDTH-1:0] batches_reported,
-@@ -59,9 +60,22 @@
+@@ -59,9 +60,23 @@
    localparam int LINE_SLOTS = 16;
    localparam int MAX_BURSTS = 8;
    localparam int FETCH_DEPTH = 4;
 +  // bursts whose address is presented and whose beats are not all loaded, at most
 +  localparam int MAX_AHEAD = 2;
-+  localparam int LIVE_RUN = 16;
++  localparam int LIVE_RUN = 64;
++  localparam logic [LIVE_RUN-1:0] LIVE_PATTERN = 64'hb4e1_96c3_5a0f_72d8;
 +
-+  // live: the master has been out of reset for LIVE_RUN cycles in a row since its state was last
-+  // cleared. Only a live master presents an address or a beat, and only a live one drains at a core
-+  // reset. A random power-up state passes for live with a chance of 2^-LIVE_RUN in the first cycle,
-+  // and gains it in the cycles before the reset reaches the master with a chance of about four times
-+  // that, so from power-up the master drives no address and no beat and takes its reset at once.
++  // live: the run register holds LIVE_PATTERN, which the master shifts in a bit a cycle once out of
++  // reset. Only a live master presents an address or a beat, and only a live one drains at a core
++  // reset. The pattern mixes ones and zeros, so a biased power-up does not produce it, and a random
++  // power-up state reaches it before the reset arrives with a chance of about 2^-57.
 +  logic [LIVE_RUN-1:0] live_run;
++  logic [5:0] live_fill;
 +  logic live;
 +  logic awvalid;
 +  logic wvalid;
@@ -83,7 +84,7 @@
    logic [7:0] drain_timer;
    logic master_reset;
    logic [3:0] outstanding;
-@@ -75,9 +89,21 @@
+@@ -75,9 +90,23 @@
    end
  
    always_ff @(posedge clk) begin
@@ -94,19 +95,21 @@
 +  always_ff @(posedge clk) begin
 +    if (master_reset) begin
 +      live_run <= '0;
-+    end else if (!unit_reset) begin
-+      live_run <= {live_run[LIVE_RUN-2:0], 1'b1};
++      live_fill <= '0;
++    end else if (!unit_reset && !live) begin
++      live_run <= {live_run[LIVE_RUN-2:0], LIVE_PATTERN[~live_fill]};
++      live_fill <= live_fill + 1'b1;
 +    end
 +  end
 +
-+  assign live = &live_run;
++  assign live = live_run == LIVE_PATTERN;
 +  assign axi_awvalid = awvalid && live;
 +  assign axi_wvalid = wvalid && live;
 +
    // line descriptors, from the packer until the write response
    logic [4:0] line_write;
    logic [4:0] line_address;
-@@ -98,16 +124,19 @@
+@@ -98,16 +127,19 @@
    end
  
    // address channel
@@ -130,7 +133,7 @@
  
    always_ff @(posedge clk) begin
      line_base <= ring_base + 24'(ring_line);
-@@ -115,15 +144,15 @@
+@@ -115,15 +147,15 @@
  
    always_ff @(posedge clk) begin
      if (master_reset) begin
@@ -149,7 +152,7 @@
        end
        address_taken <= axi_awvalid && axi_awready;
      end
-@@ -135,19 +164,10 @@
+@@ -135,19 +167,10 @@
      end
    end
  
@@ -173,7 +176,7 @@
  
    always_ff @(posedge clk) begin
      if (unit_reset || ring_restart) begin
-@@ -219,20 +239,20 @@
+@@ -219,20 +242,20 @@
    assign line_active = line_data != line_address;
    assign beat_real = !unit_reset && data_beat <= active_last_beat;
    assign beat_ready = line_active && (!beat_real || fetch_count != '0);
