@@ -299,8 +299,8 @@ drain is complete only if the memory fabric, from the fall of ``rst_n`` until th
 reset, takes every address and beat in the cycle in which it is offered and returns each response
 within 200 ``clk`` cycles of the burst's last beat, because the master takes the reset 256 cycles
 after it arrives, whatever it is waiting for. From power-up with ``rst_n`` low the master drives no
-address and no beat and takes its reset at once (binner interface, section Resets), so the fabric
-may leave its own reset first.
+address and no beat and takes its reset at once, except with a chance of about 2^-57 for each
+power-up (binner interface, section Resets), so the fabric may leave its own reset first.
 After ``ring_rst_n`` rises, the ring node drops the packets of the first five ``ring_clk`` edges
 and serves packets from the sixth edge on.
 

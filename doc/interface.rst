@@ -632,11 +632,13 @@ is taken once ``rst_n`` has risen as the response of the next burst, and the rep
 batch and of later ones are then wrong.
 
 **Power-up.** The master presents an address or a beat, and drains at a core reset, only while a
-run register of 16 flops is full. The register fills one flop a cycle while the master is out of
-reset, and taking the reset clears it, so the master cannot present an address in the first 16
-cycles after its reset ends. A reset in traffic therefore finds the register full, and a random
-power-up state finds it full only by chance: with a chance of about 2^-15 over the cycles before
-the reset reaches the master. Otherwise, from power-up with ``rst_n`` low, the master drives
+run register of 64 flops holds a fixed pattern of mixed ones and zeros. The master shifts the
+pattern in one bit a cycle while it is out of reset, and taking the reset clears the register, so
+the master cannot present an address in the first 64 cycles after its reset ends. A reset in
+traffic therefore finds the pattern in place. A random power-up state holds it, or reaches it in the
+cycles before the reset reaches the master, with a chance of about 2^-57, because the master shifts
+in at most six bits before then and at least 58 must have powered up in place. A biased power-up of
+all ones or all zeros never does. Otherwise, from power-up with ``rst_n`` low, the master drives
 ``axi_awvalid`` and ``axi_wvalid`` low throughout the reset, takes its reset at the fifth ``clk``
 edge, and starts from its reset state when ``rst_n`` rises.
 

@@ -280,11 +280,12 @@ and pads the last line.
 **AXI write master.** Issues one line a burst from the staging FIFO when it holds a credit, emits
 zero-strobe beats for the padding, tracks write responses and batch ends, and reports each batch
 on the sideband. An address waits while two presented bursts still owe beats, so a core reset
-finds at most 33 beats owed (two bursts, and a beat that waits on the channel). The master presents an address or a beat only while a run register
-of 16 flops is full. The register fills one flop a cycle while the master is out of reset, and is
-cleared when the master takes its reset, so a random power-up state takes the reset at once and
-drives neither channel, while a reset in traffic finds it full and drains as the binner interface
-states. The registers unit refuses a ring write while the master presents an address, takes the
+finds at most 33 beats owed (two bursts, and a beat that waits on the channel). The master presents an address or a beat, and drains at a core reset,
+only while a run register of 64 flops holds a fixed pattern of mixed ones and zeros. A 6-bit fill
+count shifts the pattern in one bit a cycle while the master is out of reset, and both are cleared
+when the master takes its reset. A reset in traffic therefore finds the pattern and drains, and a
+random power-up state takes the reset at once and drives neither channel, except with the chance
+that the binner interface states (section Resets). The registers unit refuses a ring write while the master presents an address, takes the
 credit of one, or any line of the ring is out, so a ring change always finds the ring empty.
 
 **Ring node.** Passes and answers ring packets in the ``ring_clk`` domain, holds the ring-domain
