@@ -139,7 +139,7 @@ ci:
 	scripts/ci.sh
 
 # clock tree, routing and the final layout of every level
-ROUTE_STAGES := cts grt route eco final
+ROUTE_STAGES := cts grt route eco hold final
 
 # partitions' final layouts, which a top streams in under its own
 partition_gds = $(if $(filter binner,$(call level,$1)),$(BUILD_DIR)/bin_partition/final.gds $(BUILD_DIR)/setup_partition-$(call variant,$1)/final.gds)
@@ -172,7 +172,14 @@ $(BUILD_DIR)/$1/9_eco.hash: $(BUILD_DIR)/$1/9_route.odb flow/eco.tcl $(wildcard 
 $(BUILD_DIR)/$1/9_eco.odb: $(BUILD_DIR)/$1/9_eco.hash
 	$$(call pnr_stage,eco,$1)
 
-$(BUILD_DIR)/$1/10_final.hash: $(BUILD_DIR)/$1/$(if $(filter binner,$(call level,$1)),9_eco,9_route).odb flow/finish.tcl $(wildcard tools/hooks/extract.tcl) scripts/clock_tree_report.tcl \
+# endpoints that the routed repair leaves under its hold margin get a delay cell at the pin
+$(BUILD_DIR)/$1/9_hold.hash: $(BUILD_DIR)/$1/9_eco.odb flow/hold_patch.tcl $(wildcard tools/hooks/extract.tcl) \
+    scripts/stage_hold.tcl $(COMMON) FORCE
+	$$(record_inputs)
+$(BUILD_DIR)/$1/9_hold.odb: $(BUILD_DIR)/$1/9_hold.hash
+	$$(call pnr_stage,hold_patch,$1)
+
+$(BUILD_DIR)/$1/10_final.hash: $(BUILD_DIR)/$1/$(if $(filter binner,$(call level,$1)),9_hold,9_route).odb flow/finish.tcl $(wildcard tools/hooks/extract.tcl) scripts/clock_tree_report.tcl \
     scripts/stage_hold.tcl scripts/merge_gds.py $(COMMON) $(MACRO_GDS) $(call partition_gds,$1) FORCE
 	$$(record_inputs)
 $(BUILD_DIR)/$1/10_final.odb $(BUILD_DIR)/$1/final.def $(BUILD_DIR)/$1/final.gds &: $(BUILD_DIR)/$1/10_final.hash
@@ -183,6 +190,7 @@ $1-cts: $(BUILD_DIR)/$1/7_cts.odb
 $1-grt: $(BUILD_DIR)/$1/8_grt.odb
 $1-route: $(BUILD_DIR)/$1/9_route.odb
 $1-eco: $(BUILD_DIR)/$1/9_eco.odb
+$1-hold: $(BUILD_DIR)/$1/9_hold.odb
 $1-final: $(BUILD_DIR)/$1/final.gds
 
 # utilization of the placed layout, with the routed figure beside it, and SLVT share, channels and

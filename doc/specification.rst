@@ -456,9 +456,9 @@ layouts are those of release 1.3. The mends are part of the patch in ``eco/``:
 - The master presents no new address while two presented bursts still owe beats, so a core reset
   finds at most 33 beats owed (two bursts, and a beat that waits on the channel), and the drain window of 256 cycles covers them and the fabric's
   responses (Binner interface, section Resets).
-- A run register of 16 flops fills one flop a cycle while the master is out of reset, and taking
-  the reset clears it. The master presents an address or a beat, and drains at a core reset, only
-  while it is full, so from power-up it drives neither channel and takes its reset at once.
+- A run register, cleared when the master takes its reset and filled while it is out of reset,
+  gates the master's address, beats and drain, so that from power-up it drives neither channel and
+  takes its reset at once. Release 1.5 gives it its present form.
 - A write of RING_BASE or RING_SIZE is refused while any line of the ring is out or an address is
   presented, so that every batch lies whole in one ring (Binner interface, section Registers).
 
@@ -468,6 +468,27 @@ extracts every net exactly. In the strip it may also size the planned packet rep
 earlier stages leave alone. Release 1.2's ECO stage (``flow/functional_eco.tcl``, ``eco/stage.mk``,
 ``eco/checks.mk`` and ``signoff/binner_eco.toml``) is no longer part of the build and runs at commit
 ``1d50cc8``.
+
+Release 1.5
+-----------
+
+Release 1.5 widens the AXI master's run register and lays both tops out again from the patched RTL,
+one layout a stepping. No partition changes, and the partitions' layouts are those of release 1.3.
+The run register of release 1.4 had 16 flops that filled with ones, so a power-up state with them
+full, or with only the low ones full while the reset stages behind ``rst_n`` showed no reset,
+passed for a running master in about one power-up in 20,000. The register now has 64 flops that
+must hold a fixed pattern of 32 ones and 32 zeros (``64'hb4e1_96c3_5a0f_72d8``), shifted in one bit
+a cycle from a 6-bit fill count. A random power-up state reaches the pattern before the reset
+reaches the master with a chance of about 2^-57, and a power-up of all ones or all zeros never
+does (binner interface, section Resets). The master presents its first address no earlier than 64
+cycles after its reset ends.
+
+Both tops take the flow of release 1.4 with one stage added after the routed repair, whose rounds can
+stop short of their hold margin where the rows are full. Each endpoint that the repair leaves under
+10 ps of hold at FF gets a delay cell at its pin, the smallest of HB1xp67 to HB4xp67 that brings it
+to 15 ps, placed by the legalizer while every other cell stays, and its nets are routed again. In
+the base it patched 63 endpoints, 61 of them in ``u_merge``'s record queues, where two gated
+branches of one queue stand up to 67 ps apart, and in the strip none.
 
 Power
 -----

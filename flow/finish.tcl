@@ -1,6 +1,6 @@
 set design_input 9_route.odb
 if {$::env(LEVEL) eq "binner"} {
-  set design_input 9_eco.odb
+  set design_input 9_hold.odb
 }
 set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
