@@ -484,11 +484,13 @@ does (binner interface, section Resets). The master presents its first address n
 cycles after its reset ends.
 
 Both tops take the flow of release 1.4 with one stage added after the routed repair, whose rounds can
-stop short of their hold margin where the rows are full. Each endpoint that the repair leaves under
-10 ps of hold at FF gets a delay cell at its pin, the smallest of HB1xp67 to HB4xp67 that brings it
-to 15 ps, placed by the legalizer while every other cell stays, and its nets are routed again. In
-the base it patched 63 endpoints, 61 of them in ``u_merge``'s record queues, where two gated
-branches of one queue stand up to 67 ps apart, and in the strip none.
+stop short of their hold margin where the rows are full and no hold cell fits. The stage changes the
+threshold flavor of cells on the paths of every endpoint under 10 ps of hold at FF, which moves no
+wire, because the flavors' layouts differ only in the implant: cells of the capture clock branch
+become faster, those of the launch branch and of the data path slower. A change is kept only where
+the total shortfall under 10 ps falls, the worst hold does not, and setup keeps 20 ps. In the base it
+made 49 changes to clock cells, 39 of them the gates and buffers of ``u_merge``'s record queues,
+where two gated branches of one queue stood 67 ps apart, and in the strip none.
 
 Power
 -----
