@@ -235,6 +235,34 @@ throughput-rows: $(ECO_BENCH_DIR)/eco/bench
 	fi; \
 	exit $$failed
 
+# Power-up states that a random draw finds only by chance: the AXI master's run register full (full), or all but
+# its top bit set with the reset stages in front of the master showing no reset (low). The bench writes these RTL
+# registers by name, so it has a build of its own that the sign-off's netlist runs never see. rst_n falls after
+# the first clk edge and stays low for 300 cycles.
+POWER_UP_FORCED_DIR := $(ECO_BENCH_DIR)/power_up_forced
+POWER_UP_FORCED_RUNS := full/11 full/12 full/21 low/11 low/12 low/21
+POWER_UP_FALL_PS := 700
+
+$(POWER_UP_FORCED_DIR)/bench: $(ECO_COPY)/sources.stamp $(wildcard macros/*.v)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call eco_file_list,eco,$(ECO_COPY)/tb/files.f,$(@D)/files.f)
+	$(PIN) verilator $(filter-out --top-module binner_tb,$(VERILATOR_FLAGS)) --top-module power_up_forced_tb --Mdir $(@D) \
+	  -o bench -f $(@D)/files.f $(ECO_COPY)/tb/cells/icg_model.v $(ECO_COPY)/tb/power_up_forced_tb.sv > $(@D)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(@D)/build.log; exit 1; }
+
+.PHONY: power-up-forced
+
+power-up-forced: $(POWER_UP_FORCED_DIR)/bench
+	@failed=0; \
+	$(foreach run,$(POWER_UP_FORCED_RUNS), \
+	  timeout $(BENCH_SECONDS) $(PIN) $< +test=power_up +live_run=$(word 1,$(subst /, ,$(run))) +reset_fall_ps=$(POWER_UP_FALL_PS) \
+	    +verilator+rand+reset+2 +verilator+seed+$(word 2,$(subst /, ,$(run))) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(<D)/$(subst /,-,$(run)).log 2>&1; \
+	  $(call bench_verdict,power_up/$(run),$(<D)/$(subst /,-,$(run)).log); \
+	  grep -h '^power-up' $(<D)/$(subst /,-,$(run)).log | sed 's/^/    /';) \
+	exit $$failed
+
 # four-state run of the patched top, as four-state does for release 1.1
 eco-four-state: FOUR_STATE_DIR := $(ECO_BENCH_DIR)/four_state
 eco-four-state:
