@@ -64,6 +64,9 @@ step four_state_bad make four-state-bad
 # the AXI master alone, restarted on a new ring in each cycle around a line becoming ready
 step axi_restart make axi-restart
 
+# power-up with the AXI master's run register full, or nearly full behind reset stages that show no reset
+step power_up_forced make power-up-forced
+
 # the testbench with the record path checkers bound, which the sign-off's build of it leaves out
 step bench_checkers make bench
 
