@@ -212,10 +212,12 @@ eco-bench: $(ECO_BENCH_DIR)/eco/bench
 	  $(call bench_verdict,$(call eco_run_name,$(run)),$(<D)/$(run).log);) \
 	exit $$failed
 
-# Rows of 13 to 16 columns keep every bin partition's share at three or four bins, but most bins of the row take
-# a raw record, so the record path sets the rate. The run judges the traffic, and the rate under 1,000 is a listed
-# miss. A rate of 1,000 fails too, until the listing is taken out.
-ROWS_MISS := 58 to 64 record words a batch, and the record path keeps one triangle a cycle up to 57
+# Boxes of 16 columns at columns 0 and 16 in turn keep every bin partition's share at four bins and give every bin
+# of the row a raw record, so each batch of 64 carries 64 record words, the most that one row gives. The run fails on
+# a batch with any other number. Its figure is the floor of a listed miss, so the target fails under ROWS_FLOOR, and
+# at 1,000 until the listing is taken out.
+ROWS_FLOOR := 899.0
+ROWS_MISS := the floor of one-row boxes with 64 record words in every batch of 64, where the record path keeps one triangle a cycle only up to 57
 .PHONY: throughput-rows
 
 throughput-rows: $(ECO_BENCH_DIR)/eco/bench
@@ -228,11 +230,14 @@ throughput-rows: $(ECO_BENCH_DIR)/eco/bench
 	  printf '%-14s FAIL  %s\n' workload_rows "$$(grep -m1 -E 'BENCH FAIL|%Error|^FATAL' $(<D)/workload_rows.log | cut -c1-160)"; \
 	elif [ -z "$$figure" ]; then \
 	  printf '%-14s FAIL  no figure in %s\n' workload_rows $(<D)/workload_rows.log; failed=1; \
+	elif awk "BEGIN { exit !($$figure < $(ROWS_FLOOR)) }"; then \
+	  printf '%-14s FAIL  triangles_per_kcycle %s, under the listed floor of %s\n' workload_rows "$$figure" $(ROWS_FLOOR); failed=1; \
 	elif awk "BEGIN { exit !($$figure < 1000) }"; then \
-	  printf '%-14s miss  listed: triangles_per_kcycle %s under 1000, %s\n' workload_rows "$$figure" "$(ROWS_MISS)"; \
+	  printf '%-14s miss  listed: triangles_per_kcycle %s, %s\n' workload_rows "$$figure" "$(ROWS_MISS)"; \
 	else \
 	  printf '%-14s FAIL  triangles_per_kcycle %s, the listed miss no longer occurs\n' workload_rows "$$figure"; failed=1; \
 	fi; \
+	grep -h '^record words' $(<D)/workload_rows.log | sed 's/^/    /'; \
 	exit $$failed
 
 # Power-up states that a random draw finds only by chance: the AXI master's run register full (full), or all but
