@@ -949,8 +949,9 @@ The tests take four new cases from the model (``eco/model.patch``).
        partitions walk all 32 rows of every sliver's box, so a batch's first address comes about
        300 cycles after it closes.
    * - ``workload_rows``
-     - 40 batches of 64 in one random row each, with every box over 13 to 16 columns at a random
-       place. RING_BASE 0x0010_0000, RING_SIZE 4096.
+     - 40 batches of 64 in one random row each, with boxes of exactly 16 columns at columns 0 and 16
+       in turn. Every bin of the row gets a raw record, so every batch has 64 record words.
+       RING_BASE 0x0010_0000, RING_SIZE 4096.
 
 A test may also run before the run's own, named by ``+first``. The plusargs entries of
 ``designs/binner_eco.json`` are now these:
@@ -1010,9 +1011,9 @@ A test may also run before the run's own, named by ``+first``. The plusargs entr
        its own seed.
    * - ``workload_rows``
      - Case ``workload_rows`` with the slave always ready, credits returned at once and no gaps.
-       Every beat, batch-done and the memory image are compared. Prints the record words of each
-       batch and ``FIGURE triangles_per_kcycle``, the triangles taken in 2,000 cycles from 400
-       cycles after the first, per 1,000 cycles. It is not a sign-off run.
+       Every beat, batch-done and the memory image are compared, and every batch on the bus must
+       have 64 record words. Prints ``FIGURE triangles_per_kcycle``, the triangles taken in 2,000
+       cycles from 400 cycles after the first, per 1,000 cycles. It is not a sign-off run.
 
 ``short_batches`` moves the ring the new way. Each write of RING_BASE is still sent while a burst
 address waits on the held channel, and the channel is freed 8, 14 or 20 cycles later. It must
@@ -1022,9 +1023,37 @@ burst after the move must be at line 0 of the new ring. The assertion ``at_most_
 holds in every run from the first core reset on: no new burst address while more than 16 beats of
 earlier bursts are not presented.
 
-``make throughput-rows`` runs ``workload_rows``. The figure is under 1,000 and a listed miss, so the
-target passes with a line ``miss  listed`` and fails when the run fails, prints no figure, or
-reaches 1,000.
+``make throughput-rows`` runs ``workload_rows``. Its figure is the floor of a listed miss, so the
+target passes with a line ``miss  listed`` and fails when the run fails, prints no figure, gives
+less than the floor of 899.0 or reaches 1,000.
+
+``make power-up-forced`` runs ``power_up`` from the two power-up states that a random draw reaches
+only by chance. A bench of its own (``tb/power_up_forced_tb.sv``, top ``power_up_forced_tb``) wraps
+the testbench and writes RTL registers by name, so the sign-off never compiles it. At time 0 it
+writes the AXI master's ``live_run`` all ones (full), or all ones but the top bit with the
+synchronizer, ``core_reset`` and ``unit_reset`` showing no reset (low), and clears
+``master_reset`` in both, since a 1 there would empty the register at the first edge. Every other
+register keeps its random value. The registers are written rather than forced, because the
+simulator's release of the synchronizer's last flop brought back another value. ``rst_n`` falls
+700 ps after time 0, after the first ``clk`` edge, and stays low for 300 edges. The slave and the
+checks are those of ``power_up``: no address handshake or beat before ``rst_n`` rises, and then
+``one_line`` beat for beat. Each state runs with seeds 11, 12 and 21, and CI runs the target.
+
+.. list-table:: make power-up-forced
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - State
+     - Release 1.4 (16 flops, live when full)
+     - 64-flop pattern
+   * - full
+     - 1, 235 and 105 beats before ``rst_n`` rose, and one address with seed 21
+     - pass, no handshake
+   * - low
+     - 176, 235 and 105 beats before ``rst_n`` rose, and one address with seed 21
+     - pass, no handshake
+
+Seeds 1 to 10 of each state also passed on the 64-flop pattern.
 
 .. list-table:: Readings of the rules
    :header-rows: 1
@@ -1121,9 +1150,43 @@ out, at most 256 cycles, so the master still takes its reset before ``rst_n`` ri
 response in the fabric nothing is taken, and no rule covers ``axi_bready`` before the first reset
 ends.
 
-``workload_rows`` gives 933.5 triangles per 1,000 cycles with 58 to 64 record words a batch (61.7 on
-average). Cases in which every batch of 64 has the same number of record words, made for this and
-not kept, gave 1,000 up to 57 record words a batch, 988 at 58, 956 at 60 and 899 at 64.
+``workload_rows`` first held boxes of 13 to 16 columns at random places, with 58 to 64 record words
+a batch (61.7 on average), and gave 933.5 triangles per 1,000 cycles. Cases in which every batch of
+64 has the same number of record words, made for this and not kept, gave 1,000 up to 57 record
+words a batch, 988 at 58, 956 at 60 and 899 at 64. The case now holds the floor at 64 words. Six
+arrangements with 64 record words in every batch were measured with the same window, each with
+``+verilator+seed`` 1 and 2, and each gave 899.0:
+
+.. list-table:: One-row boxes with 64 record words a batch
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Boxes
+     - Triangles per 1,000 cycles
+   * - 16 columns at columns 0 and 16 in turn (the case)
+     - 899.0
+   * - 16 columns at columns 0 and 16 in random order
+     - 899.0
+   * - 16 columns at columns 0 and 16 in blocks of 6 or 7, five runs a bin
+     - 899.0
+   * - 16 columns at columns 0, 8 and 16 in turn
+     - 899.0
+   * - 16 columns at random offsets, batches drawn until they have 64 words
+     - 899.0
+   * - 13 to 16 columns at random offsets, batches drawn until they have 64 words
+     - 899.0
+
+Boxes all at column 0 give at most 16 record words a batch and cannot reach 64. They gave 1,000
+before the check of 64 words was added, and the check now stops their run.
+
+Shorter batches fall further. Boxes at columns 0 and 16 in turn in batches of 16 triangles, which
+also hold 64 record words, gave 233.5, and in batches of 32 they gave 472.5 (cases made for this
+and not kept, run before the check was added). The interface's condition limits record words only
+in batches of 64, so these batches meet it as written and still miss one triangle a cycle by far
+more than the listed floor.
+
+With the 64-flop pattern and the case at 64 words, ``make eco-bench`` passed all twelve runs with
+``+verilator+seed`` 1, and ``make throughput-rows`` gave its listed miss at 899.0.
 
 ``make eco-bench`` passed all twelve runs with ``+verilator+seed`` 1, 2 and 3 (``workload`` at
 1000.0), and ``make throughput-rows`` gave its listed miss at 933.5.
@@ -1160,4 +1223,6 @@ returned. STATUS bit 17 is compared only at the end of the case, when both count
 overflowed.
 The rate of four bin writes per partition per cycle for larger triangles is not measured, and
 ``tri_ready`` falling on a full triangle FIFO is only exercised, not counted. Scan is left to the
-scan shift simulation.
+scan shift simulation. Power-up states from which the AXI master's run register reaches its
+pattern in the few cycles before the reset arrives, which the interface leaves to chance, are not
+run.
