@@ -748,8 +748,8 @@ testbench's sustained workload, whose boxes stay within eight columns of one win
 prints ``FIGURE triangles_per_kcycle N``, the triangles accepted per 1,000 cycles in a steady
 window, and N must be at least 1,000.
 
-Beyond 57 record words a batch the rate falls. Batches of 64 in one row with every box over 13 to
-16 columns (three or four bins in every share, 58 to 64 record words a batch) give 933.5 triangles
-per 1,000 cycles (``make throughput-rows``), although the 128-bit bus would carry their words. This
-misses the requirement of one triangle a cycle over the whole envelope of one-row boxes of up to
-four bins a share.
+Beyond 57 record words a batch the rate falls. Its floor is at 64 record words in every batch of 64,
+the most that one row can carry: boxes of 16 columns at columns 0 and 16 in turn give 899.0
+triangles per 1,000 cycles (``make throughput-rows``), although the 128-bit bus would carry their
+words. This misses the requirement of one triangle a cycle over the whole envelope of one-row boxes
+of up to four bins a share.

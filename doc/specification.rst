@@ -93,8 +93,8 @@ than four bins, and each partition retires up to four bin writes a cycle. A batc
 in at most 64 cycles while the next batch fills, provided the record path is not held up. The goal
 locked for sign-off is at least 1,000 triangles per 1,000 cycles on the testbench's sustained
 workload. The record path takes one record word a cycle, so one triangle a cycle holds only up to
-57 record words in a batch of 64, and one-row boxes of three or four bins a share give 933.5
-(Binner interface, section Throughput).
+57 record words in a batch of 64, and one-row boxes with 64 record words in every batch of 64 give
+899.0, the floor (Binner interface, section Throughput).
 
 Clocks, resets and modes
 ------------------------

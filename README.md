@@ -19,8 +19,8 @@ partitions of release 1.3. One `make signoff` from a clean checkout of commit `0
 own check passes, in 1 h 53 min of wall time on 15 cores (runs/release-1.4.rst, runs/make-
 signoff.txt, runs/signoff-full.txt). The release bars have not been run on it yet. One requirement
 is missed: one triangle a cycle holds for one-row boxes only up to 57 record words a batch, and the
-one-row workload of three or four bins a share gives 933.5 triangles per 1,000 cycles (below, and
-signoff/pending).
+one-row workload with 64 record words in every batch gives 899.0 triangles per 1,000 cycles, its
+floor (below, and signoff/pending).
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ runs 46 and 47, and runs/signoff-full.txt the check lines of the whole sign-off 
 | Core clock, setup at SS with 5% OCV and 30 ps | 0.943 ns | sign-off: bin partition +11 ps, setup partition +5 ps, top +13.2 ps | setup partition +7 ps, top +21.4 ps | 22f, 22g, 46, 47 |
 | Hold at FF | met | sign-off: bin partition +9 ps, setup partition +11 ps, top +7.9 ps | setup partition +9 ps, top +12.9 ps | 22f, 22g, 46, 47 |
 | Flat timing across the levels' pins | met | setup +10.5 ps, hold +9.7 ps, both modes | setup +14.5 ps, hold +8.9 ps, both modes | flat timing of 46, 47 |
-| Throughput, one triangle a cycle for one-row boxes of up to four bins a share | at least 1,000 triangles per 1,000 cycles | 1000 in the sustained workload (boxes within eight columns); **missed** with one-row boxes of 13 to 16 columns: 933.5 | same RTL | bench `workload`, `make throughput-rows` |
+| Throughput, one triangle a cycle for one-row boxes of up to four bins a share | at least 1,000 triangles per 1,000 cycles | 1000 in the sustained workload (boxes within eight columns); **missed** with one-row boxes at 64 record words a batch: 899.0, the floor | same RTL | bench `workload`, `make throughput-rows` |
 | Bin partition utilization at placement | 56% within 0.5 points | 56.2% (59.3% routed, not judged) | same partition | 22f |
 | Setup partition utilization at placement | 51% base, 56% strip, within 0.5 points | 50.9% (55.5% routed) | 56.0% (61.3% routed) | 22g |
 | Top channels | at most 10 um | C1 9.99, C2 9.666, middle 8.076, south strip 9.984 um | C1 9.126, C2 7.506 um | floorplan check |
@@ -115,10 +115,10 @@ Open, none of them a failed check of the released layouts:
   48 min on release 1.3.
 - **Missed requirement**: one triangle a cycle for one-row boxes of up to four bins a share holds
   only up to 57 record words in a batch of 64, because the packer takes one record word a cycle.
-  One-row boxes of 13 to 16 columns give 933.5 triangles per 1,000 cycles (`make throughput-rows`,
-  a listed miss; signoff/pending `requirement.binner.throughput`). The sustained workload, whose
-  boxes stay within eight columns, gives 1,000, and the interface's Throughput section states the
-  condition.
+  One-row boxes with 64 record words in every batch of 64 (16 columns at columns 0 and 16 in turn)
+  give the floor, 899.0 triangles per 1,000 cycles (`make throughput-rows`, a listed miss;
+  signoff/pending `requirement.binner.throughput`). The sustained workload, whose boxes stay within
+  eight columns, gives 1,000, and the interface's Throughput section states the condition.
 - Design review R11 is not closed: the strip's run 47 holds no gcell over the global route's
   adjusted capacity in C1 or C2, but its stability run 47s holds 11 in C1, and the base's run 46
   holds 32 in C1 and 1 in C2 (signoff/pending `review.binner.channels`). Every layout routes with
@@ -203,10 +203,10 @@ Python module) and Python 3.
 
 | Command | Does |
 |---|---|
-| `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level (the top on its patched RTL), four-state run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
+| `make ci` | lock, model tests, SRAM view check, testbench, coverage and mutants on every level (the top on its patched RTL), four-state run, forced power-up run, bin partition flow, equivalence and scan flush, early sign-off of every level, and every own check against a bad input |
 | `make bench`, `make bench-four-state`, `make four-state`, `make axi-restart` | release 1.1's testbench runs in Verilator and in the four-state simulator, the four-state run of its top, and its AXI master's restart test |
 | `make eco-sources`, `make eco-synth` | the patches of eco/ applied to copies of the RTL, testbench, model and cases under `build/eco/`, and the patched RTL synthesized by the same script; both tops are laid out from this netlist |
-| `make eco-bench`, `make eco-four-state`, `make throughput-rows`, `make eco-bench-frozen` | the patched testbench, the four-state run of the patched top, the one-row throughput run with its listed miss, and release 1.1's testbench on the patched RTL with its listed misses |
+| `make eco-bench`, `make eco-four-state`, `make throughput-rows`, `make eco-bench-frozen`, `make power-up-forced` | the patched testbench, the four-state run of the patched top, the one-row throughput run with its listed miss, release 1.1's testbench on the patched RTL with its listed misses, and power-up with the AXI master's run register forced full or nearly full |
 | `make DESIGN`, `make DESIGN-final` | synthesis through placement, picture and floorplan check, or through routing to GDS, of `bin_partition`, `setup_partition-base`, `setup_partition-strip`, `binner-base` or `binner-strip` |
 | `make DESIGN-targets`, `make scan-flush`, `make flat-timing-binner-base`, `make port-clocks-binner-base` | the own checks of a final layout, every scan flush, flat timing of a top, and the clock arrival at a top's port registers (integration notes) |
 | `make signoff` | every level of both revisions to GDS, the whole sign-off of the five configurations (each top with `-D rtl=binner_eco`), and every own check, with a summary in `build/signoff/summary.txt` |
