@@ -740,16 +740,18 @@ Throughput
 
 A triangle is accepted every cycle while each triangle's box spans one bin row and covers at
 most four bins in every bin partition's share (the columns c with c mod 4 = p), the AXI slave is
-always ready, credits are never short, and no batch of 64 triangles has more than 57 record words.
-The record path sets the last condition: the packer takes one record word a cycle from the record
-merge, and the header and ID words in cycles of their own, so a batch of 64 takes about 9 cycles
-plus one for each record word. Otherwise each bin partition sets up to four bins a cycle. The
+always ready, credits are never short, every batch holds 64 triangles, and no batch has more than
+57 record words. The record path sets the last two conditions: the packer takes one record word a
+cycle from the record merge, and the header and ID words in cycles of their own, so a batch takes
+about 7 cycles plus one for each record word, and at least one cycle for each triangle. A batch
+that ends before 64 triangles still takes the 7 cycles, so it can fall short of one triangle a
+cycle with fewer record words. Otherwise each bin partition sets up to four bins a cycle. The
 testbench's sustained workload, whose boxes stay within eight columns of one window of the row,
 prints ``FIGURE triangles_per_kcycle N``, the triangles accepted per 1,000 cycles in a steady
 window, and N must be at least 1,000.
 
-Beyond 57 record words a batch the rate falls. Its floor is at 64 record words in every batch of 64,
-the most that one row can carry: boxes of 16 columns at columns 0 and 16 in turn give 899.0
-triangles per 1,000 cycles (``make throughput-rows``), although the 128-bit bus would carry their
-words. This misses the requirement of one triangle a cycle over the whole envelope of one-row boxes
+Beyond 57 record words a batch the rate falls. Its floor for batches of 64 is at 64 record words in
+every batch, the most that one row can carry: boxes of 16 columns at columns 0 and 16 in turn give
+899.0 triangles per 1,000 cycles (``make throughput-rows``), although the 128-bit bus would carry
+their words. This misses the requirement of one triangle a cycle over the whole envelope of one-row boxes
 of up to four bins a share.
