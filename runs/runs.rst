@@ -1401,6 +1401,56 @@ markers a direction by the congestion report.
      - 0
      - 4,463
      - run 47 with the M7 straps two tracks east
+   * - 48a
+     - binner-base
+     - ECO
+     - +23
+     - 0
+     - -6
+     - 497
+     - 0
+     - 4,598
+     - release 1.5's RTL, the base's flow of release 1.4: sign-off hold -5.9 ps in shift mode on a scan pin of u_merge's record queue 3
+   * - 48b
+     - binner-base
+     - hold patch
+     - +23
+     - 0
+     - +9
+     - 497
+     - 0
+     - 4,601
+     - 63 delay cells at the pins under 10 ps, placed alone up to 62 um away: sign-off slew 0.396 ns against 0.32 at a scan pin
+   * - 48c
+     - binner-base
+     - hold patch
+     - -
+     - -
+     - -
+     - 497
+     - 0
+     - -
+     - the cells within 3 um of each delay cell free to make room (probe on a copy): 2,134 cells moved, one delay cell 195 um from its pin, slew 0.88 ns
+   * - 48
+     - binner-base
+     - hold patch
+     - +21
+     - 0
+     - +10
+     - 497
+     - 0
+     - 4,598
+     - 49 clock cells change threshold flavor in place of new cells; release 1.5's base top
+   * - 49
+     - binner-strip
+     - hold patch
+     - +22
+     - 0
+     - +15
+     - 2,217
+     - 0
+     - 4,437
+     - release 1.5's RTL, the strip's flow of release 1.4, with no endpoint under 10 ps for the hold patch; release 1.5's strip top
 
 Run 10's bin partition went through one whole sign-off, and runs 12 and 13 through a subset of its
 checks (runs/bin-partition-signoff.rst). Run 17's bin partition and both revisions of the setup
@@ -1425,4 +1475,6 @@ attempts of release 1.3's second layout of the strip, in the build and in copies
 and runs 45 and 45s its strip top and that top's stability run (runs/release-1.3-strip.rst). Runs
 46a to 47s are release 1.4's layouts of both tops from the mended RTL, in the build and in a copy of
 the checkout: runs 46 and 47 the two tops and run 47s the strip's stability run
-(runs/release-1.4.rst).
+(runs/release-1.4.rst). Runs 48a to 49 are release 1.5's layouts of both tops from the 64-flop run
+pattern, runs 48 and 49 its two tops, with the figures of the hold patch stage at its end
+(runs/release-1.5.rst).
