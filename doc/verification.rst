@@ -1181,15 +1181,15 @@ before the check of 64 words was added, and the check now stops their run.
 
 Shorter batches fall further. Boxes at columns 0 and 16 in turn in batches of 16 triangles, which
 also hold 64 record words, gave 233.5, and in batches of 32 they gave 472.5 (cases made for this
-and not kept, run before the check was added). The interface's condition limits record words only
-in batches of 64, so these batches meet it as written and still miss one triangle a cycle by far
-more than the listed floor.
+and not kept, run before the check was added). The interface's Throughput section therefore names batches of 64
+triangles among its conditions, and a batch that ends early takes about 7 cycles besides its record
+words.
 
 With the 64-flop pattern and the case at 64 words, ``make eco-bench`` passed all twelve runs with
 ``+verilator+seed`` 1, and ``make throughput-rows`` gave its listed miss at 899.0.
 
-``make eco-bench`` passed all twelve runs with ``+verilator+seed`` 1, 2 and 3 (``workload`` at
-1000.0), and ``make throughput-rows`` gave its listed miss at 933.5.
+On release 1.4's RTL, ``make eco-bench`` passed all twelve runs with ``+verilator+seed`` 1, 2 and 3
+(``workload`` at 1000.0), and
 ``signoff run signoff/binner.toml -D rtl=binner_eco --only lock,design,bench,coverage,mutants``
 on the same tree gave SIGNOFF PARTIAL with every selected check passing or not applicable.
 
