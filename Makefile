@@ -408,7 +408,7 @@ $(foreach design,$(TOPS),$(eval $(call port_clock_rules,$(design))))
 # comparison of the revisions' pins runs on the placed layouts, because its scan chain trace stops at
 # the wiring of a routed DEF; pin_order.py holds the final pins to the placed ones.
 # run that built each revision's final layout
-FINAL_RUN ?= $(if $(filter strip,$*),run 47 (flow of commit f1016e5),run 46 (flow of commit f1016e5))
+FINAL_RUN ?= $(if $(filter strip,$*),run 49 (flow of commit 62ed889),run 48 (flow of commit 62ed889))
 NOTES_DIR := $(BUILD_DIR)/notes
 PIN_COMPARISON := $(NOTES_DIR)/pin_comparison.log
 .PHONY: pin-order floorplan-notes
