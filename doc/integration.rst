@@ -11,8 +11,9 @@ binner-base, Pin order of binner-strip).
 
 Figures below come from the final layouts of run 41 (``binner-base``) and run 42
 (``binner-strip``) in the run table (Runs), both built by the flow of commit 2058c21, and from the
-whole sign-off of each (see Sign-off state). Release 1.4 replaces both layouts by runs 46 and 47,
-and section Release 1.4 gives the figures that changed with them. Figures that rest on the SRAM views are estimates,
+whole sign-off of each (see Sign-off state). Release 1.4 replaced both layouts by runs 46 and 47,
+and release 1.5 replaces them by runs 48 and 49. Sections Release 1.4 and Release 1.5 give the
+figures that changed with them. Figures that rest on the SRAM views are estimates,
 because the PDK has no such memories and their views are scaled from a typical-only abstract.
 
 Release 1.2
@@ -79,9 +80,9 @@ Release 1.4
 
 Release 1.4 mends the AXI master's drain at a core reset, its outputs from power-up and the ring
 registers' refusal of a ring change (binner interface, sections Resets and Registers), and lays
-both tops out again from the mended RTL (binner specification, section Release 1.4). The
-integrator takes ``binner-base`` (run 46) for the first stepping and ``binner-strip`` (run 47) for
-the next one, whose views ``make handoff`` builds into ``build/handoff/``. The outlines, every
+both tops out again from the mended RTL (binner specification, section Release 1.4). With it the
+integrator took ``binner-base`` (run 46) for the first stepping and ``binner-strip`` (run 47) for
+the next one, which release 1.5 replaces. The outlines, every
 signal pin (``make pin-record-base`` and ``make pin-record-strip`` hold them to release 1.2's pin
 orders), the M9 supply straps, the partitions and the port budgets are unchanged. The fabric's
 obligations during a core reset are new (section Resets). Figures that changed:
@@ -95,6 +96,29 @@ obligations during a core reset are new (section Resets). Figures that changed:
 - The top's ``clk`` chains hold 3,418 flops each in the base (both same polarity), and 3,425
   (inverted) and 3,424 (same) in the strip, the spare flops included. Chain 22 (``ring_clk``)
   keeps 136.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the AXI master's power-up once more (binner interface, section Resets) and lays
+both tops out again from the mended RTL (binner specification, section Release 1.5). The integrator
+takes ``binner-base`` (run 48) for the first stepping and ``binner-strip`` (run 49) for the next one,
+whose views ``make handoff`` builds into ``build/handoff/``. The outlines, every signal pin (``make
+pin-record-base`` and ``make pin-record-strip`` hold them to release 1.2's pin orders), the M9
+supply straps, the partitions, the port budgets and the fabric's obligations during a core reset
+are unchanged. After a reset ends the master presents its first address no earlier than 64 cycles
+later, where release 1.4 waited 16. Figures that changed:
+
+- ``clk`` reaches 6,890 registers in the base and 6,905 in the strip, the 14 spare flops among
+  them. ``make port-clocks-binner-base`` reads a mean arrival of 420.7 ps at SS, 317.1 ps at TT and
+  258.3 ps at FF over every register (spread 80.2 ps at SS), and ``make port-clocks-binner-strip``
+  443.5, 337.2 and 276.1 ps (spread 85.7 ps). The two steppings' means differ by 22.8 ps at SS, so
+  the chip's tree must take each stepping's own insertion delay.
+- ``ring_clk`` means at SS are 257.2 ps (base) and 266.8 ps (strip).
+- The top's ``clk`` chains hold 3,445 flops each in the base (both inverted), and 3,453 (inverted)
+  and 3,452 (same) in the strip, the spare flops included. Chain 22 (``ring_clk``) keeps 136.
+- In the base, 49 cells of the top's clock tree have another threshold flavor than the tree stage
+  gave them, by the hold patch stage (binner specification, section Release 1.5).
 
 Placement in the chip
 ---------------------
