@@ -1,5 +1,5 @@
 # The RTL, testbench and model of release 1.1 are locked, so the changes since (front-face culling in
-# release 1.2, the AXI master's drain, ring change and power-up in release 1.4) are patches in eco/. They are
+# release 1.2, the AXI master's drain, ring change and power-up in releases 1.4 and 1.5) are patches in eco/. They are
 # applied to copies of the RTL, testbench, model and cases under build/eco, and the copy is synthesized by
 # the synthesis script of release 1.1. Both tops are laid out from that netlist
 ECO_DIR := $(BUILD_DIR)/eco

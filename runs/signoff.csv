@@ -13,33 +13,33 @@ bin_partition,synth_cells,24636
 bin_partition,timed_endpoints,27043
 bin_partition,wire_length_um,148588
 binner-base,bench_triangles_per_kcycle,1000
-binner-base,cell_area_um2,4472.63
+binner-base,cell_area_um2,4478.14
 binner-base,core_area_um2,58424.5
 binner-base,die_area_um2,58424.5
 binner-base,excepted_endpoints,596
 binner-base,exceptions,7
-binner-base,hold_slack_ns,0.00789
+binner-base,hold_slack_ns,0.006935
 binner-base,max_delays_ns,10.943
 binner-base,period_ns,0.943
-binner-base,power_mw,76.2554
-binner-base,setup_slack_ns,0.013173
-binner-base,synth_cells,17270
-binner-base,timed_endpoints,38434
-binner-base,wire_length_um,422688
+binner-base,power_mw,76.4238
+binner-base,setup_slack_ns,0.034576
+binner-base,synth_cells,17453
+binner-base,timed_endpoints,38704
+binner-base,wire_length_um,430257
 binner-strip,bench_triangles_per_kcycle,1000
-binner-strip,cell_area_um2,4379.29
+binner-strip,cell_area_um2,4353.87
 binner-strip,core_area_um2,57250.6
 binner-strip,die_area_um2,57250.6
 binner-strip,excepted_endpoints,596
 binner-strip,exceptions,7
-binner-strip,hold_slack_ns,0.012942
+binner-strip,hold_slack_ns,0.00841
 binner-strip,max_delays_ns,10.943
 binner-strip,period_ns,0.943
-binner-strip,power_mw,76.2934
-binner-strip,setup_slack_ns,0.021445
-binner-strip,synth_cells,17270
-binner-strip,timed_endpoints,38473
-binner-strip,wire_length_um,433483
+binner-strip,power_mw,76.4586
+binner-strip,setup_slack_ns,0.024013
+binner-strip,synth_cells,17453
+binner-strip,timed_endpoints,38749
+binner-strip,wire_length_um,429317
 binner_eco-base,bench_triangles_per_kcycle,1000
 binner_eco-base,cell_area_um2,4475.55
 binner_eco-base,core_area_um2,58424.5
