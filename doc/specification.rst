@@ -474,11 +474,9 @@ Release 1.5
 
 Release 1.5 widens the AXI master's run register and lays both tops out again from the patched RTL,
 one layout a stepping. No partition changes, and the partitions' layouts are those of release 1.3.
-The run register of release 1.4 had 16 flops that filled with ones, so a power-up state with them
-full, or with only the low ones full while the reset stages behind ``rst_n`` showed no reset,
-passed for a running master in about one power-up in 20,000. The register now has 64 flops that
-must hold a fixed pattern of 32 ones and 32 zeros (``64'hb4e1_96c3_5a0f_72d8``), shifted in one bit
-a cycle from a 6-bit fill count. A random power-up state reaches the pattern before the reset
+The register has 64 flops that must hold a fixed pattern of 32 ones and 32 zeros
+(``64'hb4e1_96c3_5a0f_72d8``), shifted in one bit a cycle from a 6-bit fill count, where release
+1.4's 16 flops filled with ones. A random power-up state reaches the pattern before the reset
 reaches the master with a chance of about 2^-57, and a power-up of all ones or all zeros never
 does (binner interface, section Resets). The master presents its first address no earlier than 64
 cycles after its reset ends.
