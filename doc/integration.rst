@@ -488,25 +488,25 @@ The integrator must keep:
 Sign-off state
 --------------
 
-Both revisions are signed off, and release 1.4 is made from commit ``024b024``. One ``make
+Both revisions are signed off, and release 1.5 is made from commit ``62ed889``. One ``make
 signoff`` from a clean checkout of that commit rebuilt every level, both tops from the mended RTL,
-gave ``SIGNOFF PASS`` for each of the five configurations and passed the project's scripts
-(runs/release-1.4.rst). The partitions are those of releases 1.1 to 1.3. Releases 1.1 (commit
-``2058c21``, runs 41 and 42), 1.2 (commit ``dcec294``, runs 43 and 44) and 1.3 (commit
-``1d50cc8``, runs 43 and 45) passed the same way. The figures below are those of the whole
-sign-off.
+gave ``SIGNOFF PASS`` for each of the five configurations and passed the project's scripts, and the
+release bars passed on each configuration (runs/release-1.5.rst). The partitions are those of
+releases 1.1 to 1.4. Releases 1.1 (commit ``2058c21``, runs 41 and 42), 1.2 (commit ``dcec294``,
+runs 43 and 44), 1.3 (commit ``1d50cc8``, runs 43 and 45) and 1.4 (commit ``024b024``, runs 46 and
+47) passed the same way. The figures below are those of the whole sign-off.
 
-===================================================  =======================  ========================  ===========================  ========================
-Check                                                ``binner-base``, run 46  ``binner-strip``, run 47  ``binner-base-eco``, run 43  ``binner-strip``, run 45
-===================================================  =======================  ========================  ===========================  ========================
-setup, func, SS                                      +13.2 ps                 +21.4 ps                  +20.9 ps                     +45.7 ps
-hold, FF                                             +7.9 ps                  +12.9 ps                  +10.9 ps                     +12.8 ps
-port skew at SS, ``clk`` (at most 47.15 ps in func)  20.8 ps                  14.0 ps                   9.4 ps                       22.5 ps
-clock slew at TT (at most 60 ps)                     31.3 ps                  30.6 ps                   32.3 ps                      39.0 ps
-static drop (at most 1.5%)                           1.01% VDD, 0.87% VSS     1.09% VDD, 1.07% VSS      1.14% VDD, 0.92% VSS         0.98% VDD, 1.05% VSS
-DRC deck                                             passes                   passes                    passes                       passes
-power at TT, workload                                76.3 mW                  76.3 mW                   76.2 mW                      76.3 mW
-===================================================  =======================  ========================  ===========================  ========================
+===================================================  =======================  ========================  =======================  ========================
+Check                                                ``binner-base``, run 48  ``binner-strip``, run 49  ``binner-base``, run 46  ``binner-strip``, run 47
+===================================================  =======================  ========================  =======================  ========================
+setup, func, SS                                      +34.6 ps                 +24.0 ps                  +13.2 ps                 +21.4 ps
+hold, FF                                             +6.9 ps                  +8.4 ps                   +7.9 ps                  +12.9 ps
+port skew at SS, ``clk`` (at most 47.15 ps in func)  16.0 ps                  19.9 ps                   20.8 ps                  14.0 ps
+clock slew at TT (at most 60 ps)                     43.7 ps                  36.0 ps                   31.3 ps                  30.6 ps
+static drop (at most 1.5%)                           0.98% VDD, 0.97% VSS     1.04% VDD, 1.21% VSS      1.01% VDD, 0.87% VSS     1.09% VDD, 1.07% VSS
+DRC deck                                             passes                   passes                    passes                   passes
+power at TT, workload                                76.4 mW                  76.5 mW                   76.3 mW                  76.3 mW
+===================================================  =======================  ========================  =======================  ========================
 
 Hand-off views
 --------------

@@ -100,7 +100,107 @@ Global route, gcells over the adjusted capacity (design review R11):
 Sign-off
 --------
 
-SIGNOFF_TABLE
+``make signoff SIGNOFF_RECORD=1`` on the clean checkout (its layouts built from the same commit a
+few minutes before, byte for byte those of the development build) gave, in 2 h 8 min of wall time
+on 15 cores, with a ``make ci`` of a later commit (``f6688d8``, the same sources and flow) beside it
+at low priority for its first hour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Part
+     - Wall time
+     - Verdict
+   * - ``bin_partition``
+     - 35 min
+     - ``SIGNOFF PASS bin_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``setup_partition-base``
+     - 25 min
+     - ``SIGNOFF PASS setup_partition-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``setup_partition-strip``
+     - 23 min
+     - ``SIGNOFF PASS setup_partition-strip: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``binner-base``
+     - 85 min
+     - ``SIGNOFF PASS binner-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
+   * - ``binner-strip``
+     - 82 min
+     - ``SIGNOFF PASS binner-strip: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
+
+All 15 own checks passed (15 of 15): ``scan-flush``, ``eco-four-state``, ``flat-timing-binner-
+base``, ``flat-timing-binner-strip``, ``port-clocks-binner-base``, ``port-clocks-binner-strip``,
+``bin_partition-targets``, ``setup_partition-base-targets``, ``setup_partition-strip-targets``,
+``binner-base-targets``, ``binner-strip-targets``, ``pin-comparison``, ``pin-record-base``, ``pin-
+record-strip``, ``spare-cells-strip`` (runs/make-signoff.txt). The tops' figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``binner-base``, run 48
+     - ``binner-strip``, run 49
+   * - setup, func, SS
+     - +34.6 ps
+     - +24.0 ps
+   * - hold, FF
+     - +6.9 ps
+     - +8.4 ps
+   * - static drop
+     - 0.98% VDD, 0.97% VSS
+     - 1.04% VDD, 1.21% VSS
+   * - port skew at SS, ``clk``, func
+     - 16.0 ps
+     - 19.9 ps
+   * - clock slew at TT
+     - 43.7 ps
+     - 36.0 ps
+   * - power at TT, workload
+     - 76.4 mW
+     - 76.5 mW
+   * - flat timing, setup and hold
+     - +10.5 ps, +9.7 ps
+     - +16.4 ps, +8.9 ps
+   * - coverage, lines and branches
+     - 99.5%, 99.6%
+     - 99.5%, 99.6%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+``make handoff`` on the same checkout then built the hand-off views of both tops in 1 min 28 s, and
+their check passed (14 of 14 files each, no finding).
+
+The sign-off's release bars then ran on each configuration that the release ships (``signoff run
+--release``), one at a time on all 15 cores of the same checkout, the tops first, in 1 h 43 min of wall
+time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Configuration
+     - Wall time
+     - Verdict
+   * - ``bin_partition``
+     - 11 min
+     - ``SIGNOFF PASS bin_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``setup_partition-base``
+     - 7 min
+     - ``SIGNOFF PASS setup_partition-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``setup_partition-strip``
+     - 5 min
+     - ``SIGNOFF PASS setup_partition-strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``binner-base``
+     - 43 min
+     - ``SIGNOFF PASS binner-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - ``binner-strip``
+     - 38 min
+     - ``SIGNOFF PASS binner-strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+
+With ``--release`` the record check compares each run's figures with runs/signoff.csv, which the
+release's ``make signoff`` wrote, and every one is within its bar.
 
 Not done
 --------
